@@ -1,0 +1,6 @@
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+
+.PHONY: all
+all: tech
