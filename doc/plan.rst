@@ -1,0 +1,709 @@
+Scratchpad specification
+========================
+
+The scratchpad is the 64 KB memory of one handler cluster of the NIC, shared
+by its eight handler cores and its packet DMA. It holds 16 banks of 512 x 64
+bits, each built from two ``fakeram_256x64`` macros of the ASAP7 kit, with
+words interleaved across the banks. Every bank serves loads, byte-enabled
+stores and 64-bit atomics, and the upper 32 KB is handed out as 64 message
+slots of 512 B. The block runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C,
+with RVT and LVT cells only, since the product has no SLVT mask.
+
+The design has two levels. ``bank_pair`` is a hardened partition holding two
+banks, placed eight times as ``u_part_0`` to ``u_part_7``. ``scratchpad`` is
+the top, with the port stage, the request spine, the response merge, the slot
+allocator and the head of the control ring. What is seen at the ports and in
+the ring registers is specified in *Scratchpad interface*, and this document
+says how the block is built to give it.
+
+
+Address map
+-----------
+
+The address fields are given in *Scratchpad interface*, section "Addresses".
+They place the words as follows.
+
+* Consecutive words go to consecutive banks, so a linear stream spreads over
+  all 16 banks and all eight partitions.
+* Partition k holds banks 2k and 2k+1, so its eight word addresses out of
+  every 16 are those with ``addr[3:1]`` = k.
+* ``row[8]`` (``addr[12]``) picks the SRAM of the bank and ``row[7:0]`` is its
+  address. The slot region is therefore exactly the upper SRAM of every bank,
+  and one slot of 64 words takes four rows in each of the 16 banks.
+
+The top uses ``addr[3:1]`` to pick the partition's valid and sends the bank
+bit and the row on the spine. The partition never sees the partition number.
+
+
+Operations
+----------
+
+The semantics of every op code are in *Scratchpad interface*, section
+"Operations". In the bank they fall into two classes by when they use the
+SRAM's single port.
+
+* S0 only. A load reads in S0. A full-word store (``be`` = 8'hFF) writes in
+  S0 and needs no read.
+* S0 and S2 (S2 writers). Atomics and sub-word stores read in S0 and write
+  the result back in S2. A full-word store granted while an older S2 writer
+  of the same row is in flight is deferred to its own S2, so that writes to
+  one row land in grant order.
+
+A request granted while an older S2 writer of its row is in S1 or S2 is
+forwarded. It takes its old value from the last two S2 results and skips the
+S0 read. Back-to-back atomics on one word therefore run at one per cycle,
+since each needs the port only in S2. Atomics on different rows run at one
+every second cycle.
+
+A full-word store written in S0 leaves no S2 result, and a later request to
+its row reads the SRAM, which returns the stored word one cycle later.
+Forwarding covers only S2 writers for that reason.
+
+The unused op codes 12 to 15 and accesses to free slots never reach a bank.
+The top answers them with an error response.
+
+
+Pipeline and load latency
+-------------------------
+
+A load that meets no conflict is answered 6 cycles after it is accepted,
+which is the specification's limit. The conflicts are listed in *Scratchpad
+interface*, section "Latency and rate". There is no spare stage, so each
+stage below is also a timing budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Where
+     - Register loaded
+   * - E0
+     - top, west strip
+     - port register takes the request (valid and ready)
+   * - E1
+     - partition
+     - request queue entry of that port in the target bank, written straight
+       from the spine
+   * - E2
+     - partition
+     - arbiter grant, SRAM address, S1 request register (S0 access)
+   * - E3
+     - partition
+     - SRAM read data into the S2 base register (S1)
+   * - E4
+     - partition
+     - S2 result written back, response queue head and bank outputs
+   * - E5
+     - top, west strip
+     - landing buffer entry of that bank
+   * - E6
+     - top, west strip
+     - port response register, data at the port
+
+In the cycle from E0 to E1 the port stage checks the op code and the slot
+against its registered copy of the slot table, decodes the partition and
+checks the credit of the pair of port and bank. A good request with credit is
+written into the queue at E1. A failing one moves to the port's error
+register at E1 if it is free.
+
+The stage budgets at SS are in `Timing`_.
+
+
+Top units
+---------
+
+* Port stage, one per port. It holds the port register, the op and slot
+  check, the 16 credit counters of its port and the one-entry error register.
+  Ready is driven from a flop, computed a cycle ahead from the next credit
+  state, the next error register state and the bank of the request that will
+  be held. The port budgets leave no room for a credit lookup after the
+  clock. The flop's output is ANDed with the reset synchronizer's output.
+* Credit counters, one per pair of port and bank (144). Each starts at
+  ``REQ_DEPTH``, is spent when a request is written to the queue and
+  returned by the partition's registered ``req_credit`` pulse.
+* Request spine. Each port's fields are broadcast to all eight partitions
+  with one valid per partition, so every partition sees all nine ports. That
+  is 9 x 156 = 1,404 bits and 72 valids. The spine is combinational from the
+  port register to the queue entry inside the partition.
+* Response merge. Each bank writes its responses into its own landing buffer
+  of ``LAND_DEPTH`` entries at the top, on credits held in the bank. A
+  landing buffer is not a FIFO for the ports. Each port takes its own oldest
+  entry in each buffer, so a response never waits behind another port's.
+  Each port has a round-robin arbiter over the 16 buffers and a response
+  register that drives the port. The error register has the lowest fixed
+  priority and sends only in a cycle with no landing response for its port.
+  Entries freed in a cycle return to the bank as a registered count
+  (``rsp_credit``) in the next cycle.
+* Slot allocator. A 64-bit table of allocated slots, offered lowest free slot
+  first on the scheduler port and freed by slot number. The port stage checks
+  against a copy of the table registered one cycle later, which gives the
+  visibility rule of *Scratchpad interface*, section "Slot allocation". The
+  offered slot is chosen when the offer starts and held until the handshake.
+* ERROR_COUNT, ring node 0 and the top's CTRL register.
+* The two reset synchronizers and their register copies, the test clock mux
+  of the ring domain, and the top's eight scan chains.
+
+
+Partition units
+---------------
+
+Each of the two banks holds the following.
+
+* Request queues, one FIFO of ``REQ_DEPTH`` entries for each of the nine
+  ports, written straight from the spine. Each entry's register is behind
+  its own clock gate. An entry holds op, row, byte enables, data and tag (155
+  bits).
+* Request arbiter, round robin over the nine queue heads. It grants only
+  while the response queue has room for the request and everything in flight
+  (``rsp_count + s1_valid + s2_valid < RSP_DEPTH``). A head that needs the
+  SRAM port in S0 is not eligible in a cycle in which S2 writes back. When
+  the round-robin winner is held only by a write-back, no S2 writer is
+  granted until it goes, and only forwarded loads may pass it. The winner
+  therefore waits at most two cycles, and a stream of atomics on one row
+  cannot starve another row.
+* Read-modify-write pipeline. S0 issues the SRAM read, or the write of a
+  full-word store. Only the SRAM that ``row[8]`` selects is enabled. S1
+  registers the read data, and only from an enabled read, because the macro's
+  output is unknown after a cycle without chip enable. S2 selects the old
+  value, computes the atomic or merges the enabled bytes, writes back, and
+  forms the response.
+* Forwarding results. S2 keeps the result and row of its last two cycles, and
+  only S2 writers' results count. A forwarded request takes the youngest
+  matching result.
+* Response queue of ``RSP_DEPTH`` entries whose head is the bank's output
+  register, with a counter of landing credits that starts at ``LAND_DEPTH``.
+* The partition also holds one ring node, with BANK0_COUNT and BANK1_COUNT,
+  and its four scan chains.
+
+The 64-bit add or compare, the operation select and the forward mux form a
+loop through the last-result register that must close in one cycle with LVT
+as the fastest cell. This loop and the spine set the clock.
+
+
+Credit loops and queue sizes
+----------------------------
+
+Three credit loops set the queue sizes. A loop of n cycles needs n credits
+for one transfer per cycle.
+
+Request queues. A credit is spent when the request is written at E1, the
+queue pops at the grant at E2, the partition registers the ``req_credit``
+pulse at E2, and the counter takes it back at E3. The ready and credit flops
+computed at E3 already count it, so the credit is spent again at E4. The loop
+is three cycles, so ``REQ_DEPTH`` must be at least 3 for one port to reach
+one bank every cycle. At 2 it reaches the bank in two cycles of three, and
+one core's back-to-back atomics on one counter cannot run one per cycle. We
+plan 4, which leaves one entry for a grant lost to another port, and the
+first synthesis may move it within 3 to 8.
+
+Response queues. The arbiter counts the queue, S1 and S2 against
+``RSP_DEPTH``. At one response per cycle there are two requests in flight,
+the new grant and the head being sent, so ``RSP_DEPTH`` must be at least 4.
+
+Landing buffers. A bank spends a landing credit when it raises ``rsp_valid``
+at E4. The entry lands at E5 and is freed at E6 at the earliest, the top
+registers the count at E6, and the bank's counter adds it at E7. The bank
+decides whether to send from the registered counter alone, to keep the long
+wire from the top out of that decision, so the credit is spent again at E8.
+The loop is four cycles, and ``LAND_DEPTH`` must be at least 4 for one bank
+to send one response per cycle. It would be 3 if the returning count entered
+the send decision in the cycle it arrives. We use 4, which meets the loop
+with no margin. A response that waits in the buffer for its port's round
+robin holds its credit longer, and the bank then pauses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Queue
+     - Loop (cycles)
+     - Minimum
+     - Chosen
+   * - request queue per port and bank
+     - 3
+     - 3
+     - ``REQ_DEPTH`` = 4 (legal 3 to 8)
+   * - response queue per bank
+     - 
+     - 4
+     - ``RSP_DEPTH`` = 4
+   * - landing buffer per bank
+     - 4
+     - 4
+     - ``LAND_DEPTH`` = 4
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 14 22
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Setup uncertainty
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - func
+     - 35 ps
+   * - ``ring_clk``
+     - port ``ring_clk``, asynchronous to ``clk``
+     - 10 ns
+     - func
+     - 300 ps
+   * - ``clk``
+     - port ``clk``, shift clock
+     - 5 ns
+     - shift
+     - 35 ps
+
+Hold uncertainty is 10 ps on every clock.
+
+``clk`` enters on the top's west edge between core 3 and core 4, because the
+port registers and landing buffers are its largest load and carry the
+tightest port budgets. The top's tree drives the west strip and the clock pin
+of each partition, and each partition builds its own tree. The top balances
+its own sinks against the partition's insertion delay, which it reads from
+the partition's timing view, so that the spine and response stages see
+little skew.
+
+``ring_clk`` enters on the east edge. A clock mux at the top (``clock_mux``,
+an AND-OR of two kit cells) passes ``ring_clk`` in func mode and ``clk`` when
+``test_mode`` is 1, and its output clocks ring node 0, the ring's reset
+synchronizer and the ``ring_clk`` pin of every partition. The ring domain is
+therefore on ``clk`` in shift mode, and chains need not follow the domains.
+``test_mode`` is static in each mode and changes only while the clocks are
+stopped or the ring is in reset.
+
+``clk`` and ``ring_clk`` are asynchronous. Signals cross only through the
+ring nodes' handshakes (see `Control ring`_) and the reset views, each into
+a two-flop synchronizer. The held data of a handshake is stable for at least
+two cycles of the receiving clock before the synchronized request arrives,
+so its path must be shorter than that. The constraints bound it to one
+``clk`` period (1.111 ns) as a maximum delay.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously at its pin and released through a synchronizer at
+the top (``reset_sync``, two DFFASRHQNx1 flops). The synchronizer's output
+falls with the pin and forces every ready, ``sched_alloc_valid`` and
+``sched_free_ready`` low at once, because a registered reset would let a port
+take a transfer on the first reset edge. A register copy of each
+synchronizer output (``core_rst_n`` and the ring copy) resets every other
+register of the top and goes to every partition, so every partition leaves
+reset on the same edge. All those registers use synchronous resets, since no
+ASAP7 scan flop has an asynchronous reset.
+
+Release of ``rst_n``. Counting the first ``clk`` edge after the pin rises as
+edge 1, the synchronizer releases at edge 2, the ready and free-ready flops
+compute their first value at edge 3, and the register copy releases every
+other register at edge 4. The first request can therefore be taken at edge 4,
+as *Scratchpad interface*, section "Resets" states. The ring domain follows
+the same count on ``ring_clk``.
+
+Each ring node resets its handshake while the other side's reset, seen
+through a two-flop synchronizer, is active. The minimum reset length follows
+from that.
+
+* ``rst_n``. The register copy falls at the first ``clk`` edge, within
+  1.1 ns. The ring side of each node samples it at the next ``ring_clk`` edge,
+  passes it through the second flop at the edge after, and clears its
+  handshake and snapshot at the third, so within 30 ns of the copy falling.
+  A first sample that misses the change can only come right at it, so a
+  metastable sample adds no more than about 1 ns. The ``clk`` side must stay
+  in reset until then, or it could apply a CTRL write that the ring side
+  still holds from before the reset.
+* ``ring_rst_n``. The ring copy falls at the first ``ring_clk`` edge and the
+  nodes reset at the second. The ``clk`` side of each node sees it after
+  three ``clk`` cycles at most.
+* The ``clk`` domain alone needs two ``clk`` cycles.
+
+Both resets must therefore be held low for at least 4 ``ring_clk`` cycles
+(40 ns) with both clocks running. A reset of one domain alone does what
+*Scratchpad interface*, section "Resets" gives. Memory is never cleared,
+requests in flight are dropped, and a ring reset keeps the CTRL values of the
+``clk`` domain.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - 0
+     - operation, ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns
+   * - shift
+     - 1
+     - 1
+     - scan shift at 5 ns, every flop on ``clk``
+
+The block has full scan, with four chains per partition and eight at the
+top. Scan flops are swapped in after the floorplan and the chains are
+stitched by location after the first global placement, so the RTL ties every
+scan output to 0. Clock gates are the kit's ICGx1 cell behind the
+``clock_gate`` wrapper, with the test enable on ``scan_en``, so a gated
+register shifts. The reset synchronizer flops (DFFASRHQNx1) have no scan
+twin and are the only flops off the chains. At the estimated flop counts a
+partition chain holds about 3,300 flops and a top chain about 1,000.
+
+
+Control ring
+------------
+
+Control is a ring of registers on ``ring_clk``. A frame passes one node per
+ring cycle, from the top's node 0 through ``u_part_0`` to ``u_part_7`` in
+floorplan order and back to ``ring_out_*``. Frames are addressed by a hop
+count, since the eight partitions are identical. The frame format, the
+registers and the host rule are in *Scratchpad interface*, section "Control
+ring".
+
+Each node (``ring_node``) has two crossings, both four-phase request and
+acknowledge handshakes of level signals with held data.
+
+* CTRL write, ring to ``clk``. The ring side takes a write only while its
+  handshake is idle and the ``clk`` side is out of reset as seen through its
+  synchronizer. It then holds the two data bits and raises the request. The
+  ``clk`` side applies the write on the request's rising edge, and the clear
+  bit becomes a one-cycle pulse.
+* Status snapshot, ``clk`` to ring. The ``clk`` side captures CTRL and the
+  node's status words into a hold register and raises the request whenever
+  the handshake is idle, so the snapshot is refreshed continuously, about
+  every six ring cycles. The ring side copies the hold register on the
+  request and marks the snapshot valid. Reads are taken only from a valid
+  snapshot.
+
+A ring cannot stall, so each frame carries a taken bit, and the host sends
+again any frame that returns without it. The host keeps at most one frame in
+flight per node. If it resent an untaken write behind a newer one to the same
+register, the older value would come back into force (A, B and C written
+without waiting, B not taken, C taken, B resent).
+
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is a rectangle of 2:1 aspect with the long edge west, first
+estimated at 320 x 640 um. The partitions stand in four columns of two rows,
+all in the same orientation and all facing west, so each column has its
+spine channel on its west side and data flows east and back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size
+     - Derivation
+   * - width
+     - 320 um
+     - west strip 35 + 4 x (channel 12 + partition 57) + east strip 9
+   * - height
+     - 640 um
+     - 2 x partition 310 + row channel 12 + 4 um at each edge
+   * - west strip
+     - at least 35 um
+     - about 1,500 vertical wires at its mid-height
+   * - channels
+     - at most 12 um
+     - requirement, between columns and between the rows
+
+* West strip. It holds the port stage, the landing buffers, the response
+  merge and the credit counters, in port order from north to south (cores 0
+  to 7, then DMA), beside the port pins from the pin file. Each port's 156
+  spine bits cross its mid-height once to reach the far row, which with the
+  valids and credit returns makes about 1,500 vertical wires. The vertical
+  layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64.2 in all,
+  so the wires need 23.4 um at full use and about 33 um at the 70% that the
+  power straps and pin access leave. The strip's width is set by this cut,
+  not by its cells.
+* Channels. They hold the spine and response repeaters, the clock trunk and
+  the pin access of the partition to their east.
+* East strip. It holds the scheduler port registers, ring node 0, the reset
+  synchronizers and the scan ports, next to their pins.
+* Routing. Top signals use M1 to M7, and over the partitions only M6 and M7
+  are free. A column is 69 um wide, about 1,000 M7 tracks once the power
+  vias are taken out, while each row's partitions need 1,413 spine bits, so
+  the spine must not run along the columns. Each row's pin band is fed by its
+  own M6 run at the band's height. Every bit runs east once per row and
+  crosses between the rows once, on M7 near the west strip or spread over the
+  channels. With the responses and credits coming west, a row's band carries
+  about 2,100 M6 wires, 134 um of the partition's 310 um height.
+* Power. M8 and M9 carry the top's mesh, with vias down to the partitions'
+  M5 straps.
+
+Partition
+~~~~~~~~~
+
+A partition is about 57 x 310 um at 52% starting utilization, counted as
+standard cells and macros over the core. The outline is set by cell area,
+not by cell count. At ``REQ_DEPTH`` 4 the request queues alone are 11,160
+scan flops of 0.36 um2 (SDFHx1, 1.35 x 0.27 um), about 4,070 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Area (um2)
+     - Note
+   * - core
+     - 17,670
+     - 57 x 310 um
+   * - at 52%
+     - 9,190
+     - cells and macros
+   * - four SRAMs
+     - 2,810
+     - 16.72 x 42 um each
+   * - left for standard cells
+     - 6,380
+     -
+   * - all flops, estimated
+     - 4,790
+     - about 13,150 scan flops
+   * - other cells
+     - 1,590
+     - about 11,900 cells, an estimate
+
+* Pins are on M4 on the west edge, grouped by port (port 0 to the north),
+  then the credit returns, responses, ring and scan. M4 runs east to west
+  with a 48 nm pitch, so the edge has 6,458 tracks for 1,684 pins, one pin
+  per 3.8 tracks.
+* The four SRAMs stand in one column on the east edge in orientation R0, so
+  that their M4 pins, on the macro's west side, face the logic. Bank 0's two
+  SRAMs are to the north and bank 1's to the south. They take 168 um of the
+  height.
+* The request queues lie beside the pins and each bank's pipeline beside its
+  SRAMs.
+* The partition routes on M1 to M5. Its grid runs M1 rails and M5 straps,
+  which pass over the SRAMs and reach their M4 supply pins.
+
+
+Budgets
+-------
+
+Area and flops
+~~~~~~~~~~~~~~
+
+The counts below are estimates from the RTL's registers and the
+requirements' figures, to be corrected at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Flops
+     - Derivation
+   * - request queues
+     - 11,160
+     - 2 banks x 9 ports x 4 entries x 155 bits
+   * - bank pipelines and response queues
+     - 1,720
+     - S1, S2, last result, 4 response entries, per bank
+   * - ring node, counters, credit pulses
+     - 270
+     -
+   * - partition
+     - 13,150
+     - 25,000 cells with logic
+   * - port registers and checks
+     - 1,470
+     - 9 x 163
+   * - landing buffers
+     - 4,990
+     - 16 x 4 entries x 78 bits
+   * - response and error registers
+     - 710
+     - 9 x 79
+   * - credits, slot table, ring node 0, counters
+     - 1,000
+     -
+   * - top
+     - 8,170
+     - 17,000 cells estimated, 20,000 for the listed units before repeaters
+
+In all, 8 x 25,000 + 17,000 = 217,000 cells and 32 SRAMs. Each step of
+``REQ_DEPTH`` adds 2,790 flops and 18 clock gates to a partition.
+``REQ_DEPTH`` is set at the first synthesis, between 3 and 8, to come
+nearest the partition's estimate, and the top's estimate is corrected there.
+
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+To be filled from the first synthesis at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - ``REQ_DEPTH``
+   * - ``bank_pair``
+     -
+     -
+     -
+     -
+   * - ``scratchpad`` (own cells)
+     -
+     -
+     -
+     -
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Group
+     - Pins
+     - Derivation
+   * - spine bits per port
+     - 156
+     - op 4, row 9, bank 1, byte enables 8, data 128, tag 6
+   * - partition inputs
+     - 1,470
+     - 9 x 156 + 9 valids, 6 landing credits, 42 ring, 4 scan, scan enable,
+       2 clocks, 2 resets
+   * - partition outputs
+     - 214
+     - 2 x (1 + 4 + 64 + 6) responses, 18 credits, 42 ring, 4 scan
+   * - top, per data port
+     - 233
+     - 160 in, 73 out
+   * - top, west edge
+     - 2,099
+     - 9 ports, ``clk``, ``rst_n``
+   * - top, east edge
+     - 184
+     - scheduler 16, ring 84, ring clock and reset 2, test 82
+
+Timing
+~~~~~~
+
+Every stage is budgeted at SS, 0.63 V, 100 C, with 5% OCV and 35 ps setup
+uncertainty. A scan flop at SS takes about 80 ps from clock to output and
+30 ps of setup. With 20 ps of OCV on the unshared clock path, that leaves
+about 946 ps of derated path per stage, or 900 ps before the 5% derate. The
+SRAMs have a typical view only, so their 218 ps clock to output and 50 ps
+setup carry a 10% derate (240 ps and 55 ps), and every figure that rests on
+them is an estimate.
+
+Wire is taken from the kit's layer RC (M6 11.9 ohm and 0.176 fF per um). We
+estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 34 12
+
+   * - Stage
+     - Path
+     - Budget (ps)
+     - Total
+   * - input
+     - pin to port register, ready's credit select
+     - input delay 445 (DMA 555, scheduler 500), buffer and select 180
+     - 625
+   * - spine, E0 to E1
+     - port register to queue entry, up to 650 um
+     - check and valid 150, wire 350, partition input and gate enable 130
+     - 630
+   * - grant, E1 to E2
+     - queue heads to SRAM address
+     - row compares 60, round robin 180, address select 80, SRAM setup 55
+     - 375
+   * - read, E2 to E3
+     - SRAM to S2 base register
+     - SRAM 240, select and wire 70
+     - 310
+   * - S2, E3 to E4
+     - base or last result to write data and result
+     - forward mux 40, add or compare 300, select and merge 100, write data
+       path 50, SRAM setup 55
+     - 545
+   * - response, E4 to E5
+     - bank output to landing entry, up to 650 um
+     - partition output 50, wire 350, entry select 100
+     - 500
+   * - merge, E5 to E6
+     - landing entries to port response register
+     - oldest entry 60, round robin 120, 64-way select 150, wire in the strip
+       200
+     - 530
+   * - output
+     - response register or ready to pin
+     - output delay 445 (DMA 555, scheduler 500), clock insertion and drive
+       180
+     - 625
+   * - request credit
+     - ``req_credit`` to ready and credit flops
+     - wire 400, count and select 150
+     - 550
+   * - landing credit
+     - ``rsp_credit`` to bank counter
+     - wire 400, add 60
+     - 460
+
+Each total counts from the launching flop's output, or from the pin's
+external delay, and must stay under about 900 ps. The DMA and scheduler ports
+have 110 ps and 55 ps less room than the table's core figures. The S2 loop and the spine are the stages with the least
+room once placed. The ring stages have 10 ns and 5 ns port budgets and are not
+at risk, and shift mode at 5 ns is set by hold.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% per rail in all, and since the drops of the
+two levels add, it is shared as 2.0% at the top (M8 and M9 mesh and its vias)
+and 1.0% in a partition (M1 rails and M5 straps). Each SRAM counts 4 mW, so
+a partition's SRAMs draw 16 mW and the block's 128 mW. The switching
+activity comes from the testbench's workload run.
+
+
+Model checking
+--------------
+
+The protocol of requests, credits, responses and slots, and the bank
+pipeline, are model-checked in Murphi before the RTL at the smallest sizes
+at which requests collide, as described in *Model checking of the protocol
+and the bank pipeline*. The pipeline model runs the bank cycle by cycle with
+its queue heads, forwarding results, write-back and response queue, and
+checks data in grant order, deadlock and a bound on how long a round-robin
+winner waits for a write-back. What the models leave out and what they found
+is recorded there.
+
+
+Verification
+------------
+
+The self-checking top-level testbench is written from *Scratchpad
+interface* with its own reference model, and tests both levels. Its workload
+run (uniform random loads and full-word stores on all nine ports) prints
+``FIGURE accesses_per_cycle``, which must be at least 6, and a directed run
+on idle banks prints ``FIGURE load_latency_cycles``, which must be at most 6.
+The tests that cover each finding of the review are listed in *Scratchpad
+design review*.
