@@ -1,0 +1,165 @@
+Scratchpad design review
+========================
+
+The architecture was reviewed before any design work by readers who had only
+the requirements and the plan, and who reported faults that they could show
+with a failing case. A second round went through the port stage, the ring
+host and the scheduler port. Every finding was fixed in *Scratchpad
+specification* and *Scratchpad interface*. The table keeps the failing case, its severity, the fix, and the test or run
+that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Cores 0 and 1 add to one word of bank 3 every cycle. S2 writes back at
+       every edge from the third grant on, so core 2's load of another row
+       never gets the SRAM port, its queue fills and the block falls towards
+       one access per cycle.
+     - high
+     - When the round-robin winner is held only by a write-back, the arbiter
+       grants no S2 writer until the winner goes, so it waits at most two
+       cycles.
+     - Testbench run with a hot atomic counter and loads to other rows of the
+       bank, asserting the bounded wait. The pipeline model's bound on a
+       winner's wait.
+   * - R-2
+     - Core 0 stores a word (written in S0) and loads it one cycle later. The
+       load took its old value from the S2 results, where the store left
+       nothing, and returned a stale value. An atomic in its place would
+       erase the store.
+     - high
+     - Forwarding covers only older S2 writers of the row. A store written
+       in S0 is read back from the SRAM a cycle later.
+     - Directed testbench sequences of store then load and store then atomic
+       at distances 1, 2 and 3. The pipeline model.
+   * - R-3
+     - Core 1 gets responses from banks 7 and 5 in one cycle, and core 2's
+       conflict-free load from bank 5 lands behind core 1's entry and reaches
+       its port at cycle 7. The same blocking caps saturation near 6.6
+       accesses per cycle.
+     - high
+     - Each port takes its own oldest entry in each landing buffer, not only
+       the head.
+     - Latency run with two responses meeting at one port and a third port's
+       load behind them. The message model with two banks. The workload
+       figure.
+   * - R-4
+     - Core 0's load lands at cycle 5 and its later unused op code enters the
+       error register at 5. Round robin can send the error first and the load
+       at 7.
+     - high
+     - The error register has the lowest fixed priority and sends only in a
+       cycle with no landing response for its port.
+     - Latency run with an error request issued four cycles after a load.
+   * - R-5
+     - Ready was high whenever the port register was empty, reset included,
+       so a store taken on the first reset edge was lost. The allocator
+       offered slot 0 during reset, the scheduler took it, and slot 0 was
+       handed out twice after reset.
+     - high
+     - The reset synchronizer's output falls with the pin and forces every
+       ready, ``sched_alloc_valid`` and ``sched_free_ready`` low at once. Its
+       flops stay off the chains.
+     - Reset runs with valid held through assertion at every phase, and an
+       allocation attempted during reset. The four-state reset simulation.
+   * - R-6
+     - A node's crossing to ``clk`` is busy for at least three ring cycles
+       and the ring cannot stall, so a second write one cycle later was
+       dropped or tore the held value, and still returned looking complete.
+       A write during ``rst_n`` alone was dropped the same way.
+     - high
+     - A taken bit in each frame, set only by a node whose crossing is idle
+       and whose ``clk`` side is out of reset. The host resends a frame that
+       returns without it.
+     - Back-to-back ring writes to one node, and a ring write during
+       ``rst_n`` alone, each checked by reading back.
+   * - R-7
+     - Core 3's store to slot 12 is accepted while its credit is zero. The
+       slot is freed, then the credit returns and the store became an error,
+       or passed into the next message if the slot was handed out again.
+     - medium
+     - The op and slot checks are made once, in the cycle after acceptance,
+       and the result travels with the request. A handler has all responses
+       to its slot accesses before the slot is freed.
+     - Testbench run that frees a slot while an accepted access to it waits
+       for credit.
+   * - R-8
+     - A credit returns three cycles after it is spent, so at ``REQ_DEPTH``
+       2 one port reaches one bank in two cycles of three, and one core's
+       back-to-back atomics on one counter cannot run one per cycle.
+     - medium
+     - ``REQ_DEPTH`` is at least 3, with the loop derived in the
+       specification. Response queues have at least 4 entries. The landing
+       loop is four cycles as built, so landing buffers have at least 4.
+     - One port's back-to-back atomics on one address, measured at one per
+       cycle at the chosen depth.
+   * - R-9
+     - At 53 x 264 um and 52%, 4,467 um2 was left for cells, while the
+       request queues alone at depth 4 are 11,160 scan flops (4,068 um2) and
+       all flops about 4,790 um2.
+     - high
+     - The partition is sized by cell area, about 57 x 310 um at depth 4,
+       and the top from it.
+     - The floorplan derivation in the specification, and the utilization
+       check at the first placement.
+   * - R-10
+     - Each column has about 1,015 M7 tracks and each row's partitions need
+       1,413 spine bits along it, 141% before the power via stacks.
+     - high
+     - Each row's pin band is fed by its own M6 run at the band's height, and
+       the bits cross between the rows once.
+     - The top's global route with no overflow, and its congestion map in
+       the run record.
+   * - R-11
+     - A 270 x 545 um top, less four partitions and the channels, left 10 um
+       for both strips, while the west strip needs about 1,500 vertical wires
+       at its mid-height and about 20,000 cells.
+     - high
+     - West strip of at least 35 um and an outline of about 320 x 640 um. The
+       top's cell estimate is corrected at the first synthesis.
+     - The top's floorplan and global route, and the cell count of the first
+       synthesis.
+   * - R-12
+     - A combinational ready through a 16-way credit select, with ``clk``
+       entering on the east edge, arrives about 610 ps after the edge against
+       521 ps for the DMA port.
+     - high
+     - Ready comes from a flop computed a cycle ahead, and ``clk`` enters on
+       the west edge.
+     - Placed timing of the port outputs at SS.
+   * - R-13
+     - A registered ready that ignores the error register. R1 and R2 access
+       free slots and R3 follows, one per cycle, while landing responses keep
+       leaving on the port. R1 waits in the error register, R2 waits in the
+       port register, and R3 is taken on top of R2, which is lost.
+     - high
+     - Ready is low in every cycle in which the error register is full or
+       will be full after the edge that starts it.
+     - Testbench run with back-to-back error requests during a stream of
+       responses to the same port, checking one response per request.
+   * - R-14
+     - Values A, B and C are written to one register without waiting. B
+       returns untaken, C is taken, and B resent overwrites C, which leaves
+       an older control value in force.
+     - medium
+     - The host keeps at most one frame in flight per node and sends the
+       next only after the previous one has returned taken.
+     - The testbench's ring host follows the rule. Back-to-back writes to
+       one node while its crossing is busy, with the last value read back.
+   * - R-15
+     - The offered slot could change while ``sched_alloc_valid`` waits for
+       ready, for example when a lower slot is freed, so the scheduler could
+       record a different slot from the one allocated.
+     - medium
+     - ``sched_alloc_slot`` is chosen when an offer starts and stays
+       unchanged until the handshake or a reset. A lower slot freed meanwhile
+       is considered for the next offer.
+     - Testbench run that holds ``sched_alloc_ready`` low while freeing a
+       lower slot, with an assertion that the offer stays unchanged.
