@@ -26,8 +26,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - When the round-robin winner is held only by a write-back, the arbiter
        grants no S2 writer until the winner goes, so it waits at most two
        cycles.
-     - Testbench run with a hot atomic counter and loads to other rows of the
-       bank, asserting the bounded wait. The pipeline model's bound on a
+     - ``test=hot``, a hot atomic counter with loads to other rows of the
+       bank and a bound on their wait. The pipeline model's bound on a
        winner's wait.
    * - R-2
      - Core 0 stores a word (written in S0) and loads it one cycle later. The
@@ -37,8 +37,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - high
      - Forwarding covers only older S2 writers of the row. A store written
        in S0 is read back from the SRAM a cycle later.
-     - Directed testbench sequences of store then load and store then atomic
-       at distances 1, 2 and 3. The pipeline model.
+     - ``test=forward``, store then load and store then atomic at distances
+       1, 2 and 3. The pipeline model.
    * - R-3
      - Core 1 gets responses from banks 7 and 5 in one cycle, and core 2's
        conflict-free load from bank 5 lands behind core 1's entry and reaches
@@ -47,9 +47,9 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - high
      - Each port takes its own oldest entry in each landing buffer, not only
        the head.
-     - Latency run with two responses meeting at one port and a third port's
-       load behind them. The message model with two banks. The workload
-       figure.
+     - ``test=latency``, two responses meeting at one port and a third
+       port's load behind them. The message model with two banks. The figure
+       of ``test=workload``.
    * - R-4
      - Core 0's load lands at cycle 5 and its later unused op code enters the
        error register at 5. Round robin can send the error first and the load
@@ -57,7 +57,7 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - high
      - The error register has the lowest fixed priority and sends only in a
        cycle with no landing response for its port.
-     - Latency run with an error request issued four cycles after a load.
+     - ``test=latency``, an error request issued four cycles after a load.
    * - R-5
      - Ready was high whenever the port register was empty, reset included,
        so a store taken on the first reset edge was lost. The allocator
@@ -67,7 +67,7 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - The reset synchronizer's output falls with the pin and forces every
        ready, ``sched_alloc_valid`` and ``sched_free_ready`` low at once. Its
        flops stay off the chains.
-     - Reset runs with valid held through assertion at every phase, and an
+     - ``test=resets``, valid held through assertion at every phase and an
        allocation attempted during reset. The four-state reset simulation.
    * - R-6
      - A node's crossing to ``clk`` is busy for at least three ring cycles
@@ -78,8 +78,9 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - A taken bit in each frame, set only by a node whose crossing is idle
        and whose ``clk`` side is out of reset. The host resends a frame that
        returns without it.
-     - Back-to-back ring writes to one node, and a ring write during
-       ``rst_n`` alone, each checked by reading back.
+     - ``test=ring``, back-to-back writes to one node, and
+       ``test=crossing_resets``, a write during ``rst_n`` alone, each checked
+       by reading back.
    * - R-7
      - Core 3's store to slot 12 is accepted while its credit is zero. The
        slot is freed, then the credit returns and the store became an error,
@@ -88,8 +89,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - The op and slot checks are made once, in the cycle after acceptance,
        and the result travels with the request. A handler has all responses
        to its slot accesses before the slot is freed.
-     - Testbench run that frees a slot while an accepted access to it waits
-       for credit.
+     - ``test=slots``, a slot freed while an accepted access to it waits for
+       credit.
    * - R-8
      - A credit returns three cycles after it is spent, so at ``REQ_DEPTH``
        2 one port reaches one bank in two cycles of three, and one core's
@@ -98,8 +99,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - ``REQ_DEPTH`` is at least 3, with the loop derived in the
        specification. Response queues have at least 4 entries. The landing
        loop is four cycles as built, so landing buffers have at least 4.
-     - One port's back-to-back atomics on one address, measured at one per
-       cycle at the chosen depth.
+     - ``test=hot``, one port's back-to-back atomics on one address measured
+       at one per cycle at the chosen depth.
    * - R-9
      - At 53 x 264 um and 52%, 4,467 um2 was left for cells, while the
        request queues alone at depth 4 are 11,160 scan flops (4,068 um2) and
@@ -142,8 +143,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - high
      - Ready is low in every cycle in which the error register is full or
        will be full after the edge that starts it.
-     - Testbench run with back-to-back error requests during a stream of
-       responses to the same port, checking one response per request.
+     - ``test=slots``, back-to-back accesses to free slots during a stream of
+       responses to the same port, with one response checked per request.
    * - R-14
      - Values A, B and C are written to one register without waiting. B
        returns untaken, C is taken, and B resent overwrites C, which leaves
@@ -151,8 +152,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - medium
      - The host keeps at most one frame in flight per node and sends the
        next only after the previous one has returned taken.
-     - The testbench's ring host follows the rule. Back-to-back writes to
-       one node while its crossing is busy, with the last value read back.
+     - ``test=ring``, whose host follows the rule, with back-to-back writes
+       to one node and the last value read back.
    * - R-15
      - The offered slot could change while ``sched_alloc_valid`` waits for
        ready, for example when a lower slot is freed, so the scheduler could
@@ -161,5 +162,6 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - ``sched_alloc_slot`` is chosen when an offer starts and stays
        unchanged until the handshake or a reset. A lower slot freed meanwhile
        is considered for the next offer.
-     - Testbench run that holds ``sched_alloc_ready`` low while freeing a
-       lower slot, with an assertion that the offer stays unchanged.
+     - ``test=slots``, ``sched_alloc_ready`` held low while a lower slot is
+       freed. Every run checks that an offer stays unchanged until its
+       handshake.

@@ -840,6 +840,6 @@ landing credits after reset, spends one per response and adds
 order.
 
 Reset. ``rst_n`` and ``ring_rst_n`` are sampled at ``clk`` and ``ring_clk``
-edges. While ``rst_n`` is low, no ``req_valid`` may be high, and
-``rsp_valid`` and ``req_credit`` are low from the first edge at which
-``rst_n`` is sampled low.
+edges. At an edge at which ``rst_n`` is sampled low the partition resets
+and ignores ``req_valid``, and ``rsp_valid`` and ``req_credit`` are low from
+that edge on.
