@@ -198,8 +198,10 @@ plan 4, which leaves one entry for a grant lost to another port, and the
 first synthesis may move it within 3 to 8.
 
 Response queues. The arbiter counts the queue, S1 and S2 against
-``RSP_DEPTH``. At one response per cycle there are two requests in flight,
-the new grant and the head being sent, so ``RSP_DEPTH`` must be at least 4.
+``RSP_DEPTH``, so a grant holds its place from the grant decision until the
+cycle after its response is sent, four cycles in all. At one response per
+cycle there are two requests in flight, the new grant and the head being
+sent, so ``RSP_DEPTH`` must be at least 4.
 
 Landing buffers. A bank spends a landing credit when it raises ``rsp_valid``
 at E4. The entry lands at E5 and is freed at E6 at the earliest, the top
@@ -225,7 +227,7 @@ robin holds its credit longer, and the bank then pauses.
      - 3
      - ``REQ_DEPTH`` = 4 (legal 3 to 8)
    * - response queue per bank
-     - 
+     - 4
      - 4
      - ``RSP_DEPTH`` = 4
    * - landing buffer per bank
