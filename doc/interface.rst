@@ -285,8 +285,9 @@ at one per cycle. Atomics and sub-word stores to different rows go at one
 every second cycle, because they use the SRAM's single port twice.
 Back-to-back atomics or sub-word stores to one word go at one per cycle,
 from one port or from several. One port can send to one bank at one request
-per cycle without a pause while no other port uses the bank. Uniformly spread loads and full-word stores on all
-nine ports sustain at least 6 accesses per cycle.
+per cycle without a pause while no other port uses the bank. Uniformly
+spread loads and full-word stores on all nine ports sustain at least 6
+accesses per cycle.
 
 Each bank's arbiter takes the nine queue heads in round-robin order. A head
 that wins the round robin but needs the SRAM port while a write-back holds
