@@ -12,6 +12,7 @@ package spm_pkg;
   localparam int REQ_DEPTH  = 4;
   localparam int RSP_DEPTH  = 4;
   localparam int LAND_DEPTH = 4;
+  localparam int LAND_COUNT_W = $clog2(LAND_DEPTH + 1);
 
   // FIELD WIDTHS
   localparam int ADDR_W     = 13;
@@ -38,6 +39,7 @@ package spm_pkg;
   localparam logic [OP_W-1:0] OP_AND   = 4'd9;
   localparam logic [OP_W-1:0] OP_OR    = 4'd10;
   localparam logic [OP_W-1:0] OP_XOR   = 4'd11;
+  localparam int NUM_OPS = 12;
 
   // CONTROL RING
   localparam int RING_HOP_W  = 4;
