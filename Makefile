@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 
+include tools/tools.mk
 include flow/flow.mk
 
 .PHONY: all
-all: tech
+all: bank_pair-place

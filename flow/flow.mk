@@ -22,3 +22,48 @@ $(TECH_DIR)/inputs.sha: $(TECH_SCRIPTS) FORCE
 
 $(TECH_DIR)/manifest.txt: $(TECH_DIR)/inputs.sha
 	tclsh flow/common/make_tech.tcl
+
+# BANK PAIR
+BANK_PAIR := $(BUILD)/bank_pair
+BANK_PAIR_RTL := rtl/spm_pkg.sv rtl/bank_pair.sv rtl/bank.sv rtl/req_queue.sv \
+  rtl/bank_arbiter.sv rtl/atomic_alu.sv rtl/rsp_queue.sv rtl/sram_256x64.sv \
+  rtl/clock_gate.sv rtl/ring_node.sv rtl/sync_2ff.sv
+BANK_PAIR_SDC := constraints/bank_pair.sdc
+BANK_PAIR_COMMON := flow/bank_pair/setup.tcl flow/common/stage.tcl flow/common/tech.tcl \
+  flow/common/tech_files.tcl flow/common/tech_design.tcl $(BANK_PAIR_SDC)
+SS_LIBS = $(shell grep '^SS ' $(TECH_DIR)/manifest.txt | cut -d' ' -f2)
+
+.PHONY: bank_pair-synth bank_pair-floorplan bank_pair-scan bank_pair-place
+bank_pair-synth: $(BANK_PAIR)/synth.v
+bank_pair-floorplan: $(BANK_PAIR)/1_floorplan.odb
+bank_pair-scan: $(BANK_PAIR)/2_scan.odb
+bank_pair-place: $(BANK_PAIR)/3_place.odb
+
+$(BANK_PAIR)/synth.sha: $(BANK_PAIR_RTL) $(BANK_PAIR_SDC) tools/synth.tcl \
+  flow/common/tech_files.tcl $(TECH_DIR)/manifest.txt FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/synth.v: $(BANK_PAIR)/synth.sha
+	rm -rf $(BANK_PAIR)/synth_stages
+	$(SYNTHESIZE) bank_pair $@ $(BANK_PAIR)/synth_stages $(BANK_PAIR_SDC) $(BANK_PAIR_RTL) \
+	  > $(BANK_PAIR)/synth.log 2>&1 || (tail -20 $(BANK_PAIR)/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack)' $(BANK_PAIR)/synth.log
+
+$(BANK_PAIR)/1_floorplan.sha: $(BANK_PAIR)/synth.v $(BANK_PAIR_COMMON) flow/bank_pair/floorplan.tcl \
+  flow/bank_pair/pins.tcl flow/bank_pair/pdn.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/2_scan.sha: $(BANK_PAIR)/1_floorplan.odb $(BANK_PAIR_COMMON) flow/bank_pair/scan.tcl \
+  flow/common/scan.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/3_place.sha: $(BANK_PAIR)/2_scan.odb $(BANK_PAIR_COMMON) flow/bank_pair/place.tcl \
+  flow/common/scan.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/%.odb: $(BANK_PAIR)/%.sha
+	$(LAYOUT) -log $(BANK_PAIR)/$*.log flow/bank_pair/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
+	  || (tail -20 $(BANK_PAIR)/$*.log; exit 1)
+	grep -E '^(floorplan|scan):' $(BANK_PAIR)/$*.log || true
+
+$(BANK_PAIR)/3_place.v $(BANK_PAIR)/3_place.def: $(BANK_PAIR)/3_place.odb

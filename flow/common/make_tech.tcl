@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] tech_files.tcl]
 file mkdir [file join $tech_dir lib]
 
 foreach corner $tech_corners {
-  set sources [concat [dict get $tech_lib_sources $corner] $tech_macro_lib_sources]
-  foreach source $sources copy [dict get $tech_libs $corner] {
+  set corner_sources [concat [dict get $tech_lib_sources $corner] $tech_macro_lib_sources]
+  foreach source $corner_sources copy [dict get $tech_libs $corner] {
     foreach vt $tech_barred_vts {
       if {[string match *_${vt}_* [file tail $source]]} {
         error "barred threshold voltage $vt in $source"

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] tech_files.tcl]
 
 # LEF
-read_lef $tech_lef
-foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
-  read_lef $lef
+# A stage that starts from a saved database has its LEF already.
+if {[llength [[ord::get_db] getLibs]] == 0} {
+  read_lef $tech_lef
+  foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
+    read_lef $lef
+  }
 }
 
 # LIBERTY

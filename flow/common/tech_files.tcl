@@ -35,18 +35,18 @@ foreach macro $tech_macros {
 set tech_lib_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set tech_lib_sources [dict create]
 foreach corner $tech_corners {
-  set sources {}
+  set corner_sources {}
   foreach vt $tech_vts {
     dict for {family date} $tech_lib_families {
       set name asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib
       if {$family eq "SEQ"} {
-        lappend sources [file join $kit_lib_dir $name]
+        lappend corner_sources [file join $kit_lib_dir $name]
       } else {
-        lappend sources [file join $kit_lib_dir $name.gz]
+        lappend corner_sources [file join $kit_lib_dir $name.gz]
       }
     }
   }
-  dict set tech_lib_sources $corner $sources
+  dict set tech_lib_sources $corner $corner_sources
 }
 
 # The SRAM has a typical view only, which stands for every corner. It is read
@@ -59,11 +59,11 @@ foreach macro $tech_macros {
 # Run-time copies, unpacked, under build/tech/lib
 set tech_libs [dict create]
 foreach corner $tech_corners {
-  set copies {}
+  set corner_copies {}
   foreach source [concat [dict get $tech_lib_sources $corner] $tech_macro_lib_sources] {
-    lappend copies [file join $tech_dir lib [file rootname [file tail [string map {.gz ""} $source]]].lib]
+    lappend corner_copies [file join $tech_dir lib [file rootname [file tail [string map {.gz ""} $source]]].lib]
   }
-  dict set tech_libs $corner $copies
+  dict set tech_libs $corner $corner_copies
 }
 
 # CELLS
@@ -85,9 +85,8 @@ set tech_clock_gate ICGx1_ASAP7_75t_R
 # have no scan twin, so every flop must come out as DFFHQN for the scan swap.
 set tech_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
-# Synthesis also keeps off scan flops, which the scan step swaps in, and clock
-# gates, which only the clock gate wrapper instantiates.
-set tech_synth_dont_use [concat $tech_dont_use {SDF* ICG*}]
+# Synthesis also keeps off scan flops, which the scan step swaps in.
+set tech_synth_dont_use [concat $tech_dont_use {SDF*}]
 
 # WIRES
 set tech_rc_script [file join $kit_dir setRC.tcl]

@@ -1,0 +1,106 @@
+source flow/bank_pair/setup.tcl
+source flow/common/stage.tcl
+source flow/common/tech.tcl
+
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# The core holds the cells and SRAMs at the starting utilization, counted
+# with the scan flops that the next stage swaps in.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+set cell_area 0.0
+set sram_area 0.0
+set scan_growth 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set scan_growth [expr {$scan_growth + [master_area SDFHx${size}_ASAP7_75t_$vt] - $area}]
+    incr flops
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $tech_site]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area [expr {($cell_area + $scan_growth + $sram_area) / $core_utilization}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $height / $site_width))}]
+set width [expr {$sites * $site_width}]
+
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), SRAMs %.0f um2" \
+  $cell_area $scan_growth $flops $sram_area]
+puts [format "floorplan: core %.2f x %.2f um (%d rows of %d sites), utilization %.1f%%" \
+  $width $height $rows $sites [expr {100.0 * ($cell_area + $scan_growth + $sram_area) / ($width * $height)}]]
+
+initialize_floorplan -site $tech_site -rows $rows -sites $sites -core_space $core_margin
+source $tech_tracks_script
+align_tracks
+stage_constraints
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# SRAMS
+# One column on the east edge, in R0, so the pins on their west side face the
+# logic. Bank 0 is to the north, and within a bank the SRAM of row[8] = 0
+# comes first. Each SRAM is centred in its quarter of the core height.
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  $inst getName
+}]]
+if {[llength $srams] != 4} {
+  error "floorplan: expected 4 instances of $sram_master, found [llength $srams]"
+}
+
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set quarter [expr {($core_top - $core_bottom) / 4.0}]
+set sram_x [expr {$core_right - $sram_width}]
+
+foreach name $srams index {0 1 2 3} {
+  set centre [expr {$core_top - ($index + 0.5) * $quarter}]
+  set sram_y [expr {$core_bottom + round(($centre - $sram_height / 2.0 - $core_bottom) / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "floorplan: %s at (%.3f, %.3f) R0" $name $sram_x $sram_y]
+}
+
+# TAPS AND KEEP-OUTS
+# Rows are cut back by the halo around each SRAM, which keeps cells off its
+# pin edge and its ends.
+tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# PINS
+source flow/bank_pair/pins.tcl
+
+# POWER GRID
+source flow/bank_pair/pdn.tcl
+
+stage_report 1_floorplan
+stage_save 1_floorplan

@@ -1,0 +1,25 @@
+source flow/bank_pair/setup.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+stage_load 2_scan
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+scan_stitch_chains $scan_chains $scan_input $scan_output
+
+# REPAIR
+# scan_en and rst_n reach every flop, so their trees are built here.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 3_place
+stage_save 3_place
+write_verilog [file join $build_dir 3_place.v]
