@@ -121,32 +121,35 @@ module bank
   );
 
   // GRANTED REQUEST
+  // Byte enables and operands are taken from the round-robin winner. A grant
+  // that is not the winner is a forwarded load, which uses neither, so the
+  // wide select stays off the forwarding compares.
   logic [ROW_W-1:0]      winner_row;
+  logic [BE_W-1:0]       winner_be;
+  logic [REQ_DATA_W-1:0] winner_data;
   logic                  winner_needs_port;
   logic                  winner_full_store;
   logic [ROW_W-1:0]      grant_row;
   logic [OP_W-1:0]       grant_op;
-  logic [BE_W-1:0]       grant_be;
-  logic [REQ_DATA_W-1:0] grant_data;
   logic [TAG_W-1:0]      grant_tag;
   logic [PORT_W-1:0]     grant_port;
 
   always_comb begin
-    winner_row = '0;
-    grant_row  = '0;
-    grant_op   = '0;
-    grant_be   = '0;
-    grant_data = '0;
-    grant_tag  = '0;
-    grant_port = '0;
+    winner_row  = '0;
+    winner_be   = '0;
+    winner_data = '0;
+    grant_row   = '0;
+    grant_op    = '0;
+    grant_tag   = '0;
+    grant_port  = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      winner_row = winner_row | ({ROW_W{winner[p]}} & head_row[p]);
-      grant_row  = grant_row | ({ROW_W{grant[p]}} & head_row[p]);
-      grant_op   = grant_op | ({OP_W{grant[p]}} & head_op[p]);
-      grant_be   = grant_be | ({BE_W{grant[p]}} & head_be[p]);
-      grant_data = grant_data | ({REQ_DATA_W{grant[p]}} & head_data[p]);
-      grant_tag  = grant_tag | ({TAG_W{grant[p]}} & head_tag[p]);
-      grant_port = grant_port | ({PORT_W{grant[p]}} & PORT_W'(p));
+      winner_row  = winner_row | ({ROW_W{winner[p]}} & head_row[p]);
+      winner_be   = winner_be | ({BE_W{winner[p]}} & head_be[p]);
+      winner_data = winner_data | ({REQ_DATA_W{winner[p]}} & head_data[p]);
+      grant_row   = grant_row | ({ROW_W{grant[p]}} & head_row[p]);
+      grant_op    = grant_op | ({OP_W{grant[p]}} & head_op[p]);
+      grant_tag   = grant_tag | ({TAG_W{grant[p]}} & head_tag[p]);
+      grant_port  = grant_port | ({PORT_W{grant[p]}} & PORT_W'(p));
     end
   end
 
@@ -168,7 +171,7 @@ module bank
   assign s0_access  = room && winner_needs_port && !port_busy;
   assign sram_addr  = port_busy ? s2_row[ROW_W-2:0] : winner_row[ROW_W-2:0];
   assign sram_we    = port_busy || winner_full_store;
-  assign sram_wdata = port_busy ? s2_result : grant_data[W-1:0];
+  assign sram_wdata = port_busy ? s2_result : winner_data[W-1:0];
   assign sram_ce[0] = port_busy ? !s2_row[ROW_W-1] : (s0_access && !winner_row[ROW_W-1]);
   assign sram_ce[1] = port_busy ? s2_row[ROW_W-1] : (s0_access && winner_row[ROW_W-1]);
 
@@ -207,8 +210,8 @@ module bank
     s1_read <= |(grant & head_read);
     s1_row  <= grant_row;
     s1_op   <= grant_op;
-    s1_be   <= grant_be;
-    s1_data <= grant_data;
+    s1_be   <= winner_be;
+    s1_data <= winner_data;
     s1_tag  <= grant_tag;
     s1_port <= grant_port;
   end
