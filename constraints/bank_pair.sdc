@@ -94,6 +94,13 @@ if {$mode eq "func"} {
 set_input_delay {*}$clk_ref -min 30 $scan_inputs
 set_output_delay {*}$clk_ref -min 0 $scan_outputs
 
+if {$mode eq "func" && $scan_en_free} {
+  # Layout flow only: scan_en is static in func mode and is timed at the
+  # shift period in shift mode, so its setup at 1111 ps would spend repair on
+  # a path that no sign-off mode has. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # RING PORTS ON RING_CLK
 # Each node's frame register drives the next partition's node over the top's
 # channels, so 2 ns of the ring period are left to that wire. The ring reset

@@ -23,3 +23,8 @@ estimate_parasitics -placement
 stage_report 3_place
 stage_save 3_place
 write_verilog [file join $build_dir 3_place.v]
+
+# CONGESTION
+# A global route of the placed cells, for its overflow only; the database is
+# saved before it.
+global_route -allow_congestion -verbose

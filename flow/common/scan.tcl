@@ -46,22 +46,53 @@ proc scan_swap_flops {enable_port} {
 # one chain a band from south to north, and each band is walked as a snake
 # over strips four rows high. A chain starts at its scan input and its last
 # QN drives the scan output in place of the tie cell of the RTL.
+# The second stage of a synchronizer follows its first stage in the chain, so
+# that the first stage feeds nothing but the second.
 proc scan_stitch_chains {chains in_port out_port} {
   set block [ord::get_db_block]
   set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
   set flops {}
+  set second_stages {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match *.stage2* $name]} {
+      dict set second_stages $name $inst
+      continue
+    }
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
   set flops [lsort -integer -index 2 $flops]
-  set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+  set per_band [expr {int(ceil(double([llength $flops]) / $chains))}]
 
+  set order {}
+  for {set band 0} {$band < $chains} {incr band} {
+    set members [lrange $flops [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
+    foreach flop [lsort -command [list scan_snake_order $strip] $members] {
+      set inst [lindex $flop 0]
+      lappend order $inst
+      set twin [string map {.stage1 .stage2} [$inst getName]]
+      if {[string match *.stage1* [$inst getName]] && [dict exists $second_stages $twin]} {
+        lappend order [dict get $second_stages $twin]
+        dict unset second_stages $twin
+      }
+    }
+  }
+  if {[dict size $second_stages]} {
+    error "scan: second stages without a first stage: [dict keys $second_stages]"
+  }
+
+  set per_chain [expr {int(ceil(double([llength $order]) / $chains))}]
+  set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set ordered [lsort -command [list scan_snake_order $strip] $band]
+    set end [expr {min($start + $per_chain, [llength $order])}]
+    if {$end < [llength $order] && [string match *.stage2* [[lindex $order $end] getName]]} {
+      incr end
+    }
+    set members [lrange $order $start [expr {$end - 1}]]
+    set start $end
 
     set in_term [$block findBTerm "$in_port\[$chain\]"]
     set previous [$in_term getNet]
@@ -69,8 +100,7 @@ proc scan_stitch_chains {chains in_port out_port} {
       set previous [odb::dbNet_create $block "$in_port\[$chain\]"]
       $in_term connect $previous
     }
-    foreach flop $ordered {
-      set inst [lindex $flop 0]
+    foreach inst $members {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]
@@ -98,7 +128,7 @@ proc scan_stitch_chains {chains in_port out_port} {
       }
     }
     $out_term connect $previous
-    puts "scan: chain $chain has [llength $ordered] flops"
+    puts "scan: chain $chain has [llength $members] flops"
   }
 }
 
