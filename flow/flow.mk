@@ -67,3 +67,33 @@ $(BANK_PAIR)/%.odb: $(BANK_PAIR)/%.sha
 	grep -E '^(floorplan|scan):' $(BANK_PAIR)/$*.log || true
 
 $(BANK_PAIR)/3_place.v $(BANK_PAIR)/3_place.def: $(BANK_PAIR)/3_place.odb
+
+# PROJECT CHECKS
+OPENROAD ?= openroad
+CHECK_RUN = $(OPENROAD) -no_splash -threads 4 -exit
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: check-bank_pair test-checks
+check-bank_pair: $(BANK_PAIR)/3_place.odb
+	CHECK_SETUP=flow/bank_pair/setup.tcl CHECK_START_DEF=$(BANK_PAIR)/2_scan.def \
+	  CHECK_DEF=$(BANK_PAIR)/3_place.def $(CHECK_RUN) scripts/check_floorplan.tcl \
+	  > $(BANK_PAIR)/floorplan_check.txt 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(BANK_PAIR)/floorplan_check.txt; exit $$status
+	VT_DEF=$(BANK_PAIR)/3_place.def VT_REPORT=$(BANK_PAIR)/vt_report.txt \
+	  $(CHECK_RUN) scripts/vt_report.tcl > $(BANK_PAIR)/vt_report.log 2>&1; status=$$?; \
+	  cat $(BANK_PAIR)/vt_report.txt; tail -1 $(BANK_PAIR)/vt_report.log; exit $$status
+
+# Each check must fail on a layout that breaks its rule: one SRAM turned to
+# MX, and one inverter moved to SLVT.
+test-checks: $(BANK_PAIR)/3_place.odb
+	mkdir -p $(CHECKS_DIR)
+	sed '0,/fakeram_256x64 + FIXED \(.*\) N ;/s//fakeram_256x64 + FIXED \1 FS ;/' \
+	  $(BANK_PAIR)/3_place.def > $(CHECKS_DIR)/sram_mx.def
+	if CHECK_SETUP=flow/bank_pair/setup.tcl CHECK_START_DEF=$(BANK_PAIR)/2_scan.def \
+	  CHECK_DEF=$(CHECKS_DIR)/sram_mx.def $(CHECK_RUN) scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/sram_mx.log 2>&1; then echo "floorplan check passed a flipped SRAM"; exit 1; fi
+	grep 'FAIL .* is in R0 (MX)' $(CHECKS_DIR)/sram_mx.log
+	sed '0,/ INVx2_ASAP7_75t_R / s// INVx2_ASAP7_75t_SL /' $(BANK_PAIR)/3_place.def > $(CHECKS_DIR)/slvt.def
+	if VT_DEF=$(CHECKS_DIR)/slvt.def VT_REPORT=$(CHECKS_DIR)/slvt.txt $(CHECK_RUN) scripts/vt_report.tcl \
+	  > $(CHECKS_DIR)/slvt.log 2>&1; then echo "Vt report passed an SLVT cell"; exit 1; fi
+	grep '^FAIL 1 instances' $(CHECKS_DIR)/slvt.log
+	@echo "test-checks: each check failed on its bad layout"

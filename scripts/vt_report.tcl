@@ -1,0 +1,64 @@
+# openroad -exit scripts/vt_report.tcl, with VT_DEF (a layout) and VT_REPORT
+# (the table to write) set. Fails on any SLVT or SRAM-Vt instance.
+
+source flow/common/tech_files.tcl
+
+# Every Vt of the kit is read here, the barred ones too, so that a barred
+# instance in the layout is found and counted rather than left unresolved.
+set vt_classes {R RVT L LVT SL SLVT SRAM SRAM-Vt}
+read_lef $tech_lef
+foreach tag [dict keys $vt_classes] {
+  read_lef [file join $kit_lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach lef $tech_macro_lefs {
+  read_lef $lef
+}
+read_def $::env(VT_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create]
+set areas [dict create]
+foreach class [concat [dict values $vt_classes] macro] {
+  dict set counts $class 0
+  dict set areas $class 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set class macro
+  } elseif {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> tag] && [dict exists $vt_classes $tag]} {
+    set class [dict get $vt_classes $tag]
+  } else {
+    error "vt report: [$inst getName] has master [$master getName] of no known class"
+  }
+  dict incr counts $class
+  dict set areas $class [expr {[dict get $areas $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set cell_area 0.0
+foreach class [dict values $vt_classes] {
+  set cell_area [expr {$cell_area + [dict get $areas $class]}]
+}
+
+set report [open $::env(VT_REPORT) w]
+puts $report "Vt report of [$block getName] ([file tail $::env(VT_DEF)])"
+puts $report ""
+puts $report [format "%-10s %10s %12s %8s" class instances area_um2 "cells_%"]
+foreach class [concat [dict values $vt_classes] macro] {
+  set share [expr {$class eq "macro" || $cell_area == 0 ? "-" : [format %.1f [expr {100.0 * [dict get $areas $class] / $cell_area}]]}]
+  puts $report [format "%-10s %10d %12.1f %8s" $class [dict get $counts $class] [dict get $areas $class] $share]
+}
+close $report
+
+set fh [open $::env(VT_REPORT)]
+puts [read $fh]
+close $fh
+
+set barred [expr {[dict get $counts SLVT] + [dict get $counts SRAM-Vt]}]
+if {$barred > 0} {
+  puts "FAIL $barred instances of a barred Vt (SLVT or SRAM-Vt)"
+  exit 1
+}
+puts "PASS no SLVT or SRAM-Vt instance"
+exit 0
