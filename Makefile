@@ -1,7 +1,7 @@
 .DEFAULT_GOAL := all
 
-include tools/tools.mk
 include flow/flow.mk
+include tools/tools.mk
 
 .PHONY: all
 all: bank_pair-place
