@@ -34,11 +34,12 @@ if {$mode eq "func"} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a typical view only, so its delays and checks get 10%.
+# The SRAM has a typical view only, so its delays get 10% either way and its
+# setup and hold checks 10% more.
 set sram_cells [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
-set_timing_derate -cell_check -early 0.90 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
 set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # CASE ANALYSIS
@@ -54,7 +55,7 @@ if {$mode eq "shift"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # SPINE AND RESPONSE PORTS ON CLK
@@ -72,7 +73,7 @@ if {$mode eq "func"} {
   set_input_delay {*}$clk_ref -max 450 $spine_fields
   set_input_delay {*}$clk_ref -max 600 $spine_valid
   set_input_delay {*}$clk_ref -max 450 $top_registers
-  set_output_delay {*}$clk_ref -max 450 $response_ports
+  set_output_delay {*}$clk_ref -max 500 $response_ports
   set_output_delay {*}$clk_ref -max 650 $credit_return
 } else {
   set_input_delay {*}$clk_ref -max 2000 [concat $spine_fields $spine_valid $top_registers]
