@@ -72,7 +72,7 @@ set credit_return [get_ports {req_credit*}]
 if {$mode eq "func"} {
   set_input_delay {*}$clk_ref -max 450 $spine_fields
   set_input_delay {*}$clk_ref -max 600 $spine_valid
-  set_input_delay {*}$clk_ref -max 450 $top_registers
+  set_input_delay {*}$clk_ref -max 500 $top_registers
   set_output_delay {*}$clk_ref -max 500 $response_ports
   set_output_delay {*}$clk_ref -max 650 $credit_return
 } else {
