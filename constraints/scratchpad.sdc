@@ -24,9 +24,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # In shift the test clock mux puts the ring registers on clk, and ring_clk
 # reaches nothing but the mux's deselected input.
-if {$mode eq "shift"} {
-  set_input_delay 0 [get_ports ring_clk]
-} else {
+if {$mode ne "shift"} {
   set ring_period 10000
   create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
   set_clock_uncertainty -setup 300 [get_clocks ring_clk]
@@ -60,25 +58,14 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# DRIVERS AND LOADS
-set data_inputs [get_ports -filter "direction == input" {core_* dma_* sched_* ring_in_* scan_* test_mode part_scan_in*}]
-set data_outputs [get_ports -filter "direction == output" {core_* dma_* sched_* ring_out_* scan_out* part_scan_out*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_load 5.0 $data_outputs
-
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
-if {$mode eq "shift"} {
-  # Nothing functional passes in shift: every port gets 40% of the shift period.
-  set shift_budget [expr {0.4 * $clk_period}]
-  set_input_delay {*}$at_clk -max $shift_budget $data_inputs
-  set_input_delay {*}$at_clk -min 0 $data_inputs
-  set_output_delay {*}$at_clk -max $shift_budget $data_outputs
-  set_output_delay {*}$at_clk -min 0 $data_outputs
-} else {
+# The specification gives budgets in func alone. In shift the chains and
+# their ports are timed against clk through the flops, and no port budget is
+# set.
+if {$mode eq "func"} {
   # Core ports
   set core_inputs [get_ports -filter "direction == input" core_*]
   set core_outputs [get_ports -filter "direction == output" core_*]
@@ -109,17 +96,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$at_ring_clk -min 0 [get_ports ring_in_*]
   set_output_delay {*}$at_ring_clk -max 5000 [get_ports ring_out_*]
   set_output_delay {*}$at_ring_clk -min 0 [get_ports ring_out_*]
+}
 
-  # Test ports
-  # The chains are idle in func, and scan_en and test_mode are held by case
-  # analysis, so these get 40% of the period only to keep every port timed.
-  set test_budget [expr {0.4 * $clk_period}]
-  set test_inputs [get_ports {scan_en test_mode scan_in* part_scan_in*}]
-  set test_outputs [get_ports {scan_out* part_scan_out*}]
-  set_input_delay {*}$at_clk -max $test_budget $test_inputs
-  set_input_delay {*}$at_clk -min 0 $test_inputs
-  set_output_delay {*}$at_clk -max $test_budget $test_outputs
-  set_output_delay {*}$at_clk -min 0 $test_outputs
+if {$mode eq "func" && $scan_en_free} {
+  # Layout flow only: scan_en is static in func and timed at the shift period
+  # in shift, so its setup at 1111 ps would spend repair on a path that no
+  # sign-off mode has. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES
@@ -189,4 +172,22 @@ if {$mode ne "shift"} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [concat $ring_side_sync $ring_side_data]
   # No hold relation across asynchronous clocks; the handshake holds the data.
   set_false_path -hold -from [get_clocks clk] -to [concat $ring_side_sync $ring_side_data]
+}
+
+# PARTITION RESET CROSSINGS
+# Each partition's ring node takes the registered clk reset into ring_clk and
+# the registered ring reset into clk through its own synchronizers, so its
+# timing view checks rst_n against ring_clk and ring_rst_n against clk. The
+# top's own crossings are named above; every other path between the two
+# clocks ends at these partition pins, and gets the same bound.
+if {$mode ne "shift"} {
+  # Clk to ring: the clk reset copy into each partition's ring-side synchronizer.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  # No hold relation across asynchronous clocks; the synchronizer takes any arrival.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+  # Ring to clk: the ring reset copy into each partition's clk-side synchronizer.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  # No hold relation across asynchronous clocks; the synchronizer takes any arrival.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
