@@ -1,0 +1,31 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CELL ROWS AND MESH
+# Rails on M1 and M2 feed M5 straps in the strips and channels. The mesh is
+# M8 across and M9 up, and its M9 straps are the block's supply pins. M6 and
+# M7 carry no supply, because the spine needs them over the partitions.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The stacks from M5 through M6 and M7 keep their cuts 78 nm apart, and those
+# from M8 to M9 114 nm, because the default via arrays break the deck's V6 and
+# V8 spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The partitions' M5 straps are their supply pins; the mesh joins them from M8.
+define_pdn_grid -name partition -macro -cells {bank_pair} -grid_over_boundary
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+
+pdngen

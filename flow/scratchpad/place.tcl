@@ -1,0 +1,34 @@
+source flow/scratchpad/setup.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/scratchpad/scan_top.tcl
+
+read_db [file join $build_dir 2_scan.odb]
+source flow/common/tech.tcl
+read_liberty [file join $abstract_dir bank_pair_SS.lib]
+stage_constraints
+
+source flow/scratchpad/regions.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+scan_stitch_top $scan_chains $scan_input $scan_output
+
+# REPAIR
+# Every port that switches gets its own buffer. scan_en, rst_n's copy and the
+# spine fields reach thousands of pins, so their trees are built here.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 3_place
+stage_save 3_place
+write_verilog [file join $build_dir 3_place.v]
