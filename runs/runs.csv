@@ -3,3 +3,7 @@ bank_pair_place_1,bank_pair,154f720,3_place,-22.0,-46.0,33.8,,,9979,55,28409,fir
 bank_pair_place_2,bank_pair,154f720,3_place,29.1,0.0,37.7,0,,9742,55,28409,scan_en setup left to shift mode; synchronizer stages kept together on chains
 bank_pair_place_3,bank_pair,ce15ce6,3_place,-14.8,-36.7,35.6,0,,9756,55,27229,new RTL; worst path queue head to SRAM write data
 bank_pair_place_4,bank_pair,ce15ce6,3_place,-20.4,-39.5,35.5,0,,9737,55,27368,port budgets from the stage table; clock ports driven
+scratchpad_place_1,scratchpad,uncommitted,3_place,-1020.5,-724891,16.4,,,16608,,123168,first top placement on the placed partition abstract; scan chain 7 on clk ports
+scratchpad_place_2,scratchpad,uncommitted,3_place,-4359.5,-6856109,29.1,,,27977,,,west strip region holding the flops of port stages and merges; legalization tore the logic away
+scratchpad_place_3,scratchpad,uncommitted,3_place,-778.4,-208766,8.4,,,15828,,118120,region dropped; reset synchronizer held beside rst_n; ring chain ports on ring_clk
+scratchpad_groute_3,scratchpad,uncommitted,4_groute,-748.2,-425899,15.2,109028,,15828,,118120,global route of place 3; row channel over column 0 at 512%
