@@ -58,14 +58,27 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# DRIVERS AND LOADS
+set data_inputs [get_ports -filter "direction == input" {core_* dma_* sched_* ring_in_* scan_* test_mode part_scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {core_* dma_* sched_* ring_out_* scan_out* part_scan_out*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_load 5.0 $data_outputs
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
-# The specification gives budgets in func alone. In shift the chains and
-# their ports are timed against clk through the flops, and no port budget is
-# set.
-if {$mode eq "func"} {
+if {$mode eq "shift"} {
+  # Nothing functional passes in shift: every port gets 40% of the shift
+  # period. ring_clk reaches only the mux's deselected input.
+  set shift_budget [expr {0.4 * $clk_period}]
+  set shift_inputs [concat $data_inputs [get_ports ring_clk]]
+  set_input_delay {*}$at_clk -max $shift_budget $shift_inputs
+  set_input_delay {*}$at_clk -min 0 $shift_inputs
+  set_output_delay {*}$at_clk -max $shift_budget $data_outputs
+  set_output_delay {*}$at_clk -min 0 $data_outputs
+} else {
   # Core ports
   set core_inputs [get_ports -filter "direction == input" core_*]
   set core_outputs [get_ports -filter "direction == output" core_*]
@@ -96,6 +109,25 @@ if {$mode eq "func"} {
   set_input_delay {*}$at_ring_clk -min 0 [get_ports ring_in_*]
   set_output_delay {*}$at_ring_clk -max 5000 [get_ports ring_out_*]
   set_output_delay {*}$at_ring_clk -min 0 [get_ports ring_out_*]
+
+  # Test ports
+  # The chains are idle in func, and scan_en and test_mode are held by case
+  # analysis, so these get 40% of the period only to keep every port timed.
+  # The top's last chain holds the ring registers alone, so its ports go with
+  # ring_clk.
+  set test_budget [expr {0.4 * $clk_period}]
+  set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] part_scan_in*}]
+  set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] part_scan_out*}]
+  set_input_delay {*}$at_clk -max $test_budget $test_inputs
+  set_input_delay {*}$at_clk -min 0 $test_inputs
+  set_output_delay {*}$at_clk -max $test_budget $test_outputs
+  set_output_delay {*}$at_clk -min 0 $test_outputs
+
+  set ring_test_budget [expr {0.4 * $ring_period}]
+  set_input_delay {*}$at_ring_clk -max $ring_test_budget [get_ports {scan_in[7]}]
+  set_input_delay {*}$at_ring_clk -min 0 [get_ports {scan_in[7]}]
+  set_output_delay {*}$at_ring_clk -max $ring_test_budget [get_ports {scan_out[7]}]
+  set_output_delay {*}$at_ring_clk -min 0 [get_ports {scan_out[7]}]
 }
 
 if {$mode eq "func" && $scan_en_free} {
