@@ -108,6 +108,19 @@ column (47.9, 322.6), where spine and response repeater chains run
 horizontally on M2 to M5 beside the partitions. At the west strip's
 mid-height 3,476 nets cross on 3,010 vertical tracks of M3, M5 and M7.
 
+Early sign-off
+--------------
+
+The early run on the place 3 DEF, with ``constraints/scratchpad.sdc`` in
+func and shift and the partition's abstract and views as its macro, passed
+lock, placement (taps), constrained, exceptions and sdc (SIGNOFF PARTIAL).
+The sdc check passes only once the configuration lists a driver
+(``BUFx4_ASAP7_75t_R``) and a 5 fF load for every port, the test ports'
+budgets in func (0.444 ns, 4 ns for the ring chain) and every port's
+budget in shift (2 ns), none of which the limits give. The run used a
+configuration outside the repository, since ``signoff/scratchpad.toml`` does
+not exist yet.
+
 Not checked
 -----------
 
