@@ -64,7 +64,7 @@ $(BANK_PAIR)/3_place.sha: $(BANK_PAIR)/2_scan.odb $(BANK_PAIR_COMMON) flow/bank_
 $(BANK_PAIR)/%.odb: $(BANK_PAIR)/%.sha
 	$(LAYOUT) -log $(BANK_PAIR)/$*.log flow/bank_pair/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
 	  || (tail -20 $(BANK_PAIR)/$*.log; exit 1)
-	grep -E '^(floorplan|scan):' $(BANK_PAIR)/$*.log || true
+	grep -E "^(floorplan|scan|clock):" $(BANK_PAIR)/$*.log || true
 
 $(BANK_PAIR)/3_place.v $(BANK_PAIR)/3_place.def: $(BANK_PAIR)/3_place.odb
 
@@ -97,3 +97,13 @@ test-checks: $(BANK_PAIR)/3_place.odb
 	  > $(CHECKS_DIR)/slvt.log 2>&1; then echo "Vt report passed an SLVT cell"; exit 1; fi
 	grep '^FAIL 1 instances' $(CHECKS_DIR)/slvt.log
 	@echo "test-checks: each check failed on its bad layout"
+
+# CLOCK TREE
+.PHONY: bank_pair-clock
+bank_pair-clock: $(BANK_PAIR)/4_clock.odb
+
+$(BANK_PAIR)/4_clock.sha: $(BANK_PAIR)/3_place.odb $(BANK_PAIR_COMMON) flow/bank_pair/clock.tcl \
+  flow/common/scan.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/4_clock.v $(BANK_PAIR)/4_clock.def: $(BANK_PAIR)/4_clock.odb

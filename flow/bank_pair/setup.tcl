@@ -40,3 +40,11 @@ set clock_layers M4-M5
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 5

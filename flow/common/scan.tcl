@@ -141,3 +141,104 @@ proc scan_snake_order {strip a b} {
   set order [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
   expr {$strip_a % 2 ? -$order : $order}
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# After the clock tree each chain keeps its flops and its ends, but flops on
+# one leaf net of the tree are brought together, in the order in which the
+# chain first meets each leaf. Neighbours on one leaf see no skew, so shift
+# needs hold buffers only where the chain passes from one leaf to the next. A
+# synchronizer's second stage stays behind its first.
+proc scan_reorder_by_clock {chains in_port out_port} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [scan_chain_members [[$block findBTerm "$in_port\[$chain\]"] getNet] $out_port]
+    set head_net [[[lindex $members 0] findITerm SI] getNet]
+
+    set groups [dict create]
+    set follower [dict create]
+    foreach inst $members {
+      set name [$inst getName]
+      if {[string match *.stage2* $name]} {
+        dict set follower [string map {.stage2 .stage1} $name] $inst
+        continue
+      }
+      dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set order {}
+    foreach inst [concat {*}[dict values $groups]] {
+      lappend order $inst
+      if {[dict exists $follower [$inst getName]]} {
+        lappend order [dict get $follower [$inst getName]]
+      }
+    }
+
+    set previous $head_net
+    foreach inst $order {
+      set scan_in [$inst findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    set out_net [[$block findBTerm "$out_port\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      set out_term [$block findBTerm "$out_port\[$chain\]"]
+      $out_term disconnect
+      $out_term connect $previous
+    } else {
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $previous
+    }
+    puts "scan: chain $chain reordered over [dict size $groups] clock leaves"
+  }
+}
+
+# Flops of a chain in order, from the net of its scan input, across the
+# buffers and inverters that repair put on the way.
+proc scan_chain_members {net out_port} {
+  set members {}
+  while {1} {
+    set next [scan_chain_next $net $out_port]
+    if {$next eq "port"} {
+      return $members
+    }
+    if {$next eq ""} {
+      error "scan: chain breaks after [llength $members] flops"
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+proc scan_chain_next {net out_port} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match $out_port* [$bterm getName]]} {
+        return port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}

@@ -9,7 +9,8 @@ proc stage_constraints {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-proc stage_load {previous} {
+proc stage_load {previous {corners SS}} {
+  set ::tech_stage_corners $corners
   read_db [file join $::build_dir $previous.odb]
   uplevel #0 {source flow/common/tech.tcl}
   stage_constraints

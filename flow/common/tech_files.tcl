@@ -83,7 +83,9 @@ set tech_clock_gate ICGx1_ASAP7_75t_R
 # DONT USE
 # The xp and x1p sizes have poor pin access and crowd M2. DFFHQx4 and DFFLQx4
 # have no scan twin, so every flop must come out as DFFHQN for the scan swap.
-set tech_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# The DC clock gates need about twice the enable setup of the plain ones
+# (ICGx8DC 122 ps at SS), which late enables such as a queue write cannot give.
+set tech_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*DC_*}
 
 # Synthesis also keeps off scan flops, which the scan step swaps in.
 set tech_synth_dont_use [concat $tech_dont_use {SDF*}]
