@@ -12,13 +12,15 @@ EQUIVALENCE = eqcheck
 # loses them too; scan_en is held at 0, so the swapped flops act as plain ones.
 # eqcheck refuses links and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below.
-EQ_DIR = $(realpath $(BUILD))/bank_pair/eqcheck
+# EQ_STAGE names the layout stage whose netlist is proved.
+EQ_STAGE ?= 3_place
+EQ_DIR = $(realpath $(BUILD))/bank_pair/eqcheck_$(EQ_STAGE)
 
 .PHONY: eqcheck-bank_pair
-eqcheck-bank_pair: $(BUILD)/bank_pair/3_place.v $(BUILD)/bank_pair/synth.v
+eqcheck-bank_pair: $(BUILD)/bank_pair/$(EQ_STAGE).v $(BUILD)/bank_pair/synth.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bank_pair $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(BANK_PAIR_RTL)
-	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/3_place.v bank_pair scan_out $(EQ_DIR)/in/placed.v
+	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/$(EQ_STAGE).v bank_pair scan_out $(EQ_DIR)/in/placed.v
 	tclsh tools/eqcheck_job.tcl $(EQ_DIR)/job.yaml $(realpath $(BUILD))/bank_pair/synth_stages $(SS_LIBS)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
