@@ -109,8 +109,8 @@ width follows from the area.
      - Value
      - Note
    * - standard cells
-     - 5,479 um2
-     - synthesis at ``REQ_DEPTH`` 4, 27,229 cells
+     - 5,480 um2
+     - synthesis at ``REQ_DEPTH`` 4, 27,368 cells
    * - scan growth
      - 965 um2
      - 13,234 flops, DFFHQNx1 to SDFHx1 (0.0729 um2 each)
@@ -118,7 +118,7 @@ width follows from the area.
      - 2,809 um2
      - four of 16.72 x 42.0 um
    * - core at 52%
-     - 17,794 um2
+     - 17,796 um2
      - 
    * - core
      - 57.40 x 310.23 um

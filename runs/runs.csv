@@ -7,3 +7,8 @@ scratchpad_place_1,scratchpad,uncommitted,3_place,-1020.5,-724891,16.4,,,16608,,
 scratchpad_place_2,scratchpad,uncommitted,3_place,-4359.5,-6856109,29.1,,,27977,,,west strip region holding the flops of port stages and merges; legalization tore the logic away
 scratchpad_place_3,scratchpad,uncommitted,3_place,-778.4,-208766,8.4,,,15828,,118120,region dropped; reset synchronizer held beside rst_n; ring chain ports on ring_clk
 scratchpad_groute_3,scratchpad,uncommitted,4_groute,-748.2,-425899,15.2,109028,,15828,,118120,global route of place 3; row channel over column 0 at 512%
+bank_pair_place_5,bank_pair,ce15ce6,3_place,-23.9,-54.7,34.3,0,,9737,55,27368,DC clock gates barred
+bank_pair_clock_1,bank_pair,ce15ce6,4_clock,-54.0,-364.9,-2.0,,,10777,61,27368,first tree; hold repair stopped at 7307 buffers
+bank_pair_clock_2,bank_pair,ce15ce6,4_clock,-46.0,-178.4,5.1,,,11103,62,27368,leaf slew aim 60 ps; 12006 hold buffers
+bank_pair_clock_3,bank_pair,ce15ce6,4_clock,-38.4,-232.3,7.2,,,10114,57,27368,chains regrouped by clock leaf; 342 hold buffers
+bank_pair_clock_4,bank_pair,ce15ce6,4_clock,5.7,0.0,5.2,,,10046,56,27368,clock gates copied and DC gates barred; 292 hold buffers
