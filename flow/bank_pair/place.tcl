@@ -19,6 +19,20 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# CHECKS
+# The stage fails on an unconstrained or unclocked end, a loop, or a supply
+# net that is not joined up.
+with_output_to_variable setup_report {check_setup -verbose}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  error "place: check_setup is not clean"
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "place: supply net $net is not joined up"
+  }
+}
+
 estimate_parasitics -placement
 stage_report 3_place
 stage_save 3_place
