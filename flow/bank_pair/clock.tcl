@@ -98,3 +98,6 @@ estimate_parasitics -placement
 stage_report 4_clock
 stage_save 4_clock
 write_verilog [file join $build_dir 4_clock.v]
+
+# CONGESTION
+global_route -allow_congestion -verbose
