@@ -63,3 +63,45 @@ SRAM column (one OA331x1 took 176 ps). The S2 atomic loop and the spine
 inputs have 190 ps or more to spare.
 
 Clock tree, routing and hold at FF were not run.
+
+Place 5
+-------
+
+With the DC clock gates barred (see the clock tree record) the placement
+reads -23.9 ps and -54.7 ps TNS. The arbiter's cone now shows in more ends,
+all in one bank and all from the queue heads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Slack (ps)
+     - Levels
+     - Paths
+     - Start and end
+   * - -23.9
+     - 16
+     - 45
+     - ``u_bank_1.g_port[*].u_queue.read_select`` to ``u_bank_1.u_sram_0.u_macro/wd_in``
+   * - -14.7
+     - 22
+     - 1
+     - ``u_bank_1.g_port[*].u_queue.read_select`` to ``u_bank_1.s1_valid``
+   * - -11.4
+     - 19
+     - 6
+     - ``u_bank_1.g_port[*].u_queue.read_select`` to ``u_bank_1.g_port[*].u_queue.entry_valid`` (pop)
+   * - -1.6
+     - 19
+     - 45
+     - ``u_bank_1.g_port[*].u_queue.read_select`` to ``u_bank_1.s1_data``
+   * - +5.9
+     - 21
+     - 1
+     - ``u_bank_1.s2_young`` to ``u_bank_1.u_sram_1.u_macro/wd_in`` (S2 write-back)
+
+The round-robin grant, computed from the nine heads' valid and row compares,
+feeds the SRAM write data, the S1 registers and the pops in the same cycle.
+A grant that no longer depended on the row compares of all nine heads in
+series, or write data taken from a register one stage on, would shorten all
+of them.
