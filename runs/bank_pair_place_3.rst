@@ -55,9 +55,9 @@ start and end register (place 3, estimated parasitics):
      - ``u_bank_1.s2_young`` to ``u_bank_1.last_result`` (S2 loop)
 
 The long path is the full-word store written in S0: the queue head's valid
-(``read_select`` and ``entry_valid``), the row compare for forwarding, the
-round-robin arbiter, the grant decode (fan-out 37), the nine-way select of
-the winner's data, then both SRAMs' ``wd_in``. In the layout the select's
+(``read_select`` and ``entry_valid``), the round-robin arbiter, the winner
+decode (fan-out 37), the nine-way select of the winner's data, then both
+SRAMs' ``wd_in``. In the layout the select's
 last gates sit among the queues and drive about 10 fF of wire east to the
 SRAM column (one OA331x1 took 176 ps). The S2 atomic loop and the spine
 inputs have 190 ps or more to spare.
@@ -100,8 +100,12 @@ all in one bank and all from the queue heads:
      - 1
      - ``u_bank_1.s2_young`` to ``u_bank_1.u_sram_1.u_macro/wd_in`` (S2 write-back)
 
-The round-robin grant, computed from the nine heads' valid and row compares,
-feeds the SRAM write data, the S1 registers and the pops in the same cycle.
-A grant that no longer depended on the row compares of all nine heads in
-series, or write data taken from a register one stage on, would shorten all
-of them.
+In the RTL these are one cone: each head's valid (``read_select`` and
+``entry_valid``), the round-robin ``winner`` (``first_from`` over the nine
+requests, two priority chains and a choice), the nine-way select of
+``winner_data`` whose inputs are the queues' own four-way head selects, and
+the ``port_busy`` choice into ``sram_wdata``, which drives both SRAMs. The
+forwarding compares are already off this cone. The same one-hot winner also
+loads S1 and pops the queue. Computing the request vector or the pointer's
+mask a cycle ahead, or a one-hot head register per queue in place of the
+four-way head select, would take levels out of every path in the table.
