@@ -1,6 +1,3 @@
-# Shared by every stage of a block: setup.tcl has set design, build_dir,
-# sdc_file and the routing layers.
-
 # Sourced files run at global level, where setup.tcl and tech_files.tcl
 # keep their settings.
 proc stage_constraints {} {
