@@ -22,5 +22,18 @@ eqcheck-bank_pair: $(BUILD)/bank_pair/$(EQ_STAGE).v $(BUILD)/bank_pair/synth.v
 	gatesyn ref --top bank_pair $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(BANK_PAIR_RTL)
 	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/$(EQ_STAGE).v bank_pair scan_out $(EQ_DIR)/in/placed.v
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR)/job.yaml $(realpath $(BUILD))/bank_pair/synth_stages $(SS_LIBS)
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR)/job.yaml rtl $(realpath $(BUILD))/bank_pair/synth_stages $(SS_LIBS)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# A later layout stage is proved against the placed netlist, which the rule
+# above proves against the RTL; the two proofs chain.
+EQ_LATER ?= 4_clock
+EQ_LATER_DIR = $(realpath $(BUILD))/bank_pair/eqcheck_$(EQ_LATER)_vs_3_place
+
+.PHONY: eqcheck-bank_pair-later
+eqcheck-bank_pair-later: $(BUILD)/bank_pair/$(EQ_LATER).v $(BUILD)/bank_pair/3_place.v
+	rm -rf $(EQ_LATER_DIR) && mkdir -p $(EQ_LATER_DIR)/in
+	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/3_place.v bank_pair scan_out $(EQ_LATER_DIR)/in/golden.v
+	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/$(EQ_LATER).v bank_pair scan_out $(EQ_LATER_DIR)/in/candidate.v
+	tclsh tools/eqcheck_job.tcl $(EQ_LATER_DIR)/job.yaml netlist $(SS_LIBS)
+	cd $(EQ_LATER_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
