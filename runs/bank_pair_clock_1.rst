@@ -93,6 +93,8 @@ drives a shallow subtree near its flops.
 
 The last tree has a latency of 323 to 344 ps and 21 ps of skew by the tree
 builder's count. Routing, extraction and the sign-off timing run were not
-done. The equivalence check of the clock stage's netlist was inconclusive in
-its first form (the copied gates had no partner), so only the placed netlist
-is proved.
+done. Checked against the RTL directly, the clock stage's netlist gave no answer
+within 15 minutes, with the copied gates left without a partner. It is now
+proved in two steps: the placed netlist against the RTL, and the clock
+stage's netlist against the placed one, register by register with copied
+gates allowed (half a minute).
