@@ -47,7 +47,7 @@ module bank_arbiter
   // GRANT
   // A winner held only by the S2 write-back blocks every other S2 writer, so
   // that the port is free for it within two cycles. Only forwarded loads may
-  // pass it meanwhile, and the pointer stays on it.
+  // pass it meanwhile.
   logic                 winner_blocked;
   logic [NUM_PORTS-1:0] bypass;
 
@@ -65,10 +65,15 @@ module bank_arbiter
     end
   end
 
+  // A blocked winner is held by moving the pointer onto it, so a head that
+  // arrives ahead of it in round-robin order cannot take its place and add
+  // another write-back in front of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (room && !winner_blocked && |request) begin
+    end else if (room && winner_blocked) begin
+      priority_mask <= mask_after_winner | winner;
+    end else if (room && |request) begin
       priority_mask <= mask_after_winner;
     end
   end
