@@ -1,0 +1,96 @@
+// Response merge of one port over the landing buffers, with its response register.
+module port_merge
+  import spm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [NUM_BANKS-1:0]                                 bank_pending,
+  input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0]                 entry_first,  // own oldest entry in each buffer
+  input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0][RSP_DATA_W-1:0] entry_data,
+  input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0][TAG_W-1:0]      entry_tag,
+  output logic [NUM_BANKS-1:0]                                 bank_grant,
+
+  input  logic                  error_valid,
+  input  logic [TAG_W-1:0]      error_tag,
+  output logic                  error_taken,
+
+  output logic                  rsp_valid,
+  output logic [RSP_DATA_W-1:0] rsp_data,
+  output logic [TAG_W-1:0]      rsp_tag,
+  output logic                  rsp_error
+);
+
+  // ROUND ROBIN OVER LANDING BUFFERS
+  // The buffers after the last grant and all buffers are searched in
+  // parallel, and the first search is used when it finds one.
+  logic [NUM_BANKS-1:0] priority_mask;  // buffers after the last grant
+  logic [NUM_BANKS-1:0] masked;
+  logic [NUM_BANKS-1:0] masked_before;  // a masked request below this buffer
+  logic [NUM_BANKS-1:0] pending_before;
+  logic                 masked_seen;
+  logic                 pending_seen;
+  logic                 masked_any;
+  logic                 land_any;
+
+  assign masked = bank_pending & priority_mask;
+
+  always_comb begin
+    masked_seen  = 1'b0;
+    pending_seen = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      masked_before[b]  = masked_seen;
+      pending_before[b] = pending_seen;
+      masked_seen       = masked_seen || masked[b];
+      pending_seen      = pending_seen || bank_pending[b];
+    end
+  end
+
+  assign masked_any = |masked;
+  assign land_any   = |bank_pending;
+  assign bank_grant = masked_any ? (masked & ~masked_before) : (bank_pending & ~pending_before);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '0;
+    end else if (land_any) begin
+      priority_mask <= masked_any ? masked_before : pending_before;
+    end
+  end
+
+  // ERROR RESPONSE AT LOWEST PRIORITY
+  assign error_taken = error_valid && !land_any;
+
+  // DATA SELECT
+  logic [RSP_DATA_W-1:0] select_data;
+  logic [TAG_W-1:0]      select_tag;
+
+  always_comb begin
+    select_data = '0;
+    select_tag  = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < LAND_DEPTH; i++) begin
+        select_data = select_data | (entry_data[b][i] & {RSP_DATA_W{bank_grant[b] && entry_first[b][i]}});
+        select_tag  = select_tag | (entry_tag[b][i] & {TAG_W{bank_grant[b] && entry_first[b][i]}});
+      end
+    end
+  end
+
+  // RESPONSE REGISTER
+  // Data and tag load every cycle and read zero when no response is sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
+    end else begin
+      rsp_valid <= land_any || error_taken;
+      rsp_error <= error_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data <= select_data;
+    rsp_tag  <= error_taken ? error_tag : select_tag;
+  end
+
+endmodule
