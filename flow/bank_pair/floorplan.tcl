@@ -82,9 +82,31 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set quarter [expr {($core_top - $core_bottom) / 4.0}]
 set sram_x [expr {$core_right - $sram_width}]
 
+# The SRAM pins are 24 nm squares on the pin layer, reachable only from a
+# track through their centre. A row offset is chosen that also puts them on
+# the pin layer's tracks, which repeat every 2.16 um with the 0.27 um rows.
+set sram_pin [lindex [[lindex [[$sram findMTerm wd_in\[0\]] getMPins] 0] getGeometry] 0]
+set sram_pin_offset [expr {([$sram_pin yMin] + [$sram_pin yMax]) / 2}]
+set sram_pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer [[$sram_pin getTechLayer] getName]]]
+lassign [$sram_pin_grid getGridPatternY 0] track_origin track_count track_step
+set row_step [$site getHeight]
+
+proc sram_row_on_track {y_dbu} {
+  global row_step track_origin track_step sram_pin_offset
+  for {set shift 0} {$shift < $track_step} {incr shift} {
+    foreach candidate [list [expr {$y_dbu + $shift * $row_step}] [expr {$y_dbu - $shift * $row_step}]] {
+      if {($candidate + $sram_pin_offset - $track_origin) % $track_step == 0} {
+        return $candidate
+      }
+    }
+  }
+  error "floorplan: no row puts the SRAM pins on tracks"
+}
+
 foreach name $srams index {0 1 2 3} {
   set centre [expr {$core_top - ($index + 0.5) * $quarter}]
-  set sram_y [expr {$core_bottom + round(($centre - $sram_height / 2.0 - $core_bottom) / $row_height) * $row_height}]
+  set row_y [expr {[$core yMin] + round(($centre - $sram_height / 2.0 - $core_bottom) / $row_height) * [$site getHeight]}]
+  set sram_y [expr {double([sram_row_on_track $row_y]) / $dbu}]
   place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %s at (%.3f, %.3f) R0" $name $sram_x $sram_y]
