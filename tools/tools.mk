@@ -37,3 +37,12 @@ eqcheck-bank_pair-later: $(BUILD)/bank_pair/$(EQ_LATER).v $(BUILD)/bank_pair/3_p
 	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/$(EQ_LATER).v bank_pair scan_out $(EQ_LATER_DIR)/in/candidate.v
 	tclsh tools/eqcheck_job.tcl $(EQ_LATER_DIR)/job.yaml netlist $(SS_LIBS)
 	cd $(EQ_LATER_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
+
+# TOOL PRESENCE
+# Landing checks stop at once when a tool is missing, rather than failing
+# later with a less direct message.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
