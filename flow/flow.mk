@@ -64,7 +64,7 @@ $(BANK_PAIR)/3_place.sha: $(BANK_PAIR)/2_scan.odb $(BANK_PAIR_COMMON) flow/bank_
 $(BANK_PAIR)/%.odb: $(BANK_PAIR)/%.sha
 	$(LAYOUT) -log $(BANK_PAIR)/$*.log flow/bank_pair/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
 	  || (tail -20 $(BANK_PAIR)/$*.log; exit 1)
-	grep -E "^(floorplan|scan|clock):" $(BANK_PAIR)/$*.log || true
+	grep -E "^(floorplan|scan|clock|route|final):" $(BANK_PAIR)/$*.log || true
 
 $(BANK_PAIR)/3_place.v $(BANK_PAIR)/3_place.def: $(BANK_PAIR)/3_place.odb
 
@@ -107,3 +107,13 @@ $(BANK_PAIR)/4_clock.sha: $(BANK_PAIR)/3_place.odb $(BANK_PAIR_COMMON) flow/bank
 	$(inputs_hash)
 
 $(BANK_PAIR)/4_clock.v $(BANK_PAIR)/4_clock.def: $(BANK_PAIR)/4_clock.odb
+
+# ROUTING
+.PHONY: bank_pair-route
+bank_pair-route: $(BANK_PAIR)/5_route.odb
+
+$(BANK_PAIR)/5_route.sha: $(BANK_PAIR)/4_clock.odb $(BANK_PAIR_COMMON) flow/bank_pair/route.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/5_route.def: $(BANK_PAIR)/5_route.odb
+
