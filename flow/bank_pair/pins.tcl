@@ -3,7 +3,32 @@
 # the ring and scan. Within a group pins sit three tracks apart, and the spare
 # tracks are shared out as gaps between the groups.
 
+# PORTS BY NAME
+# Widths come from the netlist, so that a bus that grows or shrinks keeps its
+# place. A spine field is cut into one slice for each request port, and a
+# response field into one for each bank.
+set port_bits [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    dict lappend port_bits $bus $bit
+  } else {
+    dict set port_bits [$bterm getName] {}
+  }
+}
+
+proc ports_like {pattern} {
+  lsort -dictionary [lsearch -all -inline -glob [dict keys $::port_bits] $pattern]
+}
+
+proc width {port} {
+  llength [dict get $::port_bits $port]
+}
+
 proc bits {port low high} {
+  if {[width $port] == 0} {
+    return [list $port]
+  }
   set names {}
   for {set bit $high} {$bit >= $low} {incr bit -1} {
     lappend names "$port\[$bit\]"
@@ -11,48 +36,44 @@ proc bits {port low high} {
   return $names
 }
 
-proc spine_port {p} {
-  concat \
-    [bits req_valid $p $p] \
-    [bits req_op [expr {4 * $p}] [expr {4 * $p + 3}]] \
-    [bits req_row [expr {9 * $p}] [expr {9 * $p + 8}]] \
-    [bits req_bank $p $p] \
-    [bits req_be [expr {8 * $p}] [expr {8 * $p + 7}]] \
-    [bits req_tag [expr {6 * $p}] [expr {6 * $p + 5}]] \
-    [bits req_data [expr {128 * $p}] [expr {128 * $p + 127}]]
+proc slice {fields index count} {
+  set names {}
+  foreach field $fields {
+    set size [expr {[width $field] / $count}]
+    lappend names {*}[bits $field [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+  }
+  return $names
 }
 
-proc bank_responses {b} {
-  concat \
-    [bits rsp_valid $b $b] \
-    [bits rsp_port [expr {4 * $b}] [expr {4 * $b + 3}]] \
-    [bits rsp_tag [expr {6 * $b}] [expr {6 * $b + 5}]] \
-    [bits rsp_data [expr {64 * $b}] [expr {64 * $b + 63}]] \
-    [bits rsp_credit [expr {3 * $b}] [expr {3 * $b + 2}]] \
-    [bits req_credit [expr {9 * $b}] [expr {9 * $b + 8}]]
+proc whole {fields} {
+  set names {}
+  foreach field $fields {
+    lappend names {*}[bits $field 0 [expr {[width $field] - 1}]]
+  }
+  return $names
 }
 
-set ring_fields {valid write taken}
-set ring_buses {hop 3 addr 3 data 31}
-set ring_pins {}
-foreach side {in out} {
-  foreach field $ring_fields {
-    lappend ring_pins ring_${side}_$field
-  }
-  foreach {field high} $ring_buses {
-    lappend ring_pins {*}[bits ring_${side}_$field 0 $high]
-  }
-}
+set spine_fields [concat req_valid [lsearch -all -inline -not -regexp [ports_like req_*] {^req_(valid|credit)$}]]
+set response_fields [concat [ports_like rsp_*] req_credit]
+set request_ports [width req_valid]
+set banks [width rsp_valid]
+
+set ring_pins [concat [whole [ports_like ring_in_*]] [whole [ports_like ring_out_*]]]
 
 # GROUPS, NORTH TO SOUTH
-set pin_groups [list \
-  [bank_responses 0] \
-  [spine_port 0] [spine_port 1] [spine_port 2] [spine_port 3] [spine_port 4] \
-  {clk rst_n ring_clk ring_rst_n} \
-  [spine_port 5] [spine_port 6] [spine_port 7] [spine_port 8] \
-  [bank_responses 1] \
-  $ring_pins \
-  [concat scan_en [bits scan_in 0 3] [bits scan_out 0 3]]]
+set upper_ports [expr {($request_ports + 1) / 2}]
+set pin_groups [list [slice $response_fields 0 $banks]]
+for {set port 0} {$port < $upper_ports} {incr port} {
+  lappend pin_groups [slice $spine_fields $port $request_ports]
+}
+lappend pin_groups {clk rst_n ring_clk ring_rst_n}
+for {set port $upper_ports} {$port < $request_ports} {incr port} {
+  lappend pin_groups [slice $spine_fields $port $request_ports]
+}
+for {set bank 1} {$bank < $banks} {incr bank} {
+  lappend pin_groups [slice $response_fields $bank $banks]
+}
+lappend pin_groups $ring_pins [concat scan_en [whole {scan_in scan_out}]]
 
 # Every port of the block must be in exactly one group.
 set grouped [lsort [concat {*}$pin_groups]]
