@@ -117,3 +117,20 @@ $(BANK_PAIR)/5_route.sha: $(BANK_PAIR)/4_clock.odb $(BANK_PAIR_COMMON) flow/bank
 
 $(BANK_PAIR)/5_route.def: $(BANK_PAIR)/5_route.odb
 
+# FINISH
+# Fillers, the final database, netlist and GDS, and extracted parasitics.
+.PHONY: bank_pair-final
+bank_pair-final: $(BANK_PAIR)/6_final.odb
+
+$(BANK_PAIR)/6_final.sha: $(BANK_PAIR)/5_route.odb $(BANK_PAIR_COMMON) flow/bank_pair/finish.tcl \
+  flow/bank_pair/stream.py FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR)/6_final.odb: $(BANK_PAIR)/6_final.sha
+	$(LAYOUT) -log $(BANK_PAIR)/6_final.log flow/bank_pair/finish.tcl > /dev/null \
+	  || (tail -20 $(BANK_PAIR)/6_final.log; exit 1)
+	grep -E "^(stream|final):" $(BANK_PAIR)/6_final.log
+
+$(BANK_PAIR)/6_final.def $(BANK_PAIR)/6_final.v $(BANK_PAIR)/6_final.gds $(BANK_PAIR)/6_final.spef: \
+  $(BANK_PAIR)/6_final.odb
+
