@@ -134,3 +134,26 @@ $(BANK_PAIR)/6_final.odb: $(BANK_PAIR)/6_final.sha
 $(BANK_PAIR)/6_final.def $(BANK_PAIR)/6_final.v $(BANK_PAIR)/6_final.gds $(BANK_PAIR)/6_final.spef: \
   $(BANK_PAIR)/6_final.odb
 
+# VIEWS FOR THE TOP
+# Abstract and one Liberty view for each corner, each corner in a layout
+# session of its own. The slow session writes the abstract and runs last, so
+# that the abstract is older than none of the views.
+BANK_PAIR_VIEWS := $(BANK_PAIR)/views
+
+.PHONY: bank_pair-views
+bank_pair-views: $(BANK_PAIR_VIEWS)/bank_pair.lef
+
+$(BANK_PAIR_VIEWS)/inputs.sha: $(BANK_PAIR)/6_final.odb $(BANK_PAIR_SDC) flow/bank_pair/views.tcl \
+  flow/bank_pair/setup.tcl flow/common/tech.tcl flow/common/tech_files.tcl flow/common/tech_design.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR_VIEWS)/bank_pair.lef: $(BANK_PAIR_VIEWS)/inputs.sha
+	for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner $(LAYOUT) -log $(BANK_PAIR_VIEWS)/$$corner.log flow/bank_pair/views.tcl > /dev/null \
+	    || (tail -20 $(BANK_PAIR_VIEWS)/$$corner.log; exit 1) || exit 1; \
+	  grep -E "^views:" $(BANK_PAIR_VIEWS)/$$corner.log; \
+	done
+
+$(BANK_PAIR_VIEWS)/bank_pair_SS.lib $(BANK_PAIR_VIEWS)/bank_pair_TT.lib $(BANK_PAIR_VIEWS)/bank_pair_FF.lib: \
+  $(BANK_PAIR_VIEWS)/bank_pair.lef
+
