@@ -157,3 +157,13 @@ $(BANK_PAIR_VIEWS)/bank_pair.lef: $(BANK_PAIR_VIEWS)/inputs.sha
 $(BANK_PAIR_VIEWS)/bank_pair_SS.lib $(BANK_PAIR_VIEWS)/bank_pair_TT.lib $(BANK_PAIR_VIEWS)/bank_pair_FF.lib: \
   $(BANK_PAIR_VIEWS)/bank_pair.lef
 
+# PICTURE
+# Drawn by OpenROAD from the DEF, since the layout tool draws none. At 0.45 um
+# a pixel the picture stays small enough to keep in the documents.
+.PHONY: bank_pair-picture
+bank_pair-picture: $(BANK_PAIR)/6_final.png
+
+$(BANK_PAIR)/6_final.png: $(BANK_PAIR)/6_final.odb flow/bank_pair/picture.tcl
+	PICTURE_DEF=$(realpath $(BANK_PAIR))/6_final.def PICTURE_PNG=$(realpath $(BANK_PAIR))/6_final.png \
+	  PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 4 -exit \
+	  flow/bank_pair/picture.tcl > $(BANK_PAIR)/6_final.png.log 2>&1 || (tail -20 $(BANK_PAIR)/6_final.png.log; exit 1)
