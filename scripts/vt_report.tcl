@@ -13,6 +13,11 @@ foreach tag [dict keys $vt_classes] {
 foreach lef $tech_macro_lefs {
   read_lef $lef
 }
+if {[info exists ::env(VT_EXTRA_LEFS)]} {
+  foreach lef $::env(VT_EXTRA_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(VT_DEF)
 
 set block [ord::get_db_block]
