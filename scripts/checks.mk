@@ -126,6 +126,34 @@ check-vt:
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_scratchpad.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/vt_scratchpad.log || tail -3 $(CHECKS_DIR)/vt_scratchpad.log; exit $$status
 
+# WHOLE SIGN-OFF
+# A fresh clone of the committed tree is built to GDS at both levels, each
+# level then gets one whole sign-off run of its own, and the checks above
+# follow. Every step runs even after a failure, and the target fails unless
+# both levels give SIGNOFF PASS and every check passes.
+SIGNOFF_TREE := $(BUILD)/signoff_tree
+SIGNOFF_FINALS ?= $(BANK_PAIR)/6_final.gds $(SCRATCHPAD)/6_final.gds
+
+.PHONY: signoff signoff-levels
+signoff:
+	rm -rf $(SIGNOFF_TREE)
+	git clone -q . $(SIGNOFF_TREE)
+	git -C $(SIGNOFF_TREE) log -1 --format='sign-off of %H %s'
+	$(MAKE) -C $(SIGNOFF_TREE) signoff-levels
+
+signoff-levels:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_FINALS) || status=1; \
+	for level in bank_pair scratchpad; do \
+	  echo "=== signoff $$level"; \
+	  signoff run signoff/$$level.toml -j 4 --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
+	exit $$status
+
 # BAD INPUTS
 # Each check must fail on an input that breaks its rule, built here under
 # build/checks/bad: a scan flop whose enable is tied off, a ring node whose
