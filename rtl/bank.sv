@@ -18,7 +18,7 @@ module bank
   output logic [PORT_W-1:0]               rsp_port,
   output logic [RSP_DATA_W-1:0]           rsp_data,
   output logic [TAG_W-1:0]                rsp_tag,
-  input  logic [LAND_COUNT_W-1:0]         rsp_credit
+  input  logic [LAND_DEPTH-1:0]           rsp_credit
 );
 
   localparam int W = RSP_DATA_W;

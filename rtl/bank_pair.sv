@@ -24,7 +24,7 @@ module bank_pair
   output logic [BANKS_PER_PART*PORT_W-1:0]      rsp_port,
   output logic [BANKS_PER_PART*RSP_DATA_W-1:0]  rsp_data,
   output logic [BANKS_PER_PART*TAG_W-1:0]       rsp_tag,
-  input  logic [BANKS_PER_PART*LAND_COUNT_W-1:0] rsp_credit,
+  input  logic [BANKS_PER_PART*LAND_DEPTH-1:0]  rsp_credit,    // freed landing entries
 
   input  logic                                  ring_in_valid,
   input  logic                                  ring_in_write,
@@ -59,7 +59,7 @@ module bank_pair
     .rsp_port   (rsp_port[0 +: PORT_W]),
     .rsp_data   (rsp_data[0 +: RSP_DATA_W]),
     .rsp_tag    (rsp_tag[0 +: TAG_W]),
-    .rsp_credit (rsp_credit[0 +: LAND_COUNT_W])
+    .rsp_credit (rsp_credit[0 +: LAND_DEPTH])
   );
 
   bank u_bank_1 (
@@ -77,7 +77,7 @@ module bank_pair
     .rsp_port   (rsp_port[PORT_W +: PORT_W]),
     .rsp_data   (rsp_data[RSP_DATA_W +: RSP_DATA_W]),
     .rsp_tag    (rsp_tag[TAG_W +: TAG_W]),
-    .rsp_credit (rsp_credit[LAND_COUNT_W +: LAND_COUNT_W])
+    .rsp_credit (rsp_credit[LAND_DEPTH +: LAND_DEPTH])
   );
 
   // GRANT COUNTERS

@@ -5,8 +5,8 @@ module port_merge
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [NUM_BANKS-1:0]                                 bank_pending,
-  input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0]                 entry_first,  // own oldest entry in each buffer
+  input  logic [NUM_BANKS-1:0]                                 bank_pending,  // from landing buffer flops
+  input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0]                 entry_first,   // own oldest entry, from flops
   input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0][RSP_DATA_W-1:0] entry_data,
   input  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0][TAG_W-1:0]      entry_tag,
   output logic [NUM_BANKS-1:0]                                 bank_grant,
@@ -21,6 +21,8 @@ module port_merge
   output logic                  rsp_error
 );
 
+  localparam int NUM_ENTRIES = NUM_BANKS * LAND_DEPTH;
+
   // ROUND ROBIN OVER LANDING BUFFERS
   // The buffers after the last grant and all buffers are searched in
   // parallel, and the first search is used when it finds one.
@@ -28,21 +30,15 @@ module port_merge
   logic [NUM_BANKS-1:0] masked;
   logic [NUM_BANKS-1:0] masked_before;  // a masked request below this buffer
   logic [NUM_BANKS-1:0] pending_before;
-  logic                 masked_seen;
-  logic                 pending_seen;
   logic                 masked_any;
   logic                 land_any;
 
   assign masked = bank_pending & priority_mask;
 
   always_comb begin
-    masked_seen  = 1'b0;
-    pending_seen = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      masked_before[b]  = masked_seen;
-      pending_before[b] = pending_seen;
-      masked_seen       = masked_seen || masked[b];
-      pending_seen      = pending_seen || bank_pending[b];
+      masked_before[b]  = |(masked & ((NUM_BANKS'(1) << b) - NUM_BANKS'(1)));
+      pending_before[b] = |(bank_pending & ((NUM_BANKS'(1) << b) - NUM_BANKS'(1)));
     end
   end
 
@@ -62,35 +58,47 @@ module port_merge
   assign error_taken = error_valid && !land_any;
 
   // DATA SELECT
-  logic [RSP_DATA_W-1:0] select_data;
-  logic [TAG_W-1:0]      select_tag;
+  // One AND-OR over all entries. The oldest bits come from flops, so each
+  // entry's select is the buffer grant and one AND.
+  logic [NUM_ENTRIES-1:0] entry_select;
+  logic [RSP_DATA_W-1:0]  select_data;
+  logic [TAG_W-1:0]       select_tag;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < LAND_DEPTH; i++) begin
+        entry_select[b * LAND_DEPTH + i] = bank_grant[b] && entry_first[b][i];
+      end
+    end
+  end
 
   always_comb begin
     select_data = '0;
     select_tag  = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int i = 0; i < LAND_DEPTH; i++) begin
-        select_data = select_data | (entry_data[b][i] & {RSP_DATA_W{bank_grant[b] && entry_first[b][i]}});
-        select_tag  = select_tag | (entry_tag[b][i] & {TAG_W{bank_grant[b] && entry_first[b][i]}});
+        select_data = select_data | (entry_data[b][i] & {RSP_DATA_W{entry_select[b * LAND_DEPTH + i]}});
+        select_tag  = select_tag | (entry_tag[b][i] & {TAG_W{entry_select[b * LAND_DEPTH + i]}});
       end
     end
   end
 
   // RESPONSE REGISTER
-  // Data and tag load every cycle and read zero when no response is sent.
+  // Data and tag load every cycle and read zero when no response is sent. No
+  // entry is selected when the error register sends, so its tag is ORed in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
     end else begin
-      rsp_valid <= land_any || error_taken;
+      rsp_valid <= land_any || error_valid;
       rsp_error <= error_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     rsp_data <= select_data;
-    rsp_tag  <= error_taken ? error_tag : select_tag;
+    rsp_tag  <= select_tag | (error_tag & {TAG_W{error_taken}});
   end
 
 endmodule

@@ -15,7 +15,7 @@ module rsp_queue
   output logic [PORT_W-1:0]              rsp_port,
   output logic [TAG_W-1:0]               rsp_tag,
   output logic [RSP_DATA_W-1:0]          rsp_data,
-  input  logic [LAND_COUNT_W-1:0]        rsp_credit
+  input  logic [LAND_DEPTH-1:0]          rsp_credit    // landing entries freed at the top
 );
 
   localparam int ENTRY_W = PORT_W + TAG_W + RSP_DATA_W;
@@ -56,15 +56,30 @@ module rsp_queue
   assign head_valid_next = !head_free || tail_valid || push;
 
   // LANDING CREDITS
+  // The top returns one registered bit per landing entry freed, and the bits
+  // enter the send decision in the cycle they arrive. A response sent at edge
+  // t lands at t+1 and is taken by its port at t+2 at the earliest, when the
+  // top registers the freed bit. The bit decides a send at t+3, so the loop
+  // is three cycles and LAND_DEPTH = 3 keeps one response per cycle going.
   logic [LAND_COUNT_W-1:0] land_credit;
+  logic [LAND_COUNT_W-1:0] land_returned;
+  logic                    land_available;
 
-  assign send_next = head_valid_next && (land_credit != '0);
+  always_comb begin
+    land_returned = '0;
+    for (int i = 0; i < LAND_DEPTH; i++) begin
+      land_returned = land_returned + LAND_COUNT_W'(rsp_credit[i]);
+    end
+  end
+
+  assign land_available = (land_credit != '0) || (rsp_credit != '0);
+  assign send_next      = head_valid_next && land_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_credit <= LAND_COUNT_W'(LAND_DEPTH);
     end else begin
-      land_credit <= land_credit + rsp_credit - LAND_COUNT_W'(send_next);
+      land_credit <= land_credit + land_returned - LAND_COUNT_W'(send_next);
     end
   end
 

@@ -61,8 +61,6 @@ module scratchpad
   output logic [31:0]                     part_scan_out
 );
 
-  localparam int COUNT_W = $clog2(LAND_DEPTH + 1);
-
   // RESETS AND RING CLOCK
   // The synchronizer outputs gate ready and the scheduler handshakes at once.
   // Every other register resets from the registered copies, which also feed
@@ -194,13 +192,13 @@ module scratchpad
   logic [NUM_PARTS-1:0][BANKS_PER_PART*PORT_W-1:0]      part_rsp_port;
   logic [NUM_PARTS-1:0][BANKS_PER_PART*RSP_DATA_W-1:0]  part_rsp_data;
   logic [NUM_PARTS-1:0][BANKS_PER_PART*TAG_W-1:0]       part_rsp_tag;
-  logic [NUM_PARTS-1:0][BANKS_PER_PART*COUNT_W-1:0]     part_rsp_credit;
+  logic [NUM_PARTS-1:0][BANKS_PER_PART*LAND_DEPTH-1:0]  part_rsp_credit;
 
   logic [NUM_BANKS-1:0]                  land_valid;
   logic [NUM_BANKS-1:0][PORT_W-1:0]      land_port;
   logic [NUM_BANKS-1:0][RSP_DATA_W-1:0]  land_data_in;
   logic [NUM_BANKS-1:0][TAG_W-1:0]       land_tag_in;
-  logic [NUM_BANKS-1:0][COUNT_W-1:0]     land_credit;
+  logic [NUM_BANKS-1:0][LAND_DEPTH-1:0]  land_credit;
 
   always_comb begin
     for (int k = 0; k < NUM_PARTS; k++) begin
@@ -224,7 +222,7 @@ module scratchpad
       land_port[b]    = part_rsp_port[b / BANKS_PER_PART][(b % BANKS_PER_PART) * PORT_W +: PORT_W];
       land_data_in[b] = part_rsp_data[b / BANKS_PER_PART][(b % BANKS_PER_PART) * RSP_DATA_W +: RSP_DATA_W];
       land_tag_in[b]  = part_rsp_tag[b / BANKS_PER_PART][(b % BANKS_PER_PART) * TAG_W +: TAG_W];
-      part_rsp_credit[b / BANKS_PER_PART][(b % BANKS_PER_PART) * COUNT_W +: COUNT_W] = land_credit[b];
+      part_rsp_credit[b / BANKS_PER_PART][(b % BANKS_PER_PART) * LAND_DEPTH +: LAND_DEPTH] = land_credit[b];
     end
   end
 

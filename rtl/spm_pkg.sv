@@ -11,7 +11,7 @@ package spm_pkg;
   // QUEUE DEPTHS
   localparam int REQ_DEPTH  = 4;
   localparam int RSP_DEPTH  = 4;
-  localparam int LAND_DEPTH = 4;
+  localparam int LAND_DEPTH = 3;
   localparam int LAND_COUNT_W = $clog2(LAND_DEPTH + 1);
 
   // FIELD WIDTHS
