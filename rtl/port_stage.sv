@@ -1,4 +1,4 @@
-// Request port register with op and slot check, credit counters and error register.
+// Request port register with op and slot check, credit counters, spine valids and error register.
 module port_stage
   import spm_pkg::*;
 (
@@ -15,10 +15,10 @@ module port_stage
   input  logic [REQ_DATA_W-1:0] req_data,
   input  logic [TAG_W-1:0]      req_tag,
 
-  input  logic [NUM_SLOTS-1:0]  slot_table,
+  input  logic [NUM_SLOTS-1:0]  slot_table,     // allocation table register
   input  logic [NUM_BANKS-1:0]  credit_return,
 
-  output logic [NUM_PARTS-1:0]  spine_valid,
+  output logic [NUM_PARTS-1:0]  spine_valid,    // from flops
   output logic [OP_W-1:0]       spine_op,
   output logic [ROW_W-1:0]      spine_row,
   output logic                  spine_bank,
@@ -40,12 +40,9 @@ module port_stage
   logic [BE_W-1:0]       held_be;
   logic [REQ_DATA_W-1:0] held_data;
   logic [TAG_W-1:0]      held_tag;
-  logic [NUM_PARTS-1:0]  held_part;       // decoded partition
-  logic [SLOT_W:0]       held_slot;       // slot region bit and slot, for the check
-  logic [3:0]            held_bank;       // bank, for the credit counters
-  logic                  held_checked;    // check result below is valid
-  logic                  held_error_q;
-  logic                  held_credit_ok;  // credit of the held request's bank is not zero
+  logic [3:0]            held_bank;
+  logic                  held_error;   // op or slot check failed
+  logic                  send;         // held request goes on the spine this cycle
 
   logic                  ready_q;
   logic                  accept;
@@ -54,22 +51,29 @@ module port_stage
   assign req_ready = ready_q && rst_sync_n;
 
   // OP AND SLOT CHECK
-  // The check is made against the slot table copy only in the first cycle
-  // after acceptance, and its result is kept while the request waits.
-  logic op_unused;
-  logic slot_free;
-  logic held_error;
+  // The check is made in the acceptance cycle against the table register, so
+  // a request accepted at an edge sees exactly the handshakes before it. The
+  // table bits are settled at the start of the cycle, and only the select by
+  // the incoming slot number is on the input path, as two 8:1 levels.
+  logic [7:0] slot_group;
+  logic       slot_allocated;
+  logic       op_unused;
+  logic       request_error;
 
-  assign op_unused  = held_op > OP_XOR;
-  assign slot_free  = held_slot[SLOT_W] && !slot_table[held_slot[SLOT_W-1:0]];
-  assign held_error = held_checked ? held_error_q : (op_unused || slot_free);
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      slot_group[g] = slot_table[g * 8 + int'(req_addr[8:6])];
+    end
+  end
+
+  assign slot_allocated = slot_group[req_addr[11:9]];
+  assign op_unused      = req_op > OP_XOR;
+  assign request_error  = op_unused || (req_addr[ADDR_W-1] && !slot_allocated);
 
   // ISSUE
-  logic send;
   logic to_error;
   logic held_leaves;
 
-  assign send        = held_valid && held_credit_ok && !held_error;
   assign to_error    = held_valid && held_error && (!error_valid || error_taken);
   assign held_leaves = send || to_error;
 
@@ -83,16 +87,7 @@ module port_stage
     end
   end
 
-  // The partition is decoded and the check and credit fields are copied at
-  // capture, so the spine valids do not wait for the spine's own drivers.
-  logic                 held_clock;
-  logic [NUM_PARTS-1:0] part_decoded;
-
-  always_comb begin
-    for (int k = 0; k < NUM_PARTS; k++) begin
-      part_decoded[k] = req_addr[3:1] == 3'(k);
-    end
-  end
+  logic held_clock;
 
   clock_gate u_held_gate (
     .clk         (clk),
@@ -102,23 +97,14 @@ module port_stage
   );
 
   always_ff @(posedge held_clock) begin
-    held_op   <= req_op;
-    held_row  <= req_addr[ADDR_W-1:4];
-    held_be   <= req_be;
-    held_data <= req_data;
-    held_tag  <= req_tag;
-    held_part <= part_decoded;
-    held_slot <= req_addr[ADDR_W-1 -: SLOT_W+1];
-    held_bank <= req_addr[3:0];
+    held_op    <= req_op;
+    held_row   <= req_addr[ADDR_W-1:4];
+    held_be    <= req_be;
+    held_data  <= req_data;
+    held_tag   <= req_tag;
+    held_bank  <= req_addr[3:0];
+    held_error <= request_error;
   end
-
-  always_ff @(posedge clk) begin
-    held_checked <= !accept;
-    held_error_q <= held_error;
-  end
-
-  // SPINE
-  assign spine_valid = held_part & {NUM_PARTS{send}};
 
   assign spine_op   = held_op;
   assign spine_row  = held_row;
@@ -129,8 +115,7 @@ module port_stage
 
   // CREDIT COUNTERS
   // A counter stays above zero after this edge when it holds two or more or
-  // gets a credit back, and at one only if it is not spent. The spend term
-  // comes last because it waits for the slot check.
+  // gets a credit back, and at one only if it is not spent.
   logic [CREDIT_W-1:0]  credit [NUM_BANKS];
   logic [NUM_BANKS-1:0] spend;
   logic [NUM_BANKS-1:0] credit_safe;
@@ -173,33 +158,64 @@ module port_stage
     end
   end
 
-  // READY
-  // Ready is computed for the next cycle from the request that will be held
-  // then, so the output needs no credit lookup after the clock edge. The
-  // incoming address only drives a select of the per-bank credit bits.
-  logic held_stays;
-  logic same_bank;
-  logic credit_ok_new;
-  logic credit_ok_held;
-  logic next_valid;
-  logic next_credit_ok;
+  // NEXT HELD REQUEST
+  // Ready, the send bit and the spine valids are all computed for the request
+  // that will be held after this edge, so that after the clock each of them is
+  // a flop. The incoming address only selects among per-bank credit bits and
+  // decodes the partition.
+  logic                 same_bank;
+  logic                 credit_ok_new;
+  logic                 credit_ok_held;
+  logic                 next_credit_ok;
+  logic                 send_new;
+  logic                 send_held;
+  logic [NUM_PARTS-1:0] part_new;
+  logic [NUM_PARTS-1:0] part_held;
 
-  assign held_stays     = held_valid && !held_leaves;
+  always_comb begin
+    for (int k = 0; k < NUM_PARTS; k++) begin
+      part_new[k]  = req_addr[3:1] == 3'(k);
+      part_held[k] = held_bank[3:1] == 3'(k);
+    end
+  end
+
   assign same_bank      = req_addr[3:0] == held_bank;
   assign credit_ok_new  = credit_safe[req_addr[3:0]] || (credit_single[req_addr[3:0]] && !(send && same_bank));
   assign credit_ok_held = credit_safe[held_bank] || (credit_single[held_bank] && !send);
-  assign next_valid     = accept || held_stays;
   assign next_credit_ok = accept ? credit_ok_new : credit_ok_held;
 
+  // A held request that failed its check never sends, so the error register's
+  // state need not enter the send terms. A good held request stays exactly
+  // when it is not sent in this cycle.
+  assign send_new  = accept && !request_error && credit_ok_new;
+  assign send_held = !accept && held_valid && !held_error && !send && credit_ok_held;
+
+  // SPINE VALIDS
+  // One flop per partition drives its valid pin, and a separate send flop
+  // serves the counters and the port register, so the spine nets carry no
+  // local load.
   always_ff @(posedge clk) begin
-    held_credit_ok <= next_credit_ok;
+    if (!rst_n) begin
+      send        <= 1'b0;
+      spine_valid <= '0;
+    end else begin
+      send <= send_new || send_held;
+      for (int k = 0; k < NUM_PARTS; k++) begin
+        spine_valid[k] <= (send_new && part_new[k]) || (send_held && part_held[k]);
+      end
+    end
   end
 
+  // READY
+  // While a held request moves to the error register, the error register is
+  // full after the edge and ready is low whatever the port register holds. So
+  // the held request is counted as staying unless it is sent, which keeps the
+  // merge's error grant to one gate before this flop.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !error_next_full && (!next_valid || next_credit_ok);
+      ready_q <= !error_next_full && (!(accept || (held_valid && !send)) || next_credit_ok);
     end
   end
 

@@ -128,7 +128,6 @@ module scratchpad
 
   // SLOT ALLOCATOR
   logic [NUM_SLOTS-1:0] slot_table;
-  logic [NUM_SLOTS-1:0] slot_table_copy;
 
   slot_allocator u_slot_allocator (
     .clk               (clk),
@@ -140,8 +139,7 @@ module scratchpad
     .sched_free_valid  (sched_free_valid),
     .sched_free_ready  (sched_free_ready),
     .sched_free_slot   (sched_free_slot),
-    .slot_table        (slot_table),
-    .slot_table_copy   (slot_table_copy)
+    .slot_table        (slot_table)
   );
 
   // PORT STAGES
@@ -170,7 +168,7 @@ module scratchpad
       .req_be        (port_req_be[p]),
       .req_data      (port_req_data[p]),
       .req_tag       (port_req_tag[p]),
-      .slot_table    (slot_table_copy),
+      .slot_table    (slot_table),
       .credit_return (credit_return[p]),
       .spine_valid   (spine_valid[p]),
       .spine_op      (spine_op[p]),

@@ -13,8 +13,7 @@ module slot_allocator
   output logic                 sched_free_ready,
   input  logic [SLOT_W-1:0]    sched_free_slot,
 
-  output logic [NUM_SLOTS-1:0] slot_table,
-  output logic [NUM_SLOTS-1:0] slot_table_copy
+  output logic [NUM_SLOTS-1:0] slot_table
 );
 
   logic                offer_valid;
@@ -56,14 +55,6 @@ module slot_allocator
       slot_table <= '0;
     end else begin
       slot_table <= (slot_table & ~free_mask) | alloc_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_table_copy <= '0;
-    end else begin
-      slot_table_copy <= slot_table;
     end
   end
 
