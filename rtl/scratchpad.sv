@@ -62,11 +62,14 @@ module scratchpad
 );
 
   // RESETS AND RING CLOCK
-  // The synchronizer outputs gate ready and the scheduler handshakes at once.
-  // Every other register resets from the registered copies, which also feed
-  // the partitions so that all of them leave reset on the same edge.
+  // The west ports and the scheduler port have a synchronizer each, placed by
+  // their own pins, whose output gates ready or the scheduler handshakes at
+  // once. Each side's other registers reset from a registered copy. The west
+  // copy also feeds the partitions, so all of them leave reset on one edge.
   logic rst_sync_n;
   logic core_rst_n;
+  logic sched_rst_sync_n;
+  logic sched_rst_n;
   logic ring_clock;
   logic ring_rst_sync_n;
   logic ring_core_rst_n;
@@ -79,6 +82,16 @@ module scratchpad
 
   always_ff @(posedge clk) begin
     core_rst_n <= rst_sync_n;
+  end
+
+  reset_sync u_sched_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (sched_rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    sched_rst_n <= sched_rst_sync_n;
   end
 
   clock_mux u_ring_clock_mux (
@@ -131,8 +144,8 @@ module scratchpad
 
   slot_allocator u_slot_allocator (
     .clk               (clk),
-    .rst_n             (core_rst_n),
-    .rst_sync_n        (rst_sync_n),
+    .rst_n             (sched_rst_n),
+    .rst_sync_n        (sched_rst_sync_n),
     .sched_alloc_valid (sched_alloc_valid),
     .sched_alloc_ready (sched_alloc_ready),
     .sched_alloc_slot  (sched_alloc_slot),
@@ -300,7 +313,7 @@ module scratchpad
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || top_ctrl[1]) begin
+    if (!sched_rst_n || top_ctrl[1]) begin
       error_count <= '0;
     end else if (top_ctrl[0]) begin
       error_count <= error_count + RING_DATA_W'(errors_sent);
@@ -321,7 +334,7 @@ module scratchpad
     .ring_clk       (ring_clock),
     .ring_rst_n     (ring_core_rst_n),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (sched_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_taken  (ring_in_taken),
