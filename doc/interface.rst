@@ -13,8 +13,8 @@ specification*.
 All ports except the ring and the test ports are synchronous to the rising
 edge of ``clk``. Every output of the block is driven from a flop, and
 ``core_req_ready``, ``dma_req_ready``, ``sched_alloc_valid`` and
-``sched_free_ready`` also pass through an AND with the reset synchronizer's
-output.
+``sched_free_ready`` also pass through an AND with the output of a reset
+synchronizer. The data ports and the scheduler port each have their own.
 
 
 Addresses
@@ -236,8 +236,8 @@ therefore raise, hold or drop valid and change the fields as it likes before
 the transfer.
 
 Each port has a one-entry port register, which takes the request at the
-acceptance edge. The op code and slot checks are made once, in the cycle
-after acceptance, and their result stays with the request. A good request
+acceptance edge. The op code and slot checks are made once, on the request
+as it is accepted, and their result stays with the request. A good request
 leaves the port register at the first edge at which the port holds a credit
 for the request's bank. There are ``REQ_DEPTH`` (4) credits for every pair of
 port and bank. One is spent when a request leaves for the bank and returns
@@ -665,8 +665,10 @@ so every ``clk`` flop of the top and the partitions leaves reset at edge 4.
 Ready and ``sched_free_ready`` are first high in the cycle after edge 3, so
 the first request or free can be transferred at edge 4, and it is served
 normally. The first offer, of slot 0, is shown in the cycle after edge 3 or
-edge 4. If ``rst_n`` rises so close to an edge that the synchronizer misses
-it, every one of these edges comes one cycle later. After ``ring_rst_n``
+edge 4. The data ports (with the partitions) and the scheduler port have a
+synchronizer each. If ``rst_n`` rises so close to an edge that one of them
+misses it, every one of these edges comes one cycle later on that side, so
+the two sides may leave reset one cycle apart. After ``ring_rst_n``
 rises, counted in the same way, the first frame that the host may present is
 sampled at the fourth ``ring_clk`` edge, because earlier frames may be
 dropped.
@@ -813,7 +815,7 @@ port p (0 to 8) with width W is at ``[p*W +: W]``, and the field of bank b
      - 6
      - in
      - ``clk``
-     - landing entries freed at the top, a count of 0 to 4 in 3 bits per
+     - landing entries freed at the top, one bit per entry, 3 bits per
        bank
    * - ``ring_in_*``, ``ring_out_*``
      - 42, 42
@@ -835,10 +837,11 @@ Request credits. When a bank's arbiter grants the head of port p's queue,
 
 Responses. A bank raises ``rsp_valid[b]`` for one cycle per response, with
 ``rsp_port``, ``rsp_data`` and ``rsp_tag`` of that bank valid in the same
-cycle, and only while it holds a landing credit. It holds ``LAND_DEPTH`` (4)
-landing credits after reset, spends one per response and adds
-``rsp_credit[3b +: 3]`` in every cycle. Responses of one bank leave in grant
-order.
+cycle, and only while it holds a landing credit. It holds ``LAND_DEPTH`` (3)
+landing credits after reset and spends one per response. Each bit set in
+``rsp_credit[3b +: 3]`` returns one credit, and a credit returned in a cycle
+can be spent on a response raised at the end of that same cycle. Responses
+of one bank leave in grant order.
 
 Reset. ``rst_n`` and ``ring_rst_n`` are sampled at ``clk`` and ``ring_clk``
 edges. At an edge at which ``rst_n`` is sampled low the partition resets

@@ -101,11 +101,13 @@ stage below is also a timing budget.
      - top, west strip
      - port response register, data at the port
 
-In the cycle from E0 to E1 the port stage checks the op code and the slot
-against its registered copy of the slot table, decodes the partition and
-checks the credit of the pair of port and bank. A good request with credit is
-written into the queue at E1. A failing one moves to the port's error
-register at E1 if it is free.
+In the cycle before E0 the port stage checks the incoming request's op code
+and slot against the slot table register, and at E0 it registers the result
+with the request. At the same edge it registers one spine valid per
+partition for the request that it will hold, set when that request is good,
+is for the partition and has a credit left after the edge. A good request
+with credit is therefore written into the queue at E1 from flops and wire
+alone. A failing one moves to the port's error register at E1 if it is free.
 
 The stage budgets at SS are in `Timing`_.
 
@@ -113,19 +115,20 @@ The stage budgets at SS are in `Timing`_.
 Top units
 ---------
 
-* Port stage, one per port. It holds the port register, the op and slot
-  check, the 16 credit counters of its port and the one-entry error register.
-  Ready is driven from a flop, computed a cycle ahead from the next credit
-  state, the next error register state and the bank of the request that will
-  be held. The port budgets leave no room for a credit lookup after the
-  clock. The flop's output is ANDed with the reset synchronizer's output.
+* Port stage, one per port. It holds the port register with its check
+  result, the 16 credit counters of its port, the eight spine valid flops and
+  the one-entry error register. Ready is driven from a flop, computed a cycle
+  ahead from the next credit state, the next error register state and the bank
+  of the request that will be held. The port budgets leave no room for a
+  credit lookup after the clock. The flop's output is ANDed with the reset
+  synchronizer's output.
 * Credit counters, one per pair of port and bank (144). Each starts at
   ``REQ_DEPTH``, is spent when a request is written to the queue and
   returned by the partition's registered ``req_credit`` pulse.
 * Request spine. Each port's fields are broadcast to all eight partitions
   with one valid per partition, so every partition sees all nine ports. That
-  is 9 x 156 = 1,404 bits and 72 valids. The spine is combinational from the
-  port register to the queue entry inside the partition.
+  is 9 x 156 = 1,404 bits and 72 valids. Fields and valids both leave flops
+  of the port stage, so the spine is wire from the flop to the queue entry.
 * Response merge. Each bank writes its responses into its own landing buffer
   of ``LAND_DEPTH`` entries at the top, on credits held in the bank. A
   landing buffer is not a FIFO for the ports. Each port takes its own oldest
@@ -133,16 +136,20 @@ Top units
   Each port has a round-robin arbiter over the 16 buffers and a response
   register that drives the port. The error register has the lowest fixed
   priority and sends only in a cycle with no landing response for its port.
-  Entries freed in a cycle return to the bank as a registered count
-  (``rsp_credit``) in the next cycle.
+  Each buffer keeps, per port, a pending bit and a one-hot select of that
+  port's oldest entry in flops, so the merge compares no ages after the
+  clock. Entries freed in a cycle return to the bank as one registered bit
+  per entry (``rsp_credit``) in the next cycle.
 * Slot allocator. A 64-bit table of allocated slots, offered lowest free slot
   first on the scheduler port and freed by slot number. The port stage checks
-  against a copy of the table registered one cycle later, which gives the
-  visibility rule of *Scratchpad interface*, section "Slot allocation". The
-  offered slot is chosen when the offer starts and held until the handshake.
+  an incoming request against the table register in its acceptance cycle,
+  which gives the visibility rule of *Scratchpad interface*, section "Slot
+  allocation". The offered slot is chosen when the offer starts and held until
+  the handshake.
 * ERROR_COUNT, ring node 0 and the top's CTRL register.
-* The two reset synchronizers and their register copies, the test clock mux
-  of the ring domain, and the top's eight scan chains.
+* Three reset synchronizers and their register copies (``rst_n`` by the
+  west ports and by the scheduler port, ``ring_rst_n`` by the ring), the
+  test clock mux of the ring domain, and the top's eight scan chains.
 
 
 Partition units
@@ -172,7 +179,8 @@ Each of the two banks holds the following.
   only S2 writers' results count. A forwarded request takes the youngest
   matching result.
 * Response queue of ``RSP_DEPTH`` entries whose head is the bank's output
-  register, with a counter of landing credits that starts at ``LAND_DEPTH``.
+  register, with a counter of landing credits that starts at ``LAND_DEPTH``
+  and adds the bits of ``rsp_credit``.
 * The partition also holds one ring node, with BANK0_COUNT and BANK1_COUNT,
   and its four scan chains.
 
@@ -204,15 +212,15 @@ cycle there are two requests in flight, the new grant and the head being
 sent, so ``RSP_DEPTH`` must be at least 4.
 
 Landing buffers. A bank spends a landing credit when it raises ``rsp_valid``
-at E4. The entry lands at E5 and is freed at E6 at the earliest, the top
-registers the count at E6, and the bank's counter adds it at E7. The bank
-decides whether to send from the registered counter alone, to keep the long
-wire from the top out of that decision, so the credit is spent again at E8.
-The loop is four cycles, and ``LAND_DEPTH`` must be at least 4 for one bank
-to send one response per cycle. It would be 3 if the returning count entered
-the send decision in the cycle it arrives. We use 4, which meets the loop
-with no margin. A response that waits in the buffer for its port's round
-robin holds its credit longer, and the bank then pauses.
+at E4. The entry lands at E5 and is freed at E6 at the earliest, when the top
+registers one bit per freed entry. The bank lets those bits into its send
+decision in the cycle they arrive (a credit is available when its counter is
+not zero or any bit is set), so the credit is spent again at E7. The loop is
+three cycles, and ``LAND_DEPTH`` must be at least 3 for one bank to send one
+response per cycle. We use 3, which meets the loop with no margin. The
+returning bits cross the long wire from the top into that decision, which the
+``rsp_credit`` budget below covers. A response that waits in the buffer for
+its port's round robin holds its credit longer, and the bank then pauses.
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +239,9 @@ robin holds its credit longer, and the bank then pauses.
      - 4
      - ``RSP_DEPTH`` = 4
    * - landing buffer per bank
-     - 4
-     - 4
-     - ``LAND_DEPTH`` = 4
+     - 3
+     - 3
+     - ``LAND_DEPTH`` = 3
 
 
 Clocks
@@ -295,14 +303,21 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
 is asserted asynchronously at its pin and released through a synchronizer at
-the top (``reset_sync``, two DFFASRHQNx1 flops). The synchronizer's output
-falls with the pin and forces every ready, ``sched_alloc_valid`` and
-``sched_free_ready`` low at once, because a registered reset would let a port
-take a transfer on the first reset edge. A register copy of each
-synchronizer output (``core_rst_n`` and the ring copy) resets every other
-register of the top and goes to every partition, so every partition leaves
-reset on the same edge. All those registers use synchronous resets, since no
-ASAP7 scan flop has an asynchronous reset.
+the top (``reset_sync``, two flops with an asynchronous clear, which synthesis
+maps to DFFASRHQNx1). ``rst_n`` has two, one beside the west ports and one
+beside the scheduler port, so that each drives only the outputs near it. The
+synchronizer's output falls with the pin and forces every ready,
+``sched_alloc_valid`` and ``sched_free_ready`` low at once, because a
+registered reset would let a port take a transfer on the first reset edge. A
+register copy of each synchronizer output resets every other register of its
+side. The west copy (``core_rst_n``) resets the port stages and the response
+merge and goes to every partition, so every partition leaves reset on the same
+edge. The scheduler copy resets the slot allocator, ring node 0's ``clk`` side
+and ERROR_COUNT, and the ring copy the ring domain. The two ``rst_n`` sides
+may leave reset one cycle apart when the pin rises close to an edge. Each
+side's ready or offer waits for its own copy, so no port takes a transfer
+early. All those registers use synchronous resets, since no ASAP7 scan flop
+has an asynchronous reset.
 
 Release of ``rst_n``. Counting the first ``clk`` edge after the pin rises as
 edge 1, the synchronizer releases at edge 2, the ready and free-ready flops
@@ -532,8 +547,8 @@ requirements' figures, to be corrected at the first synthesis.
      - 1,470
      - 9 x 163
    * - landing buffers
-     - 4,990
-     - 16 x 4 entries x 78 bits
+     - 4,320
+     - 16 x 3 entries x 78 bits, and 36 pending and oldest bits per buffer
    * - response and error registers
      - 710
      - 9 x 79
@@ -627,13 +642,14 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - Budget (ps)
      - Total
    * - input
-     - pin to port register, ready's credit select
+     - pin to port register, credit and slot selects for ready and the spine
+       valids
      - input delay 445 (DMA 555, scheduler 500), buffer and select 180
      - 625
    * - spine, E0 to E1
      - port register to queue entry, up to 650 um
-     - check and valid 150, wire 350, partition input and gate enable 130
-     - 630
+     - valid from a flop, wire 350, partition input and gate enable 130
+     - 480
    * - grant, E1 to E2
      - queue heads to SRAM address
      - row compares 60, round robin 180, address select 80, SRAM setup 55
@@ -653,9 +669,9 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - 500
    * - merge, E5 to E6
      - landing entries to port response register
-     - oldest entry 60, round robin 120, 64-way select 150, wire in the strip
-       200
-     - 530
+     - round robin on registered bits 120, 48-way select 150, wire in the
+       strip 200
+     - 470
    * - output
      - response register or ready to pin
      - output delay 445 (DMA 555, scheduler 500), clock insertion and drive
@@ -666,9 +682,9 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - wire 400, count and select 150
      - 550
    * - landing credit
-     - ``rsp_credit`` to bank counter
-     - wire 400, add 60
-     - 460
+     - ``rsp_credit`` to the bank's send decision and counter
+     - wire 400, send decision and add 80
+     - 480
 
 Each total counts from the launching flop's output, or from the pin's
 external delay, and must stay under about 900 ps. The DMA and scheduler ports
