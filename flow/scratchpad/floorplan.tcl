@@ -94,11 +94,34 @@ foreach {name column row} $partition_slots {
 }
 
 set east_edge [expr {$first_column_x + 3 * $column_pitch + $partition_width}]
+
+# ROW CHANNEL
+# The channel between the rows keeps its cell rows only within the west strip.
+# Left open, it drew in the response merge and the spine repeaters, whose M2
+# to M5 wires overflowed it and M6 over the first column.
+set row_channel_y0 [expr {round(($south_row_y + $partition_height) * $dbu)}]
+set row_channel_y1 [expr {round(($south_row_y + $row_pitch) * $dbu)}]
+set row_channel_x [expr {round(($first_column_x - $column_channel) * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $row_channel_y0 || [$box yMax] > $row_channel_y1} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set sites [expr {($row_channel_x - $x) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  incr cut_rows
+}
+
 puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um" \
   $die_width $die_height $partition_width $partition_height]
 puts [format "floorplan: west strip %.3f um, column channel %.3f um, row channel %.3f um, east strip %.3f um" \
   [expr {$first_column_x - $column_channel - $core_margin}] $column_channel $row_channel \
   [expr {$die_width - $core_margin - $east_edge}]]
+puts "floorplan: $cut_rows rows of the row channel end at the west strip"
 puts [format "floorplan: cell rows %.3f um south and %.3f um north of the partitions" \
   [expr {$south_row_y - $core_margin}] \
   [expr {$die_height - $core_margin - $south_row_y - $row_pitch - $partition_height}]]

@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # The partitions' M5 straps are their supply pins; the mesh joins them from M8.
+# Each stack through M6 and M7 is held to four rows of cuts. A stack as tall
+# as the M8 strap (1.6 um) cut 25 M6 tracks at every strap crossing, which left
+# the global router no M6 capacity at the first column's west edge.
 define_pdn_grid -name partition -macro -cells {bank_pair} -grid_over_boundary
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen

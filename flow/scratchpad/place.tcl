@@ -10,6 +10,23 @@ stage_constraints
 
 source flow/scratchpad/regions.tcl
 
+# PARTITION NETS
+# Every net with a partition pin keeps to the partition layers, but the
+# clocks, which get their own tree, and scan_en, which reaches every top flop.
+set block [ord::get_db_block]
+set partition_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bank_pair"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {clk ring_clk scan_en}} continue
+    dict set partition_nets [$net getName] 1
+  }
+}
+set_net_routing -layers $partition_net_layers [get_nets [dict keys $partition_nets]]
+puts "place: [dict size $partition_nets] partition nets on $partition_net_layers"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -4,6 +4,12 @@ set build_dir [file normalize build/scratchpad]
 set netlist [file join $build_dir synth.v]
 set sdc_file constraints/scratchpad.sdc
 set abstract_dir [file join $build_dir abstract]
+
+# A trial layout can run beside the main one in a folder of its own, with
+# the netlist and abstract of the main folder.
+if {[info exists ::env(TOP_TRIAL_DIR)]} {
+  set build_dir [file normalize $::env(TOP_TRIAL_DIR)]
+}
 file mkdir $build_dir
 
 # Layout times func mode with scan_en left free, so shift paths get hold repair.
@@ -11,7 +17,7 @@ set SCAN_EN_FREE 1
 
 # FLOORPLAN
 set channel_limit 12.0        ;# between columns and between rows
-set west_strip_min 35.0
+set west_strip_min 50.0       ;# vertical tracks for the spine and the response merge
 set east_strip_min 8.0
 set east_strip_max 16.0
 set edge_margin_min 4.32      ;# cell rows north and south of the partitions
@@ -29,5 +35,13 @@ set scan_output scan_out
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Spine, response, credit and ring nets keep off M2 and M3, which stay to the
+# port logic and the response merge in the strips. Over the partitions only
+# M6 and M7 are open to them.
+set partition_net_layers M4-M7
+
 # PLACEMENT
-set place_density 0.55
+# The top is limited by wires, not cell area. At 0.55 the response merge
+# packed into a third of the strip's height and overflowed M6 along its east
+# face; at 0.30 it spreads over the whole strip.
+set place_density 0.30
