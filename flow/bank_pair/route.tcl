@@ -1,9 +1,28 @@
 source flow/bank_pair/setup.tcl
 source flow/common/stage.tcl
 set ::clock_tree_built 1
-stage_load 4_clock $clock_corners
-set_propagated_clock [all_clocks]
+set tech_stage_corners $clock_corners
+read_db [file join $build_dir 4_clock.odb]
+source flow/common/tech.tcl
 set_thread_count 4
+
+# MODES
+# Shift mode is timed beside func mode, because in shift the top drives
+# ring_clk from clk. Chain links between the two trees are then one clock
+# and need hold repair, which func mode leaves out as a crossing.
+set_mode func
+stage_constraints
+set_propagated_clock [all_clocks]
+
+set SIGNOFF_MODE shift
+read_sdc -mode shift $sdc_file
+unset SIGNOFF_MODE
+foreach corner $clock_corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $tech_libs $corner]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 
 # LAYER ADJUSTMENTS
 # The partition is short of horizontal tracks between the west pins and the
@@ -23,6 +42,22 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Repair can hang loads on an input port's net beside the port's buffer. Such
+# a port gets a new buffer in front of all its loads, so that the top meets
+# one cell at every input.
+set port_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]]
+  puts "route: buffer added at [$bterm getName]"
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $build_dir 5_route_congestion.rpt]
