@@ -12,3 +12,10 @@ bank_pair_clock_1,bank_pair,ce15ce6,4_clock,-54.0,-364.9,-2.0,,,10777,61,27368,f
 bank_pair_clock_2,bank_pair,ce15ce6,4_clock,-46.0,-178.4,5.1,,,11103,62,27368,leaf slew aim 60 ps; 12006 hold buffers
 bank_pair_clock_3,bank_pair,ce15ce6,4_clock,-38.4,-232.3,7.2,,,10114,57,27368,chains regrouped by clock leaf; 342 hold buffers
 bank_pair_clock_4,bank_pair,ce15ce6,4_clock,5.7,0.0,5.2,,,10046,56,27368,clock gates copied and DC gates barred; 292 hold buffers
+bank_pair_clock_5,bank_pair,4d9db90,4_clock,12.0,0.0,5.8,0,,10037,56,27368,arbiter RTL; all 556 SRAM pins off the M4 tracks
+bank_pair_clock_6,bank_pair,4d9db90,4_clock,4.5,0.0,6.6,0,,10022,56,27368,SRAMs on rows that put their pins on M4 tracks
+bank_pair_route_1,bank_pair,4d9db90,5_route,42.2,0.0,11.5,0,0,10114,57,27368,first route; M2 cut 0.15 at global route
+bank_pair_route_2,bank_pair,4d9db90,5_route,28.6,0.0,8.8,0,0,10097,57,27368,as route 1 with no layer cut; router clean two iterations later
+bank_pair_route_3,bank_pair,4d9db90,6_final,33.6,0.0,9.7,0,0,,,27368,pin groups from port widths; sign-off shift hold -66.5 ps and 2 unbuffered ports
+bank_pair_route_4,bank_pair,4d9db90,6_final,39.9,0.0,8.9,0,0,10148,57,27368,shift mode timed in routing; 23 ports buffered again; sign-off slack +53.7 ps and +2.9 ps
+bank_pair_route_5,bank_pair,85f1d6e,6_final,43.1,0.0,6.8,0,0,10326,58,27686,freed-entry credit mask RTL; 28% of the die above detailed-route capacity
