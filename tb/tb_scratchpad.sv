@@ -63,6 +63,7 @@ module tb_scratchpad;
   localparam int ALL_PORTS = (1 << NUM_PORTS) - 1;
   localparam int RING_LATENCY = 8;   // ring_clk edges from ring_in to ring_out
   localparam int HOT_LOAD_BOUND = 10;
+  localparam int HELD_LOAD_BOUND = 8;  // 6 cycles and 2 lost to write-back
 
   // CLOCKS AND RESETS
   real  period_ns = 1.111;
@@ -1201,6 +1202,43 @@ module tb_scratchpad;
     check_counter(adds, start, word, what);
   endtask
 
+  int held_load_worst;
+
+  // The adder's first add writes back on the edge at which the loader's row B
+  // load would be granted, after the loader's forwarded load of X. The next
+  // two adds to X reach their heads one cycle later, with the third port next
+  // in round-robin order. The held load must still go first.
+  task automatic held_winner(int first_port, int bank);
+    int adder = first_port;
+    int loader = (first_port + 1) % NUM_PORTS;
+    int other = (first_port + 2) % NUM_PORTS;
+    logic [12:0] word = fresh_word(adder, bank);
+    port_request adds [$];
+    port_request row_b_load;
+    logic [63:0] start = random64();
+    longint t;
+    int latency;
+    void'(push(adder, OP_STORE, word, 8'hFF, start, 64'd0));
+    drain();
+    t = cycle + 4;
+    adds.push_back(issue(adder, OP_ADD, word, 64'd1, t));
+    void'(issue(loader, OP_LOAD, word, 64'd0, t + 1));
+    row_b_load = issue(loader, OP_LOAD, fresh_word(loader, bank), 64'd0, t + 2);
+    adds.push_back(issue(adder, OP_ADD, word, 64'd1, t + 3));
+    adds.push_back(issue(other, OP_ADD, word, 64'd1, t + 3));
+    drain();
+    foreach (adds[i])
+      expect_accepted_at(adds[i], (i == 0) ? t : t + 3, "held winner");
+    expect_accepted_at(row_b_load, t + 2, "held winner");
+    latency = int'(row_b_load.responded - row_b_load.accepted);
+    if (latency > held_load_worst)
+      held_load_worst = latency;
+    if (latency > HELD_LOAD_BOUND)
+      fail($sformatf("held winner: core %0d load of row B in bank %0d answered after %0d cycles, bound %0d",
+                     loader, bank, latency, HELD_LOAD_BOUND));
+    check_counter(adds, start, word, "held winner");
+  endtask
+
   task automatic test_hot();
     port_request chain [$];
     port_request adds [$];
@@ -1257,6 +1295,11 @@ module tb_scratchpad;
     // a hot counter and loads to other rows of its bank
     hot_bank(1, 9, 6, 160, "one hot port");
     hot_bank(2, 3, 2, 240, "two hot ports");
+
+    // a winner held by write-back
+    for (int i = 0; i < 9; i++)
+      held_winner(i, (i * 5 + 2) % 16);
+    $display("FIGURE held_load_cycles %0d", held_load_worst);
   endtask
 
   // LATENCY ON IDLE BANKS
