@@ -22,9 +22,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "bank_pair"
-lef = "build/scratchpad/abstract/bank_pair.lef"
+lef = "build/bank_pair/views/bank_pair.lef"
 gds = "build/bank_pair/6_final.gds"
-lib = { slow = "build/scratchpad/abstract/bank_pair_SS.lib", typical = "build/scratchpad/abstract/bank_pair_TT.lib", fast = "build/scratchpad/abstract/bank_pair_FF.lib" }
+lib = { slow = "build/bank_pair/views/bank_pair_SS.lib", typical = "build/bank_pair/views/bank_pair_TT.lib", fast = "build/bank_pair/views/bank_pair_FF.lib" }
 
 # PORT DRIVERS AND LOADS
 [[timing.port]]

@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
   read_lef $lef
 }
-read_lef [file join $project_root build scratchpad abstract bank_pair.lef]
+read_lef [file join $project_root build bank_pair views bank_pair.lef]
 read_def $::env(PICTURE_DEF)
 
 # VIEW

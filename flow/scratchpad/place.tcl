@@ -7,6 +7,7 @@ read_db [file join $build_dir 2_scan.odb]
 source flow/common/tech.tcl
 read_liberty [file join $abstract_dir bank_pair_SS.lib]
 stage_constraints
+source flow/scratchpad/ideal_clock.tcl
 
 source flow/scratchpad/regions.tcl
 
@@ -24,11 +25,46 @@ foreach inst [$block getInsts] {
     dict set partition_nets [$net getName] 1
   }
 }
+
+# rst_n crosses the die to the scheduler port's synchronizer.
+dict set partition_nets [[[$block findBTerm rst_n] getNet] getName] 1
 set_net_routing -layers $partition_net_layers [get_nets [dict keys $partition_nets]]
 puts "place: [dict size $partition_nets] partition nets on $partition_net_layers"
 
+# SYNCHRONIZERS
+# Repair must not copy or resize the reset synchronizers' flops.
+foreach inst [$block getInsts] {
+  if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# WEST STRIP FLOPS
+# Port stage and landing buffer flops that the placer took out to the column
+# channels, beside the partition pins they drive, go back to the
+# strip's east edge at their own height. Left there, the credit counters and
+# spine valids stretched the request check 400 um out and back. A region
+# for them made global placement diverge, and nested the reset region.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set held 0
+  foreach pattern $west_strip_flops {
+    if {[string match $pattern [$inst getName]]} {
+      set held 1
+    }
+  }
+  if {!$held} continue
+  lassign [$inst getLocation] x y
+  if {$x > $strip_east - 2 * $dbu} {
+    $inst setLocation [expr {$strip_east - 3 * $dbu}] $y
+    incr moved
+  }
+}
+puts "place: $moved flops moved back into the west strip"
 
 # SCAN CHAINS
 scan_stitch_top $scan_chains $scan_input $scan_output
@@ -39,6 +75,11 @@ scan_stitch_top $scan_chains $scan_input $scan_output
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# The request checks from the input pins are out of reach, and without this
+# the repair stops early and leaves the spine and response nets on chains of
+# small buffers that are within reach.
+set_opt_config -close_reachable 1
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -10,8 +10,8 @@ stage_constraints
 
 # SCAN FLOP SWAP
 # The shared swap refuses to finish while any flop without a scan twin is
-# left. At the top the four reset synchronizer flops (DFFASRHQN) must stay
-# off the chains, so its refusal is caught once every other flop is swapped,
+# left. At the top the reset synchronizers' flops (DFFASRHQN) must stay off
+# the chains, so its refusal is caught once every other flop is swapped,
 # and the flops left over are checked here instead.
 catch {scan_swap_flops $scan_enable}
 scan_check_unswapped

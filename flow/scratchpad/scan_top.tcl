@@ -1,5 +1,6 @@
-# The reset synchronizers' flops have no scan twin and stay off the chains.
-set scan_unswapped_flops {u_rst_sync.u_stage1 u_rst_sync.u_stage2 u_ring_rst_sync.u_stage1 u_ring_rst_sync.u_stage2}
+# The reset synchronizers' flops have no scan twin and stay off the chains:
+# two flops in each of the synchronizers below.
+set scan_unswapped_synchronizers {u_rst_sync u_sched_rst_sync u_ring_rst_sync}
 
 proc scan_check_unswapped {} {
   set block [ord::get_db_block]
@@ -13,7 +14,15 @@ proc scan_check_unswapped {} {
       lappend left [$inst getName]
     }
   }
-  if {[lsort $left] ne [lsort $::scan_unswapped_flops]} {
+  set expected {}
+  foreach synchronizer $::scan_unswapped_synchronizers {
+    set stages [lsearch -all -inline -glob $left "$synchronizer.stage*"]
+    if {[llength $stages] != 2} {
+      error "scan: synchronizer $synchronizer has [llength $stages] unswapped flops, not 2"
+    }
+    lappend expected {*}$stages
+  }
+  if {[lsort $left] ne [lsort $expected]} {
     error "scan: flops left unswapped: [lsort $left]"
   }
   if {$swapped == 0} {

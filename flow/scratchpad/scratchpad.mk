@@ -1,49 +1,44 @@
 # SCRATCHPAD TOP
 SCRATCHPAD := $(BUILD)/scratchpad
-SCRATCHPAD_ABSTRACT := $(SCRATCHPAD)/abstract
+SCRATCHPAD_BOX := $(SCRATCHPAD)/bank_pair_box.v
 SCRATCHPAD_RTL := rtl/spm_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_mux.sv \
   rtl/clock_gate.sv rtl/ring_node.sv rtl/port_stage.sv rtl/landing_buffer.sv \
   rtl/port_merge.sv rtl/slot_allocator.sv rtl/scratchpad.sv
 SCRATCHPAD_SDC := constraints/scratchpad.sdc
 SCRATCHPAD_COMMON := flow/scratchpad/setup.tcl flow/common/stage.tcl flow/common/tech.tcl \
   flow/common/tech_files.tcl flow/common/tech_design.tcl $(SCRATCHPAD_SDC) \
-  $(SCRATCHPAD_ABSTRACT)/bank_pair.lef
+  $(BANK_PAIR_VIEWS)/bank_pair.lef $(BANK_PAIR_VIEWS)/bank_pair_SS.lib
 
-.PHONY: scratchpad-abstract scratchpad-synth scratchpad-floorplan scratchpad-scan \
-  scratchpad-place scratchpad-groute scratchpad-picture
-scratchpad-abstract: $(SCRATCHPAD_ABSTRACT)/bank_pair.lef
+.PHONY: scratchpad-box scratchpad-synth scratchpad-floorplan scratchpad-scan \
+  scratchpad-place scratchpad-groute scratchpad-clock scratchpad-picture
+scratchpad-box: $(SCRATCHPAD_BOX)
 scratchpad-synth: $(SCRATCHPAD)/synth.v
 scratchpad-floorplan: $(SCRATCHPAD)/1_floorplan.odb
 scratchpad-scan: $(SCRATCHPAD)/2_scan.odb
 scratchpad-place: $(SCRATCHPAD)/3_place.odb
 scratchpad-groute: $(SCRATCHPAD)/4_groute.odb
+scratchpad-clock: $(SCRATCHPAD)/5_clock.odb
 scratchpad-picture: $(SCRATCHPAD)/3_place.png
 
-# PARTITION ABSTRACT
-# Until the partition is routed, the top is built on the abstract and timing
-# views of its placed database, one layout session for each corner.
-$(SCRATCHPAD_ABSTRACT)/inputs.sha: $(BANK_PAIR)/3_place.odb constraints/bank_pair.sdc \
-  flow/scratchpad/abstract.tcl flow/common/tech.tcl flow/common/tech_files.tcl FORCE
+# PARTITION BOX
+# The top is built on the partition's abstract and timing views. Synthesis
+# takes a black box with the abstract's ports.
+$(SCRATCHPAD)/box.sha: $(BANK_PAIR_VIEWS)/bank_pair.lef flow/scratchpad/box.tcl flow/scratchpad/setup.tcl FORCE
 	$(inputs_hash)
 
-$(SCRATCHPAD_ABSTRACT)/bank_pair.lef: $(SCRATCHPAD_ABSTRACT)/inputs.sha
-	for corner in SS TT FF; do \
-	  ABSTRACT_CORNER=$$corner $(LAYOUT) -log $(SCRATCHPAD_ABSTRACT)/$$corner.log \
-	    flow/scratchpad/abstract.tcl > /dev/null || (tail -20 $(SCRATCHPAD_ABSTRACT)/$$corner.log; exit 1) || exit 1; \
-	done
-
-$(SCRATCHPAD_ABSTRACT)/bank_pair_box.v $(SCRATCHPAD_ABSTRACT)/bank_pair_SS.lib: $(SCRATCHPAD_ABSTRACT)/bank_pair.lef
+$(SCRATCHPAD_BOX): $(SCRATCHPAD)/box.sha
+	$(LAYOUT) -log $(SCRATCHPAD)/box.log flow/scratchpad/box.tcl > /dev/null || (tail -20 $(SCRATCHPAD)/box.log; exit 1)
 
 # SYNTHESIS
 # The partitions stay black boxes, one cell each.
-$(SCRATCHPAD)/synth.sha: $(SCRATCHPAD_RTL) $(SCRATCHPAD_SDC) $(SCRATCHPAD_ABSTRACT)/bank_pair_box.v \
+$(SCRATCHPAD)/synth.sha: $(SCRATCHPAD_RTL) $(SCRATCHPAD_SDC) $(SCRATCHPAD_BOX) \
   tools/synth.tcl flow/common/tech_files.tcl $(TECH_DIR)/manifest.txt FORCE
 	$(inputs_hash)
 
 $(SCRATCHPAD)/synth.v: $(SCRATCHPAD)/synth.sha
 	rm -rf $(SCRATCHPAD)/synth_stages
 	$(SYNTHESIZE) scratchpad $@ $(SCRATCHPAD)/synth_stages $(SCRATCHPAD_SDC) $(SCRATCHPAD_RTL) \
-	  $(SCRATCHPAD_ABSTRACT)/bank_pair_box.v > $(SCRATCHPAD)/synth.log 2>&1 || (tail -20 $(SCRATCHPAD)/synth.log; exit 1)
+	  $(SCRATCHPAD_BOX) > $(SCRATCHPAD)/synth.log 2>&1 || (tail -20 $(SCRATCHPAD)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SCRATCHPAD)/synth.log
 
 # LAYOUT STAGES
@@ -56,18 +51,26 @@ $(SCRATCHPAD)/2_scan.sha: $(SCRATCHPAD)/1_floorplan.odb $(SCRATCHPAD_COMMON) flo
 	$(inputs_hash)
 
 $(SCRATCHPAD)/3_place.sha: $(SCRATCHPAD)/2_scan.odb $(SCRATCHPAD_COMMON) flow/scratchpad/place.tcl \
-  flow/scratchpad/regions.tcl flow/scratchpad/scan_top.tcl flow/common/scan.tcl FORCE
+  flow/scratchpad/regions.tcl flow/scratchpad/ideal_clock.tcl flow/scratchpad/scan_top.tcl flow/common/scan.tcl FORCE
 	$(inputs_hash)
 
-$(SCRATCHPAD)/4_groute.sha: $(SCRATCHPAD)/3_place.odb $(SCRATCHPAD_COMMON) flow/scratchpad/groute.tcl FORCE
+$(SCRATCHPAD)/4_groute.sha: $(SCRATCHPAD)/3_place.odb $(SCRATCHPAD_COMMON) flow/scratchpad/groute.tcl \
+  flow/scratchpad/ideal_clock.tcl FORCE
+	$(inputs_hash)
+
+$(SCRATCHPAD)/5_clock.sha: $(SCRATCHPAD)/4_groute.odb $(SCRATCHPAD_COMMON) flow/scratchpad/clock.tcl \
+  flow/scratchpad/ideal_clock.tcl flow/scratchpad/scan_top.tcl flow/common/scan.tcl \
+  $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
 	$(inputs_hash)
 
 $(SCRATCHPAD)/%.odb: $(SCRATCHPAD)/%.sha
 	$(LAYOUT) -log $(SCRATCHPAD)/$*.log flow/scratchpad/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
 	  || (tail -20 $(SCRATCHPAD)/$*.log; exit 1)
-	grep -E '^(floorplan|scan|groute):' $(SCRATCHPAD)/$*.log || true
+	grep -E '^(floorplan|scan|place|ideal clock|groute|clock):' $(SCRATCHPAD)/$*.log || true
 
 $(SCRATCHPAD)/3_place.v $(SCRATCHPAD)/3_place.def: $(SCRATCHPAD)/3_place.odb
+$(SCRATCHPAD)/4_groute.def: $(SCRATCHPAD)/4_groute.odb
+$(SCRATCHPAD)/5_clock.v $(SCRATCHPAD)/5_clock.def: $(SCRATCHPAD)/5_clock.odb
 
 # PICTURE
 # Drawn by OpenROAD from the DEF, since the layout tool draws none.

@@ -3,7 +3,11 @@ set design scratchpad
 set build_dir [file normalize build/scratchpad]
 set netlist [file join $build_dir synth.v]
 set sdc_file constraints/scratchpad.sdc
-set abstract_dir [file join $build_dir abstract]
+
+# The partition is read as the abstract and timing views of its routed
+# layout, and synthesis takes a black box with the abstract's ports.
+set abstract_dir [file normalize build/bank_pair/views]
+set partition_box [file join $build_dir bank_pair_box.v]
 
 # A trial layout can run beside the main one in a folder of its own, with
 # the netlist and abstract of the main folder.
@@ -41,7 +45,19 @@ set clock_layers M4-M7
 set partition_net_layers M4-M7
 
 # PLACEMENT
+# Flops kept in the west strip, by instance name
+set west_strip_flops {gen_port*u_port_stage.* gen_bank*u_landing_buffer.*}
+
 # The top is limited by wires, not cell area. At 0.55 the response merge
 # packed into a third of the strip's height and overflowed M6 along its east
 # face; at 0.30 it spreads over the whole strip.
 set place_density 0.30
+
+# CLOCK TREE
+set clock_corners {SS FF}
+set clock_trunk_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 5
