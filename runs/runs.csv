@@ -19,3 +19,10 @@ bank_pair_route_2,bank_pair,4d9db90,5_route,28.6,0.0,8.8,0,0,10097,57,27368,as r
 bank_pair_route_3,bank_pair,4d9db90,6_final,33.6,0.0,9.7,0,0,,,27368,pin groups from port widths; sign-off shift hold -66.5 ps and 2 unbuffered ports
 bank_pair_route_4,bank_pair,4d9db90,6_final,39.9,0.0,8.9,0,0,10148,57,27368,shift mode timed in routing; 23 ports buffered again; sign-off slack +53.7 ps and +2.9 ps
 bank_pair_route_5,bank_pair,85f1d6e,6_final,43.1,0.0,6.8,0,0,10326,58,27686,freed-entry credit mask RTL; 28% of the die above detailed-route capacity
+scratchpad_place_4,scratchpad,uncommitted,4_groute,-619.9,-786441,16.6,25544,,14367,,120714,west strip 50 um; row channel rows cut; partition nets on M6-M7; old netlist
+scratchpad_place_5,scratchpad,uncommitted,4_groute,-523.5,-408901,16.7,16189,,14402,,115789,partition supply stacks of four cut rows; partition nets on M4-M7
+scratchpad_place_6,scratchpad,uncommitted,4_groute,-811.9,-990964,17.4,8,,16435,,132128,placement density 0.30; merge spread over the whole strip
+scratchpad_place_7,scratchpad,d72aa77,4_groute,-774.3,-532539,17.0,2,,12815,,99837,new RTL on the committed floorplan; request check and landing pending paths fail
+scratchpad_place_8,scratchpad,d72aa77,3_place,,,,,,,,,region for port stage flops in the west strip; global placement diverged and the nested reset region failed legalization
+scratchpad_place_9,scratchpad,d72aa77,4_groute,-749.7,-561651,16.8,3,,13145,,101392,port stage flops moved back into the strip after global placement
+scratchpad_place_10,scratchpad,d72aa77,4_groute,-605.4,-791288,-207.7,3,,13390,,104765,routed partition views; partition clock pins at -345.7 ps before the tree; landing flops in the strip; setup repair on global routes
