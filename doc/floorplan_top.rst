@@ -8,9 +8,13 @@ strip holds the port stages, landing buffers, response merge and credit
 counters beside the nine data ports, and a narrow east strip holds the
 scheduler port, ring node 0, the ring clock mux and the scan ports. The
 script is ``flow/scratchpad/floorplan.tcl``. It reads the partition's outline
-from its abstract, so every size below follows the partition.
+from the abstract of its routed layout, so every size below follows the
+partition.
 
-.. list-table:: Floorplan on the placed partition abstract
+.. image:: img/scratchpad_place.png
+   :width: 300
+
+.. list-table:: Floorplan on the routed partition's abstract
    :header-rows: 1
    :widths: 40 20 40
 
@@ -18,31 +22,31 @@ from its abstract, so every size below follows the partition.
      - Size (um)
      - Rule
    * - Partition outline
-     - 59.6 x 312.4
+     - 59.724 x 312.39
      - from the partition's own layout
    * - Column pitch
-     - 71.280
+     - 71.712
      - 0.432 um grid, channel at most 12 um
    * - Column channel
-     - 11.664
-     - west of each column, holds its spine repeaters and pin access
+     - 11.988
+     - west of each column, holds repeaters and pin access
    * - Row pitch
      - 324.00
      - 2.16 um grid, channel at most 12 um
    * - Row channel
      - 11.610
-     - between the two rows
+     - between the two rows, no cell rows east of the west strip
    * - West strip
-     - 35.208
-     - at least 35 um
+     - 50.0
+     - at least 50 um, for the vertical wires at its mid-height
    * - East strip
-     - 9.072
+     - 8.75
      - at least 8 um
    * - Cell rows south and north of the partitions
-     - 11.88 and 12.69
+     - 27.0 and 30.0
      - spare height of the 2:1 die
    * - Die
-     - 331.56 x 663.12
+     - 347.76 x 695.52
      - 2:1, set by the width
 
 Derivation
@@ -54,19 +58,59 @@ M5 straps stay on the top's tracks. The column pitch is the largest grid
 multiple that keeps the channel at or under 12 um, and the row pitch the
 same.
 
-The least width is two core margins of 1.08 um, the west strip's 35 um, the
+The least width is two core margins of 1.08 um, the west strip's 50 um, the
 east strip's 8 um, four column pitches and one grid step for snapping, which
-is 330.7 um. The least height is two core margins, two cell margins of
+is 347.4 um. The least height is two core margins, two cell margins of
 4.32 um, one row pitch and one partition height, which is 647.2 um. A 2:1 die
-on 330.7 um of width is 661.4 um tall, which is more than the rows need, so
-the width sets the die: 663.12 um tall (a multiple of 2.16 um) and
-331.56 um wide. What the four columns leave of the width goes to the two
+on 347.4 um of width is 694.9 um tall, which is more than the rows need, so
+the width sets the die: 695.52 um tall (a multiple of 2.16 um) and
+347.76 um wide. What the four columns leave of the width goes to the two
 strips, the east strip at most 16 um and the rest to the west strip. The
 spare height is split between cell rows north and south of the partitions.
 
-The plan's outline of about 320 x 640 um assumed a 57 x 310 um partition.
-The placed partition is 2.6 um wider, which adds 10.4 um to the four columns
-and 21 um to the height.
+West strip width
+~~~~~~~~~~~~~~~~
+
+The strip's width is set by the wires that cross its mid-height, not by its
+cells. Every spine bit reaches both rows, and the response merge joins 48
+landing entries of 16 buffers to nine port registers, so the merge's own
+wires run the strip's length. On the top netlist before the rework 3,259
+nets crossed that cut: about 900 spine bits and 1,500 nets of the merge. The
+plan's figure of 1,500 counted the spine alone. The cut has 64.2 tracks per
+um of M3, M5 and M7, so 50 um of strip and the 12 um first channel give
+3,982 tracks. On the reworked RTL about 2,990 nets cross it (75%).
+
+Row channel
+~~~~~~~~~~~
+
+The row channel keeps its cell rows only inside the west strip. With rows,
+the placer drew merge logic and spine repeaters into it, the free room
+nearest the middle of the die, and its M2 to M5 overflowed at 512%. Its
+tracks now serve only wires.
+
+Placement
+~~~~~~~~~
+
+The top is placed at a density of 0.30. Its cells take about a quarter of
+the room outside the partitions, and at 0.55 the merge packed into a third
+of the strip's height and overflowed M6 along its east face. After global
+placement the flops of the port stages and landing buffers that the placer
+took out to the column channels are moved back to the strip's east edge at
+their own height (about 1,550 flops), so that the request checks and the
+merge stay within the strip. A region over the strip for them made global
+placement diverge.
+
+The reset synchronizer of the data ports is held in a 10 um box beside
+``rst_n``, and that of the scheduler port beside ``sched_alloc_valid`` on
+the east edge, since each one's output reaches its ready and valid outputs
+in the same cycle. Their flops are ``dont_touch``, so repair can neither copy
+nor resize them.
+
+Until the clock tree is built, each partition's clock pin is timed 345.7 ps
+ahead of the top's registers (``flow/scratchpad/ideal_clock.tcl``), the
+rising ``max_clock_tree_path`` of its slow view at a 40 ps clock slew, so
+that the partition's registers and the top's line up as the tree will place
+them.
 
 Ring order
 ----------
@@ -104,7 +148,10 @@ Routing layers and track budget
 Top signals use M2 to M7, and M1 carries only cell pins and rails. The
 partitions' abstracts close M1 to M5 over their whole outline, so only M6
 (across) and M7 (up) pass over a partition. M8 and M9 carry the supply mesh
-and no signal.
+and no signal. Every net with a partition pin keeps to M4 to M7, but the
+clocks and ``scan_en``, and so does ``rst_n``, which crosses the die to the
+scheduler port's synchronizer. M2 and M3 in the strips then stay to the port
+logic and the merge.
 
 .. list-table:: Track budget
    :header-rows: 1
@@ -123,9 +170,9 @@ and no signal.
      - about 1,500
      - each spine bit crosses between the rows once
    * - M3, M5 and M7 up at the west strip's mid-height (strip and first channel)
-     - 3,010
-     - about 1,500 planned
-     - measured by ``groute.tcl`` from the route guides
+     - 3,982
+     - about 2,990 measured
+     - spine and merge, counted by ``groute.tcl`` from the route guides
 
 Each row's pin band is fed by its own M6 run at the band's height, so a
 spine bit runs east twice, once a row, and crosses between the rows once on
@@ -138,19 +185,38 @@ Supply grid
 straps (0.12 um, 10.8 um pitch) in the strips and channels, and a mesh of
 1.6 um straps at 10.8 um pitch on M8 and M9, whose M9 straps are the block's
 supply pins. The partitions' M5 straps are their supply pins, and a macro
-grid joins them to M8. M6 and M7 carry no supply, because the spine needs
+grid joins them to M8 with stacks of at most four rows of cuts. Stacks as
+tall as the M8 strap (1.6 um) cut 25 M6 tracks each and left the global
+router no M6 at the first column's west edge. M6 and M7 carry no supply, because the spine needs
 them over the partitions. The M5 to M8 stacks use a cut pitch of 0.078 um and
 the M8 to M9 vias 0.114 um, to keep the V6 and V8 spacing of the kit's deck.
 The kit's technology gives M8 and M9 no resistance, so the flow's own drop
 analysis needs ``set_layer_rc`` on them (8.4e-3 and 8.9e-3); that step is not
 written yet.
 
+Clock tree
+----------
+
+``flow/scratchpad/clock.tcl`` builds the trees of ``clk`` and ``ring_clk``
+with the partitions' clock pins as sinks that carry their views' insertion
+delay, planned with M6's resistance and capacitance. The trunk runs from a
+buffer beside the ``clk`` pin east along the row channel to channel 2, splits
+to channels 0 and 3, and climbs them to the partitions' clock pin height,
+where a tap buffer beside each pin drives it, seven buffers from the pin. On
+the reworked RTL the tree has 979 buffers and 7 to 16 levels. The partitions' clock pins are reached at 416 to 429 ps
+at SS, so their registers see the clock at 761 to 775 ps. The top's clock
+pins see it at 578 to 795 ps, 773 ps on average, on placement estimates. ``ring_clk`` gets a tree of 37 buffers behind the
+test clock mux, which in shift mode carries ``clk``.
+
 Open points
 -----------
 
-- The first global route overflows in the row channel over the first
-  column and at the west strip's mid-height (see the run records). The
-  demand at that cut is 3,476 nets on 3,010 tracks, about twice the plan's
-  1,500, because repair strings long buffer chains through the strip and
-  channels.
-- The supply grid's vias above M5 have not been through DRC.
+- The trunk to the partitions is the tree builder's, balanced to the views'
+  insertion delay at SS. The partition's delay falls to 192 ps at FF and the
+  top's tree far less, so at FF the partitions run about 130 ps ahead, and
+  hold repair adds about 15,300 buffers on the response and credit paths. A
+  trunk placed by the script that shares that difference between the
+  corners is not written.
+- The supply grid's vias above M5 have not been through DRC, and the drop
+  with the shorter stacks to the partitions has not been analysed.
+- Detailed routing of the top has not been run.

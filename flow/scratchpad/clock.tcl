@@ -51,17 +51,22 @@ foreach inst [lsort [lmap inst [$block getInsts] {
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
+
+# REPAIR ON GLOBAL ROUTES
+# On routed clock nets the bulk of the tree comes later than on estimates,
+# more so at FF, while the short branches to the east strip and the
+# partitions do not. Hold is repaired again on the global routes.
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [file join $build_dir 5_clock_congestion.rpt]
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 stage_report 5_clock
 stage_save 5_clock
 write_verilog [file join $build_dir 5_clock.v]
-
-# CONGESTION
-global_route -allow_congestion -verbose \
-  -congestion_report_file [file join $build_dir 5_clock_congestion.rpt]
-estimate_parasitics -global_routing
-report_wns
-report_tns
-report_worst_slack -min

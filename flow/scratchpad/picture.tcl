@@ -1,5 +1,6 @@
 # Usage: openroad -exit picture.tcl, with PICTURE_DEF and PICTURE_PNG set
-# (absolute paths). The layout tool's database is read back from its DEF.
+# (absolute paths) and PICTURE_RESOLUTION in um a pixel (0.25 unless set).
+# The layout tool's database is read back from its DEF.
 
 set project_root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $project_root flow common tech_files.tcl]
@@ -15,6 +16,7 @@ read_def $::env(PICTURE_DEF)
 # Cells, partitions and pins, with the supply nets left out so that the
 # strips and channels show. Without a resolution the offscreen image is too
 # large to be written.
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
