@@ -1548,6 +1548,35 @@ module tb_scratchpad;
         void'(issue(7, 4'(14), 13'(random64()), random64(), t + i));
     end
     drain();
+
+    // slot allocated while a failed access waits in the port register
+    for (int i = 0; i < 4; i++) begin
+      port_request blocker;
+      port_request stale;
+      port_request fresh;
+      int p = 2 * i;
+      slot = lowest_free(model.slot_table);
+      t = cycle + 4;
+      for (int k = 0; k < 8; k++)
+        void'(issue(p, OP_LOAD, fresh_word(p, (k + i) % 16), 64'd0, t + k));
+      blocker = issue(p, 4'(12 + i), 13'(random64()), random64(), t + 8);
+      stale = issue(p, (i % 2 == 0) ? OP_LOAD : OP_STORE, slot_word(slot, i), random64(), t + 9);
+      fresh = issue(p + 1, OP_LOAD, slot_word(slot, i + 4), 64'd0, t + 11);
+      alloc_at = t + 10;
+      drain();
+      alloc_target = count_ones(model.slot_table);
+      expect_accepted_at(blocker, t + 8, "allocation behind a waiting error");
+      expect_accepted_at(stale, t + 9, "allocation behind a waiting error");
+      expect_accepted_at(fresh, t + 11, "allocation behind a waiting error");
+      if (last_alloc_edge != t + 10)
+        fail($sformatf("allocation of slot %0d at edge %0d, planned %0d", slot, last_alloc_edge, t + 10));
+      if (stale.error_seen !== 1'b1 || fresh.error_seen !== 1'b0)
+        fail($sformatf("slot %0d access before its allocation error %b, after it error %b", slot,
+                       stale.error_seen, fresh.error_seen));
+      if (stale.responded - stale.accepted < 6)
+        fail($sformatf("slot %0d access answered %0d cycles after acceptance, before the port's loads drained",
+                       slot, stale.responded - stale.accepted));
+    end
     check_ring_registers("after the slot checks");
 
     // an allocation attempted during reset
