@@ -1292,68 +1292,6 @@ module tb_scratchpad;
                        readers[i].port, readers[i].responded - readers[i].accepted));
   endtask
 
-  // Two loads of X reach their heads together with a row B load that the
-  // add's write-back holds. They pass it one at a time.
-  task automatic loads_past_held(int first_port, int bank);
-    int adder = first_port;
-    int loader = (first_port + 1) % NUM_PORTS;
-    logic [12:0] word = fresh_word(adder, bank);
-    port_request readers [$];
-    port_request row_b_load;
-    longint t;
-    int latency;
-    void'(push(adder, OP_STORE, word, 8'hFF, random64(), 64'd0));
-    drain();
-    t = cycle + 4;
-    void'(issue(adder, OP_ADD, word, 64'd1, t));
-    row_b_load = issue(loader, OP_LOAD, fresh_word(loader, bank), 64'd0, t + 2);
-    for (int k = 2; k < 4; k++)
-      readers.push_back(issue((first_port + k) % NUM_PORTS, OP_LOAD, word, 64'd0, t + 2));
-    drain();
-    latency = int'(row_b_load.responded - row_b_load.accepted);
-    if (latency > held_load_worst)
-      held_load_worst = latency;
-    if (latency > HELD_LOAD_BOUND)
-      fail($sformatf("loads past a held winner: row B load in bank %0d answered after %0d cycles, bound %0d",
-                     bank, latency, HELD_LOAD_BOUND));
-    foreach (readers[i])
-      if (readers[i].responded - readers[i].accepted > HELD_LOAD_BOUND + 1)
-        fail($sformatf("loads past a held winner: port %0d load of X answered after %0d cycles",
-                       readers[i].port, readers[i].responded - readers[i].accepted));
-  endtask
-
-  // Two loads of X reach their heads together with a row B load that the
-  // add's write-back holds. They pass it one at a time.
-  task automatic loads_past_held(int first_port, int bank);
-    int adder = first_port;
-    int loader = (first_port + 1) % NUM_PORTS;
-    logic [12:0] word = fresh_word(adder, bank);
-    port_request readers [$];
-    port_request row_b_load;
-    longint t;
-    int latency;
-    void'(push(adder, OP_STORE, word, 8'hFF, random64(), 64'd0));
-    drain();
-    t = cycle + 4;
-    void'(issue(adder, OP_ADD, word, 64'd1, t));
-    row_b_load = issue(loader, OP_LOAD, fresh_word(loader, bank), 64'd0, t + 2);
-    for (int k = 2; k < 4; k++)
-      readers.push_back(issue((first_port + k) % NUM_PORTS, OP_LOAD, word, 64'd0, t + 2));
-    drain();
-    latency = int'(row_b_load.responded - row_b_load.accepted);
-    if (latency > held_load_worst)
-      held_load_worst = latency;
-    if (latency > HELD_LOAD_BOUND)
-      fail($sformatf("loads past a held winner: row B load in bank %0d answered after %0d cycles, bound %0d",
-                     bank, latency, HELD_LOAD_BOUND));
-    foreach (readers[i])
-      if (readers[i].responded - readers[i].accepted > HELD_LOAD_BOUND + 1)
-        fail($sformatf("loads past a held winner: port %0d load of X answered after %0d cycles",
-                       readers[i].port, readers[i].responded - readers[i].accepted));
-  endtask
-
-    for (int b = 0; b < NUM_BANKS; b++)
-      loads_past_held(b % NUM_PORTS, b);
   task automatic test_hot();
     port_request chain [$];
     port_request adds [$];
@@ -1384,8 +1322,6 @@ module tb_scratchpad;
     // several ports, back-to-back atomics on one word
     word = fresh_word(0, 12);
     start = random64();
-    for (int b = 0; b < NUM_BANKS; b++)
-      loads_past_held(b % NUM_PORTS, b);
     void'(push(0, OP_STORE, word, 8'hFF, start, 64'd0));
     drain();
     t = cycle + 4;
@@ -1405,32 +1341,6 @@ module tb_scratchpad;
       rate = real'(adds.size()) / real'(last - first + 1);
       $display("FIGURE shared_word_atomics_per_cycle %0.2f", rate);
       if (rate < 0.95)
-    // The port's last credit for a bank is spent on a request that arrives
-    // after a gap, while its three earlier requests wait behind eight other
-    // ports. The port stays ready, so the next request is taken at once.
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      int p = i;
-      int bank = (i * 3 + 1) % 16;
-      int idle = (bank + 8) % 16;
-      port_request last;
-      port_request next;
-      void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, cycle + 4));
-      drain();
-      t = cycle + 4;
-      for (int q = 0; q < NUM_PORTS; q++)
-        if (q != p) begin
-          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 2));
-          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 1));
-        end
-      for (int k = 0; k < 3; k++)
-        void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + k));
-      last = issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + 4);
-      next = issue(p, OP_LOAD, fresh_word(p, idle), 64'd0, t + 5);
-      drain();
-      expect_accepted_at(last, t + 4, "last credit");
-      expect_accepted_at(next, t + 5, "request after the last credit");
-    end
-
         fail($sformatf("atomics from four ports on one word ran at %0.2f per cycle", rate));
     end
     check_counter(adds, start, word, "four ports on one word");
@@ -1463,32 +1373,6 @@ module tb_scratchpad;
       t += 10;
     end
     drain();
-    // The port's last credit for a bank is spent on a request that arrives
-    // after a gap, while its three earlier requests wait behind eight other
-    // ports. The port stays ready, so the next request is taken at once.
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      int p = i;
-      int bank = (i * 3 + 1) % 16;
-      int idle = (bank + 8) % 16;
-      port_request last;
-      port_request next;
-      void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, cycle + 4));
-      drain();
-      t = cycle + 4;
-      for (int q = 0; q < NUM_PORTS; q++)
-        if (q != p) begin
-          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 2));
-          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 1));
-        end
-      for (int k = 0; k < 3; k++)
-        void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + k));
-      last = issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + 4);
-      next = issue(p, OP_LOAD, fresh_word(p, idle), 64'd0, t + 5);
-      drain();
-      expect_accepted_at(last, t + 4, "last credit");
-      expect_accepted_at(next, t + 5, "request after the last credit");
-    end
-
 
     // two responses meeting at core 1, core 2's load behind one of them
     for (int i = 0; i < 12; i++) begin
@@ -1520,6 +1404,32 @@ module tb_scratchpad;
     $display("responses meeting at one port: %0d of 12 trials", meetings);
     if (meetings == 0)
       fail("no trial made two responses meet at one port");
+
+    // The port's last credit for a bank is spent on a request that arrives
+    // after a gap, while its three earlier requests wait behind eight other
+    // ports. The port stays ready, so the next request is taken at once.
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      int p = i;
+      int bank = (i * 3 + 1) % 16;
+      int idle = (bank + 8) % 16;
+      port_request last;
+      port_request next;
+      void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, cycle + 4));
+      drain();
+      t = cycle + 4;
+      for (int q = 0; q < NUM_PORTS; q++)
+        if (q != p) begin
+          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 2));
+          void'(issue(q, OP_LOAD, fresh_word(q, bank), 64'd0, t - 1));
+        end
+      for (int k = 0; k < 3; k++)
+        void'(issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + k));
+      last = issue(p, OP_LOAD, fresh_word(p, bank), 64'd0, t + 4);
+      next = issue(p, OP_LOAD, fresh_word(p, idle), 64'd0, t + 5);
+      drain();
+      expect_accepted_at(last, t + 4, "last credit");
+      expect_accepted_at(next, t + 5, "request after the last credit");
+    end
 
     // an error request three to five cycles after a load on the same port
     for (int i = 0; i < 9; i++) begin
@@ -1629,35 +1539,6 @@ module tb_scratchpad;
     step(6);
     if (last_alloc_edge != t || last_free_edge != t)
       fail($sformatf("same-edge allocation and free at %0d and %0d, planned %0d", last_alloc_edge,
-
-    // slot allocated while a failed access waits in the port register
-    for (int i = 0; i < 4; i++) begin
-      port_request blocker;
-      port_request stale;
-      port_request fresh;
-      int p = 2 * i;
-      slot = lowest_free(model.slot_table);
-      t = cycle + 4;
-      for (int k = 0; k < 8; k++)
-        void'(issue(p, OP_LOAD, fresh_word(p, (k + i) % 16), 64'd0, t + k));
-      blocker = issue(p, 4'(12 + i), 13'(random64()), random64(), t + 8);
-      stale = issue(p, (i % 2 == 0) ? OP_LOAD : OP_STORE, slot_word(slot, i), random64(), t + 9);
-      fresh = issue(p + 1, OP_LOAD, slot_word(slot, i + 4), 64'd0, t + 11);
-      alloc_at = t + 10;
-      drain();
-      alloc_target = count_ones(model.slot_table);
-      expect_accepted_at(blocker, t + 8, "allocation behind a waiting error");
-      expect_accepted_at(stale, t + 9, "allocation behind a waiting error");
-      expect_accepted_at(fresh, t + 11, "allocation behind a waiting error");
-      if (last_alloc_edge != t + 10)
-        fail($sformatf("allocation of slot %0d at edge %0d, planned %0d", slot, last_alloc_edge, t + 10));
-      if (stale.error_seen !== 1'b1 || fresh.error_seen !== 1'b0)
-        fail($sformatf("slot %0d access before its allocation error %b, after it error %b", slot,
-                       stale.error_seen, fresh.error_seen));
-      if (stale.responded - stale.accepted < 6)
-        fail($sformatf("slot %0d access answered %0d cycles after acceptance, before the port's loads drained",
-                       slot, stale.responded - stale.accepted));
-    end
                      last_free_edge, t));
     if (!model.slot_table[slot])
       fail("slot freed at its allocation edge ended free");
@@ -1716,35 +1597,6 @@ module tb_scratchpad;
     if (ready_seen[3] !== 1'b0)
       fail("the slot access had left its port register when its slot was freed");
     step();
-
-    // slot allocated while a failed access waits in the port register
-    for (int i = 0; i < 4; i++) begin
-      port_request blocker;
-      port_request stale;
-      port_request fresh;
-      int p = 2 * i;
-      slot = lowest_free(model.slot_table);
-      t = cycle + 4;
-      for (int k = 0; k < 8; k++)
-        void'(issue(p, OP_LOAD, fresh_word(p, (k + i) % 16), 64'd0, t + k));
-      blocker = issue(p, 4'(12 + i), 13'(random64()), random64(), t + 8);
-      stale = issue(p, (i % 2 == 0) ? OP_LOAD : OP_STORE, slot_word(slot, i), random64(), t + 9);
-      fresh = issue(p + 1, OP_LOAD, slot_word(slot, i + 4), 64'd0, t + 11);
-      alloc_at = t + 10;
-      drain();
-      alloc_target = count_ones(model.slot_table);
-      expect_accepted_at(blocker, t + 8, "allocation behind a waiting error");
-      expect_accepted_at(stale, t + 9, "allocation behind a waiting error");
-      expect_accepted_at(fresh, t + 11, "allocation behind a waiting error");
-      if (last_alloc_edge != t + 10)
-        fail($sformatf("allocation of slot %0d at edge %0d, planned %0d", slot, last_alloc_edge, t + 10));
-      if (stale.error_seen !== 1'b1 || fresh.error_seen !== 1'b0)
-        fail($sformatf("slot %0d access before its allocation error %b, after it error %b", slot,
-                       stale.error_seen, fresh.error_seen));
-      if (stale.responded - stale.accepted < 6)
-        fail($sformatf("slot %0d access answered %0d cycles after acceptance, before the port's loads drained",
-                       slot, stale.responded - stale.accepted));
-    end
     if (ready_seen[3] !== 1'b0)
       fail("the slot access had left its port register before the free was seen");
     drain();
@@ -1777,35 +1629,6 @@ module tb_scratchpad;
         void'(issue(7, 4'(14), 13'(random64()), random64(), t + i));
     end
     drain();
-
-    // slot allocated while a failed access waits in the port register
-    for (int i = 0; i < 4; i++) begin
-      port_request blocker;
-      port_request stale;
-      port_request fresh;
-      int p = 2 * i;
-      slot = lowest_free(model.slot_table);
-      t = cycle + 4;
-      for (int k = 0; k < 8; k++)
-        void'(issue(p, OP_LOAD, fresh_word(p, (k + i) % 16), 64'd0, t + k));
-      blocker = issue(p, 4'(12 + i), 13'(random64()), random64(), t + 8);
-      stale = issue(p, (i % 2 == 0) ? OP_LOAD : OP_STORE, slot_word(slot, i), random64(), t + 9);
-      fresh = issue(p + 1, OP_LOAD, slot_word(slot, i + 4), 64'd0, t + 11);
-      alloc_at = t + 10;
-      drain();
-      alloc_target = count_ones(model.slot_table);
-      expect_accepted_at(blocker, t + 8, "allocation behind a waiting error");
-      expect_accepted_at(stale, t + 9, "allocation behind a waiting error");
-      expect_accepted_at(fresh, t + 11, "allocation behind a waiting error");
-      if (last_alloc_edge != t + 10)
-        fail($sformatf("allocation of slot %0d at edge %0d, planned %0d", slot, last_alloc_edge, t + 10));
-      if (stale.error_seen !== 1'b1 || fresh.error_seen !== 1'b0)
-        fail($sformatf("slot %0d access before its allocation error %b, after it error %b", slot,
-                       stale.error_seen, fresh.error_seen));
-      if (stale.responded - stale.accepted < 6)
-        fail($sformatf("slot %0d access answered %0d cycles after acceptance, before the port's loads drained",
-                       slot, stale.responded - stale.accepted));
-    end
 
     // slot allocated while a failed access waits in the port register
     for (int i = 0; i < 4; i++) begin
