@@ -958,6 +958,37 @@ module tb_scratchpad;
     end
   endtask
 
+  // The first read taken by each node after a reset must already hold the
+  // node's registers as they are now. ERROR_COUNT stands in for the top
+  // because the scheduler may be moving SLOTS_LO.
+  task automatic check_first_reads(string what, int tries = 16);
+    ring_frame frames [9];
+    bit done [9];
+    int left = 9;
+    for (int i = 0; i < tries && left > 0; i++) begin
+      for (int hop = 0; hop < 9; hop++)
+        if (!done[hop])
+          frames[hop] = ring_send(1'b0, 4'(hop), (hop == 0) ? 4'd3 : 4'd1, 32'h6B6B_0000);
+      for (int hop = 0; hop < 9; hop++) begin
+        logic [31:0] expected;
+        if (done[hop])
+          continue;
+        ring_wait(frames[hop]);
+        expected = expected_register(hop, (hop == 0) ? 3 : 1);
+        if (frames[hop].taken_seen && !frames[hop].dropped) begin
+          done[hop] = 1'b1;
+          left--;
+          if (frames[hop].data_seen !== expected)
+            fail($sformatf("%s: first read taken by hop %0d gave %08h, expected %08h", what, hop,
+                           frames[hop].data_seen, expected));
+        end
+      end
+      ring_step(2);
+    end
+    if (left > 0)
+      fail($sformatf("%s: %0d nodes took no read in %0d tries", what, left, tries));
+  endtask
+
   // RESET PULSES
   // The pin changes at a random point inside a cycle, kept clear of clk edges.
   task automatic clk_reset(real length_ns);
@@ -1763,17 +1794,21 @@ module tb_scratchpad;
       clk_reset(800.0);
     join_none
     #(60.0);
-    for (int hop = 0; hop < 9; hop += 4) begin
-      ring_transfer(1'b1, 4'(hop), 4'd0, 32'd0, taken, value);
-      if (taken)
-        fail($sformatf("write to hop %0d taken while rst_n was low", hop));
-      ring_transfer(1'b0, 4'(hop), 4'd1, 32'd0, taken, value);
-      if (taken)
-        fail($sformatf("read of hop %0d taken while rst_n was low", hop));
+    for (int write = 1; write >= 0; write--) begin
+      ring_frame frames [9];
+      string kind = write ? "write" : "read";
+      for (int hop = 0; hop < 9; hop++)
+        frames[hop] = ring_send(1'(write), 4'(hop), 4'(1 - write), 32'd0);
+      foreach (frames[hop]) begin
+        ring_wait(frames[hop]);
+        if (frames[hop].taken_seen)
+          fail($sformatf("%s to hop %0d taken while rst_n was low", kind, hop));
+      end
     end
     if (rst_n !== 1'b0)
       fail("ring transfers outlasted the reset");
     wait_out_of_reset();
+    check_first_reads("after rst_n alone");
     for (int hop = 0; hop < 9; hop++) begin
       ring_read(4'(hop), 4'd0, value, 20);
       if (value !== 32'd1)
@@ -1844,6 +1879,23 @@ module tb_scratchpad;
     ring_write(4'd7, 32'd1);
     ring_step(22);
     model.part_count_enable[6] = 1'b1;
+
+    // Counters move only early in a long ring_rst_n, more than 20 ring cycles
+    // before the first read after it, so a snapshot kept from before the reset
+    // shows.
+    traffic_on = 1'b0;
+    drain();
+    fork
+      ring_reset(400.0);
+    join_none
+    ring_step(3);
+    traffic_on = 1'b1;
+    ring_step(10);
+    traffic_on = 1'b0;
+    drain();
+    while (ring_rst_n !== 1'b1)
+      ring_step();
+    check_first_reads("after a long ring_rst_n");
 
     // both together at the minimum length, from traffic
     traffic_on = 1'b1;
