@@ -1710,6 +1710,24 @@ module tb_scratchpad;
     check_ring_registers("after a reset with the scheduler taking offers");
   endtask
 
+  // CLEARS UNDER TRAFFIC
+  int unsigned clear_count_base [NUM_BANKS];
+
+  task automatic clear_base(ring_frame frame, int hop);
+    while (frame.sent < 0)
+      ring_step();
+    #(10.0 * real'(hop) + 5.0 * period_ns);
+    for (int bank = 0; bank < 2; bank++)
+      clear_count_base[2 * (hop - 1) + bank] = model.bank_count[2 * (hop - 1) + bank];
+    ring_wait(frame);
+    if (!frame.taken_seen)
+      fail($sformatf("clear of hop %0d not taken", hop));
+  endtask
+
+  function automatic int unsigned counted_since_clear(int bank);
+    return model.bank_count[bank] - clear_count_base[bank];
+  endfunction
+
   // CONTROL RING
   task automatic test_ring();
     logic [31:0] value;
@@ -1781,6 +1799,36 @@ module tb_scratchpad;
     model.bank_count[3] = 0;
     error_responses = 0;
     check_ring_registers("after a clear");
+
+    // A clear under traffic is in force within five clk cycles of the edge
+    // at which its node takes it, and every later grant counts.
+    traffic_mode = 1;
+    traffic_percent = 60;
+    traffic_on = 1'b1;
+    step(100);
+    for (int hop = 1; hop < 9; hop++) begin
+      ring_frame frame = ring_send(1'b1, 4'(hop), 4'd0, 32'd3);
+      fork
+        clear_base(frame, hop);
+      join_none
+    end
+    ring_step(40);
+    traffic_on = 1'b0;
+    drain();
+    ring_step(22);
+    for (int hop = 1; hop < 9; hop++)
+      for (int bank = 0; bank < 2; bank++) begin
+        ring_read(4'(hop), 4'(1 + bank), value);
+        if (value < counted_since_clear(2 * (hop - 1) + bank))
+          fail($sformatf("bank %0d counted %0d grants after a clear, at least %0d came after it",
+                         2 * (hop - 1) + bank, value, counted_since_clear(2 * (hop - 1) + bank)));
+        if (value > model.bank_count[2 * (hop - 1) + bank])
+          fail($sformatf("bank %0d counted %0d grants after a clear, more than the %0d it had",
+                         2 * (hop - 1) + bank, value, model.bank_count[2 * (hop - 1) + bank]));
+        model.bank_count[2 * (hop - 1) + bank] = value;
+      end
+    traffic_mode = 0;
+    traffic_percent = 40;
 
     // writes that are never taken, an unused address, no node addressed
     ring_transfer(1'b1, 4'd2, 4'd1, 32'h55, taken, value);
