@@ -1743,6 +1743,30 @@ module tb_scratchpad;
         fail($sformatf("CTRL of hop %0d reads %08h after reset", hop, value));
     end
 
+    // A second write follows a taken one at a gap of two to six ring cycles,
+    // while the crossing may still be busy. Whichever write the node took
+    // last must be in force.
+    for (int gap = 2; gap < 7; gap++)
+      for (int hop = 0; hop < 9; hop++) begin
+        first = ring_send(1'b1, 4'(hop), 4'd0, 32'd0);
+        while (first.sent < 0 || ring_cycle < first.sent + gap - 2)
+          ring_step();
+        second = ring_send(1'b1, 4'(hop), 4'd0, 32'd1);
+        ring_wait(first);
+        ring_wait(second);
+        if (second.sent - first.sent != gap)
+          fail($sformatf("second write to hop %0d sent %0d ring cycles after the first, planned %0d", hop,
+                         second.sent - first.sent, gap));
+        ring_step(22);
+        ring_read(4'(hop), 4'd0, value);
+        if (first.taken_seen && value !== 32'(second.taken_seen))
+          fail($sformatf("CTRL of hop %0d reads %08h after writes of 0 and 1 %0d ring cycles apart, taken %b and %b",
+                         hop, value, gap, first.taken_seen, second.taken_seen));
+        if (value !== 32'd1)
+          ring_write(4'(hop), 32'd1);
+      end
+    ring_step(22);
+
     // two writes back to back to one node
     for (int i = 0; i < 2; i++) begin
       int hop = (i == 0) ? 3 : 0;
