@@ -212,11 +212,15 @@ Open points
 -----------
 
 - The trunk to the partitions is the tree builder's, balanced to the views'
-  insertion delay at SS. The partition's delay falls to 192 ps at FF and the
-  top's tree far less, so at FF the partitions run about 130 ps ahead, and
-  hold repair adds about 15,300 buffers on the response and credit paths. A
-  trunk placed by the script that shares that difference between the
-  corners is not written.
+  insertion delay. It is balanced at SS and FF on placement estimates, but
+  on global routes the top's register tree comes about 160 ps later at FF,
+  the partitions run ahead, and hold repair adds about 15,300 buffers on the
+  response and credit paths. A trunk placed by the script is not written.
 - The supply grid's vias above M5 have not been through DRC, and the drop
   with the shorter stacks to the partitions has not been analysed.
-- Detailed routing of the top has not been run.
+- The first detailed route left 582,935 violations, nearly all shorts on
+  M5 and M7 in the west strip and the first channel, where the partition
+  nets may cross the strip's mid-height only on M5 and M7. The global route
+  of the same layout had 18 overflowing edges.
+- ``scan_en`` gets its tree from repair: 942 buffers, 38 levels from the
+  east edge to the strip, largest fanout 22.

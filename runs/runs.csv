@@ -28,3 +28,4 @@ scratchpad_place_9,scratchpad,d72aa77,4_groute,-749.7,-561651,16.8,3,,13145,,101
 scratchpad_place_10,scratchpad,d72aa77,4_groute,-605.4,-791288,-207.7,3,,13390,,104765,routed partition views; partition clock pins at -345.7 ps before the tree; landing flops in the strip; setup repair on global routes
 scratchpad_clock_1,scratchpad,d72aa77,5_clock,-709.3,-784824,-106.1,16,,13806,,103875,tree with partition insertion delays as sinks; hold repaired on placement estimates only
 scratchpad_clock_2,scratchpad,d72aa77,5_clock,-623.0,-400400,6.9,16,,15562,,111342,setup and hold repaired again on global routes; about 15300 hold buffers for the FF imbalance
+scratchpad_route_1,scratchpad,d72aa77,6_route,-659.9,,-5.8,18,582935,15562,,111342,first detailed route; shorts on M5 and M7 in the west strip and first channel; router stopped after its first pass

@@ -46,13 +46,19 @@ and read -106 ps at FF on the global routes:
           270.6 clock at u_part_4/clk, 224.7 clk to rsp_data
           622.2 clock at the landing flop
 
-The tree is balanced at SS. The partition's insertion delay falls from
-346 ps at SS to 192 ps at FF (its views), while the top's tree, with its long
-wires, falls from about 770 to 600 ps. At FF the partitions' registers then
-run about 130 ps ahead of the top's, and every response and credit path into
-the landing buffers and port stages needs padding. The stage now repairs
-setup and hold again on the global routes. Hold then met (+6.9 ps), at the
-cost of about 15,300 hold buffers in all, most of them on those paths.
+On placement estimates the tree is balanced at both corners: the partitions'
+registers see the clock at 772 ps at SS and 448 ps at FF (pin plus the
+views' 346 and 191 ps), against means of 775 and 459 ps at the top's clock
+pins. On global routes the top's register tree comes later: the landing flop
+of the path above is clocked at 622 ps at FF, while the trunk to the
+partitions changes little (270.6 ps at ``u_part_4/clk`` against 261 ps on
+estimates). The partitions' registers then run about 150 ps ahead at FF,
+and every response and credit path into the landing buffers and port stages
+needs padding. The stage now repairs setup and hold again on the global
+routes. Hold then met (+6.9 ps), at the cost of about 15,300 hold buffers in
+all, most of them on those paths. The tree had been planned with M6's
+resistance (11.9 ohm/um), while its leaves in the strip run on M2 to M5 (19
+to 46 ohm/um).
 
 Results
 -------
@@ -96,8 +102,8 @@ the partitions up with the top.
 Not checked
 -----------
 
-* A balance between SS and FF that would spare the hold buffers, such as
-  clocking the partitions somewhat later at SS.
+* A tree planned on the leaves' own layers, which would keep the balance on
+  the routes and spare the hold buffers.
 * Clock slew against a limit, and sign-off's clock and skew checks, which
   need a routed, extracted layout.
 * Detailed routing.

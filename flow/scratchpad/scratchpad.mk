@@ -10,7 +10,7 @@ SCRATCHPAD_COMMON := flow/scratchpad/setup.tcl flow/common/stage.tcl flow/common
   $(BANK_PAIR_VIEWS)/bank_pair.lef $(BANK_PAIR_VIEWS)/bank_pair_SS.lib
 
 .PHONY: scratchpad-box scratchpad-synth scratchpad-floorplan scratchpad-scan \
-  scratchpad-place scratchpad-groute scratchpad-clock scratchpad-picture
+  scratchpad-place scratchpad-groute scratchpad-clock scratchpad-route scratchpad-picture
 scratchpad-box: $(SCRATCHPAD_BOX)
 scratchpad-synth: $(SCRATCHPAD)/synth.v
 scratchpad-floorplan: $(SCRATCHPAD)/1_floorplan.odb
@@ -18,6 +18,7 @@ scratchpad-scan: $(SCRATCHPAD)/2_scan.odb
 scratchpad-place: $(SCRATCHPAD)/3_place.odb
 scratchpad-groute: $(SCRATCHPAD)/4_groute.odb
 scratchpad-clock: $(SCRATCHPAD)/5_clock.odb
+scratchpad-route: $(SCRATCHPAD)/6_route.odb
 scratchpad-picture: $(SCRATCHPAD)/3_place.png
 
 # PARTITION BOX
@@ -63,14 +64,19 @@ $(SCRATCHPAD)/5_clock.sha: $(SCRATCHPAD)/4_groute.odb $(SCRATCHPAD_COMMON) flow/
   $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
 	$(inputs_hash)
 
+$(SCRATCHPAD)/6_route.sha: $(SCRATCHPAD)/5_clock.odb $(SCRATCHPAD_COMMON) flow/scratchpad/route.tcl \
+  $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
+	$(inputs_hash)
+
 $(SCRATCHPAD)/%.odb: $(SCRATCHPAD)/%.sha
 	$(LAYOUT) -log $(SCRATCHPAD)/$*.log flow/scratchpad/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
 	  || (tail -20 $(SCRATCHPAD)/$*.log; exit 1)
-	grep -E '^(floorplan|scan|place|ideal clock|groute|clock):' $(SCRATCHPAD)/$*.log || true
+	grep -E '^(floorplan|scan|place|ideal clock|groute|clock|route):' $(SCRATCHPAD)/$*.log || true
 
 $(SCRATCHPAD)/3_place.v $(SCRATCHPAD)/3_place.def: $(SCRATCHPAD)/3_place.odb
 $(SCRATCHPAD)/4_groute.def: $(SCRATCHPAD)/4_groute.odb
 $(SCRATCHPAD)/5_clock.v $(SCRATCHPAD)/5_clock.def: $(SCRATCHPAD)/5_clock.odb
+$(SCRATCHPAD)/6_route.def $(SCRATCHPAD)/6_route.spef: $(SCRATCHPAD)/6_route.odb
 
 # PICTURE
 # Drawn by OpenROAD from the DEF, since the layout tool draws none.
