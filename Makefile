@@ -10,16 +10,37 @@ include scripts/checks.mk
 all: bank_pair-place
 
 # LANDING CHECKS
-# Function of both levels, then the early sign-off of the partition's placed
+# Function of both levels with the top's mutants, then the early sign-off of the partition's placed
 # layout and of the top's synthesized netlist. Each run has its own folder.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-function-scratchpad ci-function-bank_pair ci-early-bank_pair ci-early-scratchpad
-ci-function-scratchpad ci-function-bank_pair: ci-function-%:
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+# The top's mutants are drawn over the RTL of both levels.
+ci-function-scratchpad:
+	signoff run signoff/scratchpad.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/scratchpad.function
+
+ci-function-bank_pair:
+	signoff run signoff/bank_pair.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bank_pair.function
 
 ci-early-bank_pair: $(BUILD)/bank_pair/3_place.def
 	signoff run signoff/bank_pair.toml -j 4 --early $< --out $(SIGNOFF_OUT)/bank_pair.early
 
-ci-early-scratchpad: $(BUILD)/scratchpad/synth.v
+# The landing checks do not route the partition, so the top is synthesized
+# for its early run against a black box cut from the partition's synthesized
+# netlist, whose ports are those of the abstract.
+CI_DIR := $(BUILD)/ci
+
+$(CI_DIR)/bank_pair_box.v: $(BANK_PAIR)/synth.v
+	mkdir -p $(@D)
+	( echo '(* blackbox *)'; \
+	  awk '/^module bank_pair[ (]/ {keep = 1} keep && /^ *(wire|assign)/ {exit} keep {print}' $<; \
+	  echo endmodule ) > $@
+
+$(CI_DIR)/scratchpad_synth.v: $(CI_DIR)/bank_pair_box.v $(SCRATCHPAD_RTL) $(SCRATCHPAD_SDC) tools/synth.tcl
+	rm -rf $(CI_DIR)/scratchpad_stages
+	$(SYNTHESIZE) scratchpad $@ $(CI_DIR)/scratchpad_stages $(SCRATCHPAD_SDC) $(SCRATCHPAD_RTL) \
+	  $(CI_DIR)/bank_pair_box.v > $(CI_DIR)/scratchpad_synth.log 2>&1 || (tail -20 $(CI_DIR)/scratchpad_synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack)' $(CI_DIR)/scratchpad_synth.log
+
+ci-early-scratchpad: $(CI_DIR)/scratchpad_synth.v
 	signoff run signoff/scratchpad.toml -j 4 --early $< --out $(SIGNOFF_OUT)/scratchpad.early
