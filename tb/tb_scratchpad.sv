@@ -1393,6 +1393,7 @@ module tb_scratchpad;
     port_request loads [$];
     int worst = 0;
     int meetings = 0;
+    int stacked = 0;
     longint t;
     allocate_slots(64);
 
@@ -1405,13 +1406,17 @@ module tb_scratchpad;
     end
     drain();
 
-    // two responses meeting at core 1, core 2's load behind one of them
+    // Two responses meet at core 1, core 2's load is behind one of them, and
+    // core 1's next load lands behind the delayed one. When the merge sends
+    // the other response first, two of core 1's entries wait in one landing
+    // buffer and the older must leave first.
     for (int i = 0; i < 12; i++) begin
       int x = (i * 7 + 1) % 16;
       int y = (x + 2 + i) % 16;
       port_request delayed;
       port_request other;
       port_request behind;
+      port_request next;
       if (i % 2 == 1) begin
         int swap_bank = x;
         x = y;
@@ -1422,7 +1427,10 @@ module tb_scratchpad;
       delayed = issue(1, OP_LOAD, fresh_word(1, x), 64'd0, t);
       other = issue(1, OP_LOAD, fresh_word(1, y), 64'd0, t + 1);
       behind = issue(2, OP_LOAD, fresh_word(2, y), 64'd0, t + 2);
+      next = issue(1, OP_LOAD, fresh_word(1, x), 64'd0, t + 2);
       drain();
+      if (delayed.responded > other.responded && next.responded > delayed.responded)
+        stacked++;
       expect_accepted_at(behind, t + 2, "meeting responses");
       if (behind.responded - behind.accepted != 6)
         fail($sformatf("load behind another port's response answered after %0d cycles",
@@ -1432,9 +1440,12 @@ module tb_scratchpad;
       if (delayed.responded - other.responded == 1 || other.responded - delayed.responded == 1)
         meetings++;
     end
-    $display("responses meeting at one port: %0d of 12 trials", meetings);
+    $display("responses meeting at one port: %0d of 12 trials, two entries of one port in a buffer: %0d",
+             meetings, stacked);
     if (meetings == 0)
       fail("no trial made two responses meet at one port");
+    if (stacked == 0)
+      fail("no trial left two entries of one port in a landing buffer");
 
     // The port's last credit for a bank is spent on a request that arrives
     // after a gap, while its three earlier requests wait behind eight other
