@@ -70,14 +70,21 @@ Diagnosis
 
 The global router found room in the strip (about 2,990 nets across its
 mid-height on 3,982 tracks, and 18 edges over in the whole die), the
-detailed router did not. The 3,300 partition nets are held to M4 to M7, so
-in the strip and first channel they can cross the mid-height only on M5 and
-M7, which have about 2,260 tracks there before the supply straps, while the
-spine, the responses and the credits all cross it. Whether the global
-router counts the strip's M5 straps and their stacks to M8 against that
-capacity was not checked. The next trials are to let the partition nets use
-M3 in the strip again while keeping M2 free, and to compare the global
-router's capacity of the strip with its tracks.
+detailed router did not. Two thirds of the M7 shorts are wires that overlap
+for more than 1 um along one track, so the vertical layers there are short
+of tracks, not only of clean spacing. The shorts grow from west to east
+across the strip (2,138 in its first 5 um, 40,641 at 45 to 50 um) and peak
+in the first channel (78,319 at 55 to 60 um), where every net between the
+strip and the partitions turns into the channel and the first column's 1,686
+pins take their access.
+
+A second detailed route of the same layout, with the partition nets allowed
+on M3 to M7, left 532,606 violations, so the layer range is not the main
+cause. Whether the global router counts the strip's and channel's M5 straps
+and their stacks to M8 against its capacity was not checked. The next trials
+are to compare the global router's capacity of the first channel with its
+tracks, and to move part of the strip's traffic off its east face, for
+example by letting the spine cross between the rows in the other channels.
 
 Not checked
 -----------
