@@ -99,6 +99,13 @@ partition takes 450 ps inside, which leaves under 200 ps for up to 470 um of
 top wire. The spine and response stages no longer fail once the tree lines
 the partitions up with the top.
 
+Early sign-off
+--------------
+
+``signoff run signoff/scratchpad.toml --early build/scratchpad/5_clock.def``
+on clock 2 gave SIGNOFF PARTIAL with lock, placement (taps, 111,342 cells),
+constrained, exceptions and sdc passing in func and shift.
+
 Not checked
 -----------
 
