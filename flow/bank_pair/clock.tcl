@@ -70,11 +70,21 @@ foreach sram $srams {
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_driver $driver
     }
   }
   $pin connect $best
   puts [format "clock: %s on %s, %.1f um from its driver" [$sram getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # The wire to the SRAM's clock pin gets a buffer of its own beside the leaf
+  # driver. Hung on the leaf directly, one SRAM 14 um away slowed the leaf's
+  # flops to 73 ps of slew at TT, over the kit's 60 ps limit.
+  lassign [$best_driver getLocation] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins [$sram getName]/clk] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
 
 # SCAN CHAIN ORDER

@@ -41,7 +41,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Sign-off read hold 5.7 ps worse than this stage at the input ports, so
+# hold repair on the global routes aims at 12 ps.
+repair_timing -hold -hold_margin 12
 
 # PORT BUFFERS
 # Repair can hang loads on an input port's net beside the port's buffer. Such
