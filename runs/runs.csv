@@ -29,3 +29,7 @@ scratchpad_place_10,scratchpad,d72aa77,4_groute,-605.4,-791288,-207.7,3,,13390,,
 scratchpad_clock_1,scratchpad,d72aa77,5_clock,-709.3,-784824,-106.1,16,,13806,,103875,tree with partition insertion delays as sinks; hold repaired on placement estimates only
 scratchpad_clock_2,scratchpad,d72aa77,5_clock,-623.0,-400400,6.9,16,,15562,,111342,setup and hold repaired again on global routes; about 15300 hold buffers for the FF imbalance
 scratchpad_route_1,scratchpad,d72aa77,6_route,-659.9,,-5.8,18,582935,15562,,111342,first detailed route; shorts on M5 and M7 in the west strip and first channel; router stopped after its first pass
+bank_pair_signoff_1,bank_pair,85f1d6e,signoff,44.2,0.0,1.1,0,0,,58,27682,whole sign-off of route 5: FAIL on crossings (no entries); clock slew 73.2 ps at TT on one leaf; no record row
+bank_pair_route_6,bank_pair,85f1d6e,6_final,13.9,0.0,7.5,0,0,,,27686,BUFx4 in front of each SRAM clock pin; SRAM pins at 59.9 ps of slew at TT
+bank_pair_route_7,bank_pair,85f1d6e,6_final,22.2,0.0,4.2,0,0,,,27686,BUFx8 in front of each SRAM clock pin; worst clock pin slew 51 ps at TT
+bank_pair_route_8,bank_pair,85f1d6e,6_final,24.4,0.0,10.1,0,0,10362,58,27686,hold repair on global routes aimed at 12 ps; 1431 hold buffers
