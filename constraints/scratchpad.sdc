@@ -112,10 +112,12 @@ if {$mode eq "shift"} {
 
   # Test ports
   # The chains are idle in func, and scan_en and test_mode are held by case
-  # analysis, so these get 40% of the period only to keep every port timed.
+  # analysis, so these are static and get 10% of the period only to keep
+  # every port timed. At 40% the partitions' scan inputs, whose first flop
+  # may sit deep inside the partition, left too little for the top's wire.
   # The top's last chain holds the ring registers alone, so its ports go with
   # ring_clk.
-  set test_budget [expr {0.4 * $clk_period}]
+  set test_budget [expr {0.1 * $clk_period}]
   set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] part_scan_in*}]
   set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] part_scan_out*}]
   set_input_delay {*}$at_clk -max $test_budget $test_inputs

@@ -33,18 +33,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # TEST PORTS
-# Scan and test inputs are static in func mode and are timed like the data
-# ports; in shift mode every port works against the 5 ns shift clock.
+# Scan and test ports are static in func mode and keep a tenth of the period
+# only so that every port is timed; in shift mode every port works against
+# the 5 ns shift clock.
 [[timing.port]]
 name = "*scan*"
 modes = ["func"]
-input_ns = [0.0, 0.4444]
-output_ns = [0.0, 0.4444]
+input_ns = [0.0, 0.1111]
+output_ns = [0.0, 0.1111]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.4444]
+input_ns = [0.0, 0.1111]
 
 [[timing.port]]
 name = "*"
