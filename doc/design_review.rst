@@ -6,7 +6,8 @@ the requirements and the plan, and who reported faults that they could show
 with a failing case. A second round went through the port stage, the ring
 host and the scheduler port. Every finding was fixed in *Scratchpad
 specification* and *Scratchpad interface*. The table keeps the failing case, its severity, the fix, and the test or run
-that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
+that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
+later by the pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +87,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
        slot is freed, then the credit returns and the store became an error,
        or passed into the next message if the slot was handed out again.
      - medium
-     - The op and slot checks are made once, in the cycle after acceptance,
-       and the result travels with the request. A handler has all responses
+     - The op and slot checks are made once, at acceptance against the slot
+       table of that cycle, and the result travels with the request. A handler has all responses
        to its slot accesses before the slot is freed.
      - ``test=slots``, a slot freed while an accepted access to it waits for
        credit.
@@ -98,7 +99,8 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - medium
      - ``REQ_DEPTH`` is at least 3, with the loop derived in the
        specification. Response queues have at least 4 entries. The landing
-       loop is four cycles as built, so landing buffers have at least 4.
+       loop is three cycles, since the bank counts the freed-entry mask in
+       the cycle it arrives, so landing buffers have at least 3.
      - ``test=hot``, one port's back-to-back atomics on one address measured
        at one per cycle at the chosen depth.
    * - R-9
@@ -165,3 +167,13 @@ that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second.
      - ``test=slots``, ``sched_alloc_ready`` held low while a lower slot is
        freed. Every run checks that an offer stays unchanged until its
        handshake.
+   * - R-16
+     - A winner blocked by the write-back was worked out again every cycle.
+       Port 1's load of row 0 loses to a write-back, then adds to row 1 from
+       ports 2 and 0 arrive ahead of it in round-robin order and are granted,
+       and their write-backs block it twice more (three lost cycles).
+     - medium
+     - The blocked winner is held as the round-robin head until it is
+       granted, so no later arrival can pass it with another write-back.
+     - The pipeline model's bound on a winner's wait, and ``test=hot``, the
+       model's sequence at the ports with a bound on the load's latency.
