@@ -249,14 +249,15 @@ Ready is computed at every edge for the cycle that follows it. It is high
 exactly when, after that edge,
 
 * the block is not held in reset (see `Resets`_ for the first cycle),
-* the error register is empty, and
+* the error register was empty before that edge and is empty after it, and
 * the port register is empty, or the port holds a credit for the bank of the
   request in it.
 
 So ready is low in every cycle in which the error register holds a response
-or will hold one after the edge that starts the cycle. This holds back a
-second request while an error request waits in the port register, and no
-request is ever lost.
+or will hold one after the edge that starts the cycle, and also in the cycle
+after the edge at which an error response leaves. This holds back a second
+request while an error request waits in the port register, and no request is
+ever lost.
 
 A response is a one-cycle pulse on ``rsp_valid`` with data, tag and error
 valid in that cycle. The port never refuses it, and a port sends at most one

@@ -104,10 +104,13 @@ stage below is also a timing budget.
 In the cycle before E0 the port stage checks the incoming request's op code
 and slot against the slot table register, and at E0 it registers the result
 with the request. At the same edge it registers one spine valid per
-partition for the request that it will hold, set when that request is good,
-is for the partition and has a credit left after the edge. A good request
-with credit is therefore written into the queue at E1 from flops and wire
-alone. A failing one moves to the port's error register at E1 if it is free.
+partition for the request that it will hold, set when that request is for
+the partition and has a credit left after the edge. The check result is too
+late for these flops, so a new request that fails clears a flop of its own,
+which masks the spine valids and the credit spend with one gate in the cycle
+after. A good request with credit is therefore written into the queue at E1
+from flops, one gate and wire. A failing one moves to the port's error
+register at E1 if it is free.
 
 The stage budgets at SS are in `Timing`_.
 
@@ -118,9 +121,11 @@ Top units
 * Port stage, one per port. It holds the port register with its check
   result, the 16 credit counters of its port, the eight spine valid flops and
   the one-entry error register. Ready is driven from a flop, computed a cycle
-  ahead from the next credit state, the next error register state and the bank
-  of the request that will be held. The port budgets leave no room for a
-  credit lookup after the clock. The flop's output is ANDed with the reset
+  ahead from the next credit state, the error register state before and after
+  the edge and the bank of the request that will be held. Ready treats the
+  error register as full in the cycle in which it drains, to keep the merge's
+  drain decision over all 16 landing buffers off the ready flop. The port
+  budgets leave no room for a credit lookup after the clock. The flop's output is ANDed with the reset
   synchronizer's output.
 * Credit counters, one per pair of port and bank (144). Each starts at
   ``REQ_DEPTH``, is spent when a request is written to the queue and
@@ -648,8 +653,9 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - 625
    * - spine, E0 to E1
      - port register to queue entry, up to 650 um
-     - valid from a flop, wire 350, partition input and gate enable 130
-     - 480
+     - valid from a flop and one gate 30, wire 350, partition input and gate
+       enable 130
+     - 510
    * - grant, E1 to E2
      - queue heads to SRAM address
      - row compares 60, round robin 180, address select 80, SRAM setup 55

@@ -71,10 +71,23 @@ module port_stage
   assign request_error  = op_unused || (req_addr[ADDR_W-1] && !slot_allocated);
 
   // ISSUE
-  logic to_error;
-  logic held_leaves;
+  // The spine valid flops and send_q are set without the check result, which
+  // arrives too late for them. A request that fails its check clears
+  // new_good_q at its acceptance edge instead, and that flop masks the spine
+  // valids and the send bit in the cycle after. It is kept high when good so
+  // that each valid pin is one NOR of the two flops' inverted outputs.
+  logic                 send_q;
+  logic                 new_good_q;    // low after a request that failed its check
+  logic [NUM_PARTS-1:0] spine_valid_q;
+  logic                 to_error;
+  logic                 held_leaves;
+  logic                 error_waits;   // a failed request is held
 
-  assign to_error    = held_valid && held_error && (!error_valid || error_taken);
+  assign send        = send_q && new_good_q;
+  assign spine_valid = spine_valid_q & {NUM_PARTS{new_good_q}};
+
+  assign error_waits = held_valid && held_error;
+  assign to_error    = error_waits && (!error_valid || error_taken);
   assign held_leaves = send || to_error;
 
   always_ff @(posedge clk) begin
@@ -118,14 +131,15 @@ module port_stage
   // gets a credit back, and at one only if it is not spent.
   logic [CREDIT_W-1:0]  credit [NUM_BANKS];
   logic [NUM_BANKS-1:0] spend;
-  logic [NUM_BANKS-1:0] credit_safe;
-  logic [NUM_BANKS-1:0] credit_single;
+  logic [NUM_BANKS-1:0] credit_after;   // bank has a credit after this edge
+  logic [NUM_BANKS-1:0] credit_kept;    // the same if nothing were spent
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      spend[b]         = send && (held_bank == 4'(b));
-      credit_safe[b]   = credit_return[b] || (credit[b] > CREDIT_W'(1));
-      credit_single[b] = !credit_return[b] && (credit[b] == CREDIT_W'(1));
+      spend[b]        = send && (held_bank == 4'(b));
+      credit_kept[b]  = credit_return[b] || (credit[b] != '0);
+      credit_after[b] = credit_return[b] || (credit[b] > CREDIT_W'(1))
+                     || ((credit[b] == CREDIT_W'(1)) && !spend[b]);
     end
   end
 
@@ -140,15 +154,14 @@ module port_stage
   end
 
   // ERROR REGISTER
-  logic error_next_full;
-
-  assign error_next_full = to_error || (error_valid && !error_taken);
-
+  // A failed request always moves in when the register is empty or drains,
+  // so the register is full after this edge when a failed request is held or
+  // the register does not drain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
     end else begin
-      error_valid <= error_next_full;
+      error_valid <= error_waits || (error_valid && !error_taken);
     end
   end
 
@@ -160,62 +173,57 @@ module port_stage
 
   // NEXT HELD REQUEST
   // Ready, the send bit and the spine valids are all computed for the request
-  // that will be held after this edge, so that after the clock each of them is
-  // a flop. The incoming address only selects among per-bank credit bits and
-  // decodes the partition.
-  logic                 same_bank;
-  logic                 credit_ok_new;
-  logic                 credit_ok_held;
-  logic                 next_credit_ok;
+  // that will be held after this edge. The incoming address selects one
+  // per-bank credit bit, and for each spine valid only the two banks of its
+  // partition are looked at.
+  logic                 credit_new;
   logic                 send_new;
   logic                 send_held;
   logic [NUM_PARTS-1:0] part_new;
   logic [NUM_PARTS-1:0] part_held;
+  logic [NUM_PARTS-1:0] spine_new;
 
   always_comb begin
     for (int k = 0; k < NUM_PARTS; k++) begin
       part_new[k]  = req_addr[3:1] == 3'(k);
       part_held[k] = held_bank[3:1] == 3'(k);
+      spine_new[k] = part_new[k] && credit_after[2 * k + int'(req_addr[0])];
     end
   end
 
-  assign same_bank      = req_addr[3:0] == held_bank;
-  assign credit_ok_new  = credit_safe[req_addr[3:0]] || (credit_single[req_addr[3:0]] && !(send && same_bank));
-  assign credit_ok_held = credit_safe[held_bank] || (credit_single[held_bank] && !send);
-  assign next_credit_ok = accept ? credit_ok_new : credit_ok_held;
+  assign credit_new  = credit_after[req_addr[3:0]];
 
-  // A held request that failed its check never sends, so the error register's
-  // state need not enter the send terms. A good held request stays exactly
-  // when it is not sent in this cycle.
-  assign send_new  = accept && !request_error && credit_ok_new;
-  assign send_held = !accept && held_valid && !held_error && !send && credit_ok_held;
+  assign send_new  = accept && credit_new;
+  assign send_held = !accept && held_valid && !held_error && !send && credit_kept[held_bank];
 
   // SPINE VALIDS
-  // One flop per partition drives its valid pin, and a separate send flop
-  // serves the counters and the port register, so the spine nets carry no
-  // local load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      send        <= 1'b0;
-      spine_valid <= '0;
+      send_q        <= 1'b0;
+      new_good_q    <= 1'b1;
+      spine_valid_q <= '0;
     end else begin
-      send <= send_new || send_held;
+      send_q      <= send_new || send_held;
+      new_good_q  <= !(accept && request_error);
       for (int k = 0; k < NUM_PARTS; k++) begin
-        spine_valid[k] <= (send_new && part_new[k]) || (send_held && part_held[k]);
+        spine_valid_q[k] <= (accept && spine_new[k]) || (send_held && part_held[k]);
       end
     end
   end
 
   // READY
-  // While a held request moves to the error register, the error register is
-  // full after the edge and ready is low whatever the port register holds. So
-  // the held request is counted as staying unless it is sent, which keeps the
-  // merge's error grant to one gate before this flop.
+  // The error register counts as full in the cycle it drains. That keeps the
+  // merge's drain decision, an OR over all landing buffers, off this flop at
+  // the cost of one more cycle of low ready after each error response.
+  logic held_stays;
+
+  assign held_stays = accept ? !credit_new : (held_valid && !send && !credit_kept[held_bank]);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !error_next_full && (!(accept || (held_valid && !send)) || next_credit_ok);
+      ready_q <= !error_valid && !error_waits && !held_stays;
     end
   end
 
