@@ -40,12 +40,12 @@ module slot_allocator
   // TABLE
   // A free of a slot that is not allocated changes nothing, which also covers
   // a free of the offered slot on the edge that allocates it.
-  logic [NUM_SLOTS-1:0] alloc_mask;
+  logic [NUM_SLOTS-1:0] offer_mask;   // offered slot, zero while none is pending
   logic [NUM_SLOTS-1:0] free_mask;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      alloc_mask[s] = alloc_done && (offer_slot == SLOT_W'(s));
+      offer_mask[s] = offer_valid && (offer_slot == SLOT_W'(s));
       free_mask[s]  = free_done && (sched_free_slot == SLOT_W'(s));
     end
   end
@@ -54,41 +54,53 @@ module slot_allocator
     if (!rst_n) begin
       slot_table <= '0;
     end else begin
-      slot_table <= (slot_table & ~free_mask) | alloc_mask;
+      slot_table <= (slot_table & ~free_mask) | (offer_mask & {NUM_SLOTS{sched_alloc_ready}});
     end
   end
 
   // NEXT OFFER
-  // The lowest free slot is searched in registered state only: the table with
-  // the offered slot marked taken, used when an offer is accepted or none is
-  // pending. Every slot below the search result is taken, so a slot freed on
-  // the same edge is lower and allocated exactly when its number is smaller
-  // and it is not the offered one. The scheduler's slot number then meets
-  // only two comparators on its way to the offer register.
-  logic [NUM_SLOTS-1:0] taken_after_offer;
-  logic                 search_found;
+  // The lowest free slot is searched over registered state only, the table
+  // with the offered slot marked taken, as one flat find-first. A slot freed
+  // at this edge is offered instead when it is allocated and no free slot
+  // lies below it. The offered slot is never allocated, so a free of it fails
+  // that test. The test is one bit per slot formed from flops, so the
+  // scheduler's slot number only selects it.
+  logic [NUM_SLOTS-1:0] free_now;        // free after this edge, not counting its free
+  logic [NUM_SLOTS-1:0] free_below;      // a slot below this one is free
+  logic [NUM_SLOTS-1:0] lower_if_freed;  // allocated, with no free slot below
+  logic [NUM_SLOTS-1:0] search_first;
   logic [SLOT_W-1:0]    search_slot;
-  logic                 freed_is_offer;
-  logic                 freed_below;
+  logic                 search_found;
+  logic [7:0]           freed_group;
   logic                 freed_is_lower;
   logic                 offer_load;
 
-  assign taken_after_offer = slot_table | (offer_valid ? NUM_SLOTS'(1) << offer_slot : '0);
+  assign free_now = ~(slot_table | offer_mask);
 
   always_comb begin
-    search_found = 1'b0;
-    search_slot  = '0;
-    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-      if (!taken_after_offer[s]) begin
-        search_found = 1'b1;
-        search_slot  = SLOT_W'(s);
-      end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      free_below[s] = |(free_now & ((NUM_SLOTS'(1) << s) - NUM_SLOTS'(1)));
     end
   end
 
-  assign freed_is_offer = offer_valid && (sched_free_slot == offer_slot);
-  assign freed_below    = !search_found || (sched_free_slot < search_slot);
-  assign freed_is_lower = free_done && freed_below && !freed_is_offer;
+  assign lower_if_freed = slot_table & ~free_below;
+  assign search_first   = free_now & ~free_below;
+  assign search_found   = |free_now;
+
+  always_comb begin
+    search_slot = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      search_slot = search_slot | (SLOT_W'(s) & {SLOT_W{search_first[s]}});
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      freed_group[g] = lower_if_freed[g * 8 + int'(sched_free_slot[2:0])];
+    end
+  end
+
+  assign freed_is_lower = free_done && freed_group[sched_free_slot[5:3]];
   assign offer_load     = !offer_valid || alloc_done;
 
   always_ff @(posedge clk) begin
