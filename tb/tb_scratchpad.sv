@@ -989,6 +989,40 @@ module tb_scratchpad;
       fail($sformatf("%s: %0d nodes took no read in %0d tries", what, left, tries));
   endtask
 
+  // Reads stream into three nodes in turn from 40 ns into a 100 ns rst_n
+  // until well after its release. Each node has cleared its snapshot by
+  // then, so every read it takes must show its reset counter. A snapshot
+  // kept through the reset lasts only a few ring cycles, so each node gets
+  // a read every third cycle.
+  task automatic reads_across_reset(int first_hop);
+    ring_frame frames [$];
+    int taken [9];
+    traffic_on = 1'b1;
+    step(30);
+    traffic_on = 1'b0;
+    drain();
+    fork
+      clk_reset(100.0);
+    join_none
+    #(40.0);
+    for (int i = 0; i < 18; i++) begin
+      int hop = first_hop + 3 * (i % 3);
+      frames.push_back(ring_send(1'b0, 4'(hop), (hop == 0) ? 4'd3 : 4'd1, 32'h7C7C_0000));
+    end
+    foreach (frames[i]) begin
+      int hop = int'(frames[i].hop);
+      ring_wait(frames[i]);
+      taken[hop] += int'(frames[i].taken_seen);
+      if (frames[i].taken_seen && frames[i].data_seen !== 32'd0)
+        fail($sformatf("read of hop %0d addr %0d taken across rst_n gave %08h, expected 0", hop,
+                       frames[i].addr, frames[i].data_seen));
+    end
+    for (int hop = first_hop; hop < 9; hop += 3)
+      if (taken[hop] == 0)
+        fail($sformatf("hop %0d took none of the reads across rst_n", hop));
+    wait_out_of_reset();
+  endtask
+
   // RESET PULSES
   // The pin changes at a random point inside a cycle, kept clear of clk edges.
   task automatic clk_reset(real length_ns);
@@ -1294,8 +1328,10 @@ module tb_scratchpad;
   endtask
 
   // Two loads of X reach their heads together with a row B load that the
-  // add's write-back holds. They pass it one at a time.
-  task automatic loads_past_held(int first_port, int bank);
+  // add's write-back holds. They pass it one at a time. Readers just below
+  // the adder sit before the round-robin pointer, so the arbiter has to wrap
+  // to find them.
+  task automatic loads_past_held(int first_port, int bank, bit readers_below);
     int adder = first_port;
     int loader = (first_port + 1) % NUM_PORTS;
     logic [12:0] word = fresh_word(adder, bank);
@@ -1308,8 +1344,10 @@ module tb_scratchpad;
     t = cycle + 4;
     void'(issue(adder, OP_ADD, word, 64'd1, t));
     row_b_load = issue(loader, OP_LOAD, fresh_word(loader, bank), 64'd0, t + 2);
-    for (int k = 2; k < 4; k++)
-      readers.push_back(issue((first_port + k) % NUM_PORTS, OP_LOAD, word, 64'd0, t + 2));
+    for (int k = 2; k < 4; k++) begin
+      int reader = readers_below ? (first_port + NUM_PORTS + 1 - k) % NUM_PORTS : (first_port + k) % NUM_PORTS;
+      readers.push_back(issue(reader, OP_LOAD, word, 64'd0, t + 2));
+    end
     drain();
     latency = int'(row_b_load.responded - row_b_load.accepted);
     if (latency > held_load_worst)
@@ -1384,7 +1422,10 @@ module tb_scratchpad;
     for (int i = 0; i < 9; i++)
       held_winner(i, (i * 5 + 2) % 16);
     for (int b = 0; b < NUM_BANKS; b++)
-      loads_past_held(b % NUM_PORTS, b);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        loads_past_held(p, b, 1'b0);
+        loads_past_held(p, b, 1'b1);
+      end
     $display("FIGURE held_load_cycles %0d", held_load_worst);
   endtask
 
@@ -1450,9 +1491,10 @@ module tb_scratchpad;
     // The port's last credit for a bank is spent on a request that arrives
     // after a gap, while its three earlier requests wait behind eight other
     // ports. The port stays ready, so the next request is taken at once.
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      int p = i;
-      int bank = (i * 3 + 1) % 16;
+    // Every pair of port and bank has its own counter.
+    for (int i = 0; i < NUM_PORTS * NUM_BANKS; i++) begin
+      int p = i % NUM_PORTS;
+      int bank = i / NUM_PORTS;
       int idle = (bank + 8) % 16;
       port_request last;
       port_request next;
@@ -1892,6 +1934,8 @@ module tb_scratchpad;
       fail("ring transfers outlasted the reset");
     wait_out_of_reset();
     check_first_reads("after rst_n alone");
+    for (int i = 0; i < 15; i++)
+      reads_across_reset(i % 3);
     for (int hop = 0; hop < 9; hop++) begin
       ring_read(4'(hop), 4'd0, value, 20);
       if (value !== 32'd1)
