@@ -10,14 +10,14 @@ include scripts/checks.mk
 all: bank_pair-place
 
 # LANDING CHECKS
-# Function of both levels with the top's mutants, then the early sign-off of the partition's placed
+# Function of both levels with the top's coverage and mutants, then the early sign-off of the partition's placed
 # layout and of the top's synthesized netlist. Each run has its own folder.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-function-scratchpad ci-function-bank_pair ci-early-bank_pair ci-early-scratchpad
-# The top's mutants are drawn over the RTL of both levels.
+# The top's coverage and mutants are taken over the RTL of both levels.
 ci-function-scratchpad:
-	signoff run signoff/scratchpad.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/scratchpad.function
+	signoff run signoff/scratchpad.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/scratchpad.function
 
 ci-function-bank_pair:
 	signoff run signoff/bank_pair.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bank_pair.function
