@@ -1,0 +1,101 @@
+# limburger-spm
+
+The handler scratchpad of one handler cluster of a 200G HPC NIC: 64 KB shared by
+eight RV32 handler cores and the packet DMA, in 16 banks of 512 x 64 bits with
+near-memory 64-bit atomics and a 64-slot message allocator. It is written in
+SystemVerilog and implemented on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with RVT
+and LVT cells only, since the product drops the SLVT mask. The design has two
+levels: the partition `bank_pair` (two banks, four `fakeram_256x64` SRAMs),
+hardened once and placed eight times, and the top `scratchpad` with the port
+stages, request spine, landing buffers, response merge, slot allocator and the
+head of the control ring.
+
+<img src="doc/img/scratchpad_place.png" width="180" alt="scratchpad top after its clock tree stage">
+<img src="doc/img/bank_pair.png" width="40" alt="bank_pair routed">
+
+The top after its clock tree stage (left, run `scratchpad_clock_2`) and the
+routed partition (right, run `bank_pair_route_8`).
+
+**Status.** Neither level is signed off. The partition is routed with no
+router violation and its last whole sign-off failed only on items that are
+listed in `signoff/pending`. The top is placed and globally routed but misses
+setup by about 600 ps and does not detail-route; it has had no whole sign-off.
+RTL is not frozen. Figures below come from the runs named, on the commits
+that `runs/runs.csv` gives.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
+| | | partition sign-off slack +44.2 ps setup, +1.1 ps hold in every mode and corner | `bank_pair_signoff_1` |
+| | | top WNS -605 ps at global route, -623 ps after the tree | `scratchpad_place_10`, `scratchpad_clock_2` |
+| No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
+| Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
+| Top cells | about 17,000 (limit setting 34,000) | 33,314 synthesized | `build/ci/scratchpad_synth.v` |
+| Partition starting utilization | 52% | 52.0% (57.56 x 310.23 um core) | `bank_pair_place_5` |
+| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_clock_2` |
+| Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
+| Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.23% on VDD and VSS; top not run | `bank_pair_signoff_1` |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 (top run) | sign-off `--only mutants` |
+
+## What is closed and what is open
+
+Closed: the specification and its review table, the two protocol models, the
+RTL of both levels, the bench with its reference model (eleven runs, all
+passing on RTL), coverage and mutants at their bars, the technology set-up
+without SLVT, synthesis, the partition's floorplan, scan, placement, clock
+tree, routing, GDS and timing views, and the partition's equivalence proofs.
+
+Open (see `signoff/pending` and `runs/`):
+
+- The partition's whole sign-off: the ring node's crossings need their
+  `[[crossing]]` entries, one clock leaf is over the 60 ps slew limit at TT,
+  and `runs/signoff.csv` needs its first recorded row.
+- The top: setup misses by about 600 ps on the request check at the port
+  inputs, the landing buffers' pending bits into the merge and the ready
+  logic, and the partition-to-landing wires; the first detailed route left
+  582,935 violations. No whole sign-off, flat timing, port-skew or IR-drop
+  sum has been run on it.
+- RTL freeze, the top's hand-off views and the release.
+
+## Building and testing
+
+The project needs the machine's tools: the `signoff` command (the project's
+sign-off), synthesis, place and route, simulation and equivalence tools (named
+with their versions in [tools/README.rst](tools/README.rst)), OpenROAD,
+KLayout, Verilator, Tcl and Python 3, and `rumur` (Debian package) for the
+protocol models. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+
+The landing test is `bash .ci/run`. It runs sign-off's lock, design, bench,
+coverage and mutant checks, the partition's flow through global placement with
+its equivalence proof, the floorplan, scan and reset checks, and the early
+sign-off of both levels, and ends with a line `N passed, N failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bank_pair-place` | synthesis, floorplan, scan swap and placement of the partition |
+| `make bank_pair-views` | clock tree, routing, GDS and the partition's LEF and Liberty for each corner |
+| `make scratchpad-groute` | the top from synthesis to global route on the partition's views |
+| `make checks` | the project's own checks (scan shift, reset from unknown, flat timing, port skew, IR sum, channels, Vt) |
+| `make signoff` | every level from a clean clone to GDS, a whole sign-off of each, then `make checks` |
+| `make model` | the two protocol models (outside the landing test) |
+
+Build products go under `build/`, which a developer may make a link to a
+cache folder. Every stage records a hash of its inputs and is redone only when
+one of them changes in content.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with its floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review table and what covers each case.
+- `doc/model_check.rst`, `doc/verification.rst`, `doc/project_checks.rst`:
+  the models, the bench's coverage and mutants, and the project's own checks.
+- `doc/partition_budgets.rst`, `doc/floorplan_top.rst`: the floorplans and port budgets.
+- `doc/integration.rst`: hand-off notes for the cluster owner.
+- `runs/`: the run table and a record of each run that decided something.
