@@ -16,8 +16,8 @@ EQUIVALENCE = eqcheck
 EQ_STAGE ?= 3_place
 EQ_DIR = $(realpath $(BUILD))/bank_pair/eqcheck_$(EQ_STAGE)
 
-.PHONY: eqcheck-bank_pair
-eqcheck-bank_pair: $(BUILD)/bank_pair/$(EQ_STAGE).v $(BUILD)/bank_pair/synth.v
+.PHONY: equivalence-bank_pair
+equivalence-bank_pair: $(BUILD)/bank_pair/$(EQ_STAGE).v $(BUILD)/bank_pair/synth.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bank_pair $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(BANK_PAIR_RTL)
@@ -30,8 +30,8 @@ eqcheck-bank_pair: $(BUILD)/bank_pair/$(EQ_STAGE).v $(BUILD)/bank_pair/synth.v
 EQ_LATER ?= 4_clock
 EQ_LATER_DIR = $(realpath $(BUILD))/bank_pair/eqcheck_$(EQ_LATER)_vs_3_place
 
-.PHONY: eqcheck-bank_pair-later
-eqcheck-bank_pair-later: $(BUILD)/bank_pair/$(EQ_LATER).v $(BUILD)/bank_pair/3_place.v
+.PHONY: equivalence-bank_pair-later
+equivalence-bank_pair-later: $(BUILD)/bank_pair/$(EQ_LATER).v $(BUILD)/bank_pair/3_place.v
 	rm -rf $(EQ_LATER_DIR) && mkdir -p $(EQ_LATER_DIR)/in
 	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/3_place.v bank_pair scan_out $(EQ_LATER_DIR)/in/golden.v
 	tclsh scripts/strip_ports.tcl $(BUILD)/bank_pair/$(EQ_LATER).v bank_pair scan_out $(EQ_LATER_DIR)/in/candidate.v
