@@ -572,7 +572,14 @@ nearest the partition's estimate, and the top's estimate is corrected there.
 Synthesized size
 ~~~~~~~~~~~~~~~~
 
-To be filled from the first synthesis at full size.
+The first synthesis at full size gave 27,368 cells for the partition at
+``REQ_DEPTH`` 4. A scratch synthesis at depth 3 gave 21,926, so depth 4 is
+nearer the estimate of 25,000 and was kept. The top's first synthesis gave
+about 50,000 cells, almost all of it the response merge's select over 64
+landing entries per port. Three-entry landing buffers with the landing
+credit loop cut to three cycles brought it to 33,300. The table gives the
+synthesis of RTL aadad7f (partition and top), with scan flops not yet swapped
+in and the partitions as black boxes in the top's count.
 
 .. list-table::
    :header-rows: 1
@@ -584,15 +591,22 @@ To be filled from the first synthesis at full size.
      - Cell area (um2)
      - ``REQ_DEPTH``
    * - ``bank_pair``
-     -
-     -
-     -
-     -
+     - 27,686
+     - 13,232
+     - 8,258
+     - 4
    * - ``scratchpad`` (own cells)
-     -
-     -
-     -
-     -
+     - 33,907
+     - 7,814
+     - 5,310
+     - 4
+
+Both figures lie over the estimates of 25,000 and 17,000, and under the
+settings of 50,000 and 34,000 that sign-off's size check holds the
+synthesized netlist to (at most 1.5 times). With eight partitions the block
+holds about 255,000 synthesized cells and 32 SRAMs, against the estimate of
+217,000. Placement adds scan, repair and clock buffers (the partition places
+at about 27,700 cells before the tree).
 
 Pins
 ~~~~
