@@ -605,8 +605,7 @@ Both figures lie over the estimates of 25,000 and 17,000, and under the
 settings of 50,000 and 34,000 that sign-off's size check holds the
 synthesized netlist to (at most 1.5 times). With eight partitions the block
 holds about 255,000 synthesized cells and 32 SRAMs, against the estimate of
-217,000. Placement adds scan, repair and clock buffers (the partition places
-at about 27,700 cells before the tree).
+217,000.
 
 Pins
 ~~~~
