@@ -1,0 +1,20 @@
+name,figure,value
+bank_pair,bench_accesses_per_cycle,8.09
+bank_pair,bench_held_load_cycles,7
+bank_pair,bench_hot_bank_load_cycles,9
+bank_pair,bench_load_latency_cycles,6
+bank_pair,bench_same_word_atomics_per_cycle,1
+bank_pair,bench_shared_word_atomics_per_cycle,1
+bank_pair,cell_area_um2,7462.13
+bank_pair,core_area_um2,17858.1
+bank_pair,die_area_um2,18657.2
+bank_pair,excepted_endpoints,166
+bank_pair,exceptions,6
+bank_pair,hold_slack_ns,0.00387
+bank_pair,max_delays_ns,1.111
+bank_pair,period_ns,1.111
+bank_pair,power_mw,40.2974
+bank_pair,setup_slack_ns,0.037288
+bank_pair,synth_cells,27682
+bank_pair,timed_endpoints,54522
+bank_pair,wire_length_um,530026
