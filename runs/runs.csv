@@ -33,3 +33,4 @@ bank_pair_signoff_1,bank_pair,85f1d6e,signoff,44.2,0.0,1.1,0,0,,58,27682,whole s
 bank_pair_route_6,bank_pair,85f1d6e,6_final,13.9,0.0,7.5,0,0,,,27686,BUFx4 in front of each SRAM clock pin; SRAM pins at 59.9 ps of slew at TT
 bank_pair_route_7,bank_pair,85f1d6e,6_final,22.2,0.0,4.2,0,0,,,27686,BUFx8 in front of each SRAM clock pin; worst clock pin slew 51 ps at TT
 bank_pair_route_8,bank_pair,85f1d6e,6_final,24.4,0.0,10.1,0,0,10362,58,27686,hold repair on global routes aimed at 12 ps; 1431 hold buffers
+bank_pair_signoff_2,bank_pair,85f1d6e,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off of route 8 with --record: only the crossings row open; clock slew 49.0 ps at TT
