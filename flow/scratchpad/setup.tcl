@@ -48,10 +48,10 @@ set partition_net_layers M4-M7
 # Flops kept in the west strip, by instance name
 set west_strip_flops {gen_port*u_port_stage.* gen_bank*u_landing_buffer.*}
 
-# The top is limited by wires, not cell area. At 0.55 the response merge
-# packed into a third of the strip's height and overflowed M6 along its east
-# face; at 0.30 it spreads over the whole strip.
-set place_density 0.30
+# The top is limited by wires, not cell area. At 0.30 the port and merge
+# logic spread over the whole strip and its repair buffers made up most of
+# the worst paths. At 0.55 the strip's east face overflowed.
+set place_density 0.45
 
 # CLOCK TREE
 set clock_corners {SS FF}
