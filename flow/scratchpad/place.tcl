@@ -49,6 +49,7 @@ global_placement -timing_driven -density $place_density
 # spine valids stretched the request check 400 um out and back. A region
 # for them made global placement diverge, and nested the reset region.
 set moved 0
+set strip_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set held 0
@@ -58,6 +59,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$held} continue
+  lappend strip_flops $inst
   lassign [$inst getLocation] x y
   if {$x > $strip_east - 2 * $dbu} {
     $inst setLocation [expr {$strip_east - 3 * $dbu}] $y
@@ -65,6 +67,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved flops moved back into the west strip"
+
+# The request checks and credit logic between those flops stayed out in the
+# channels, up to 270 um east of both their port pins and their flops. They
+# are placed again from where they stand, with the strip's flops locked.
+foreach inst $strip_flops {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -timing_driven -density $place_density
+foreach inst $strip_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 scan_stitch_top $scan_chains $scan_input $scan_output
