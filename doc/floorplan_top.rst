@@ -91,14 +91,15 @@ tracks now serve only wires.
 Placement
 ~~~~~~~~~
 
-The top is placed at a density of 0.30. Its cells take about a quarter of
-the room outside the partitions, and at 0.55 the merge packed into a third
-of the strip's height and overflowed M6 along its east face. After global
-placement the flops of the port stages and landing buffers that the placer
-took out to the column channels are moved back to the strip's east edge at
-their own height (about 1,550 flops), so that the request checks and the
-merge stay within the strip. A region over the strip for them made global
-placement diverge.
+The top is placed at a density of 0.45. At 0.30 the port and merge logic
+spread over the strip's full height, and most of the worst paths were repair
+buffers along those wires. At 0.55 the strip's east face overflowed. After
+global placement the flops of the port stages and landing buffers that the
+placer took out to the column channels are moved back to the strip's east
+edge at their own height (about 1,540 flops). The strip's flops are then
+locked and the rest is placed again from where it stands, so that the
+logic that serves only those flops follows them into the strip. A region
+over the strip for them made global placement diverge.
 
 The reset synchronizer of the data ports is held in a 10 um box beside
 ``rst_n``, and that of the scheduler port beside ``sched_alloc_valid`` on
@@ -106,11 +107,14 @@ the east edge, since each one's output reaches its ready and valid outputs
 in the same cycle. Their flops are ``dont_touch``, so repair can neither copy
 nor resize them.
 
-Until the clock tree is built, each partition's clock pin is timed 345.7 ps
+Until the clock tree is built, each partition's clock pin is timed 399.6 ps
 ahead of the top's registers (``flow/scratchpad/ideal_clock.tcl``), the
 rising ``max_clock_tree_path`` of its slow view at a 40 ps clock slew, so
 that the partition's registers and the top's line up as the tree will place
-them.
+them. The timer already puts an ideal clock's partition pin ahead by the
+view's own clock tree paths (386.3 ps for launch and 271.9 ps for capture),
+so the script reads that offset back and sets only what is left for each
+edge.
 
 Ring order
 ----------

@@ -34,3 +34,9 @@ bank_pair_route_6,bank_pair,85f1d6e,6_final,13.9,0.0,7.5,0,0,,,27686,BUFx4 in fr
 bank_pair_route_7,bank_pair,85f1d6e,6_final,22.2,0.0,4.2,0,0,,,27686,BUFx8 in front of each SRAM clock pin; worst clock pin slew 51 ps at TT
 bank_pair_route_8,bank_pair,85f1d6e,6_final,24.4,0.0,10.1,0,0,10362,58,27686,hold repair on global routes aimed at 12 ps; 1431 hold buffers
 bank_pair_signoff_2,bank_pair,85f1d6e,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off of route 8 with --record: only the crossings row open; clock slew 49.0 ps at TT
+scratchpad_place_11,scratchpad,aadad7f,4_groute,-487.4,-899449,-9.8,2,,14658,,105532,new RTL on the flow of place 10; partition clock pins counted twice before the tree (-671 and -786 ps)
+scratchpad_place_12,scratchpad,aadad7f,4_groute,-335.0,-437100,0.2,0,,16010,,112849,density 0.45
+scratchpad_place_13,scratchpad,aadad7f,4_groute,-234.8,-88663,16.5,1,,14257,,102965,partition clock pins at exactly -399.6 ps; the timer's own ideal offset is read back
+scratchpad_place_14,scratchpad,aadad7f,4_groute,-219.9,-24604,16.3,6,,14772,,100670,logic placed again with the strip flops locked; 118569 tracks over 115% at the strip's east edge
+scratchpad_place_15,scratchpad,aadad7f,4_groute,-310.2,-76423,16.2,3,,14058,,100337,slot table flops kept in the strip; dropped
+scratchpad_place_16,scratchpad,aadad7f,4_groute,-548.8,-28550,15.6,295,,14122,,98226,place 15 at density 0.55; strip's east face overflowed; dropped
