@@ -70,3 +70,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# The ring node is the partition's only crossing between clk and ring_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.status_ack", "u_ring_node.status_req", "u_ring_node.write_ack", "u_ring_node.write_req"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_rst_sync.stage1"]
+reason = "the ring domain's reset, seen by the clk side so that it restarts its side of both handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring_node.u_clk_rst_sync.stage1"]
+reason = "the clk domain's reset, seen by the ring side so that it restarts its side of both handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold"]
+to = ["u_ring_node.snapshot"]
+reason = "status held in the clk domain while the status request is high, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_data"]
+to = ["u_ring_node.clear_pulse", "u_ring_node.count_enable"]
+reason = "CTRL write data held in the ring domain while the write request is high, loaded on the synchronized request"
