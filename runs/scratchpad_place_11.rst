@@ -177,6 +177,45 @@ Keeping the slot table in the strip (place 15) did not shorten the check
 paths, which then detoured 6 times, and the table's own path to
 ``offer_slot`` failed by 165 ps. It was dropped.
 
+Tree on place 14
+----------------
+
+To see whether the partition paths hold once the clock is built, we ran the
+clock stage on place 14 as it stands (clock 3). The partitions' clock pins
+are reached at 475 to 480 ps at SS, so their registers see the clock at 874
+to 880 ps, while the top's registers see it at 452 to 851 ps (skew 399 ps
+on placement estimates). About 12,700 cells were added besides the 1,243
+clock buffers, most of them for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Edges short
+     - Cells
+   * - place 14, global route
+     - -220
+     - -25
+     - ideal
+     - 6
+     - 100,670
+   * - clock 3
+     - -319
+     - -158
+     - -5.1
+     - 23
+     - 114,652
+
+Behind the tree the request checks fail by 355 ps, ``rst_n`` to
+``sched_alloc_valid`` by 311 ps, the merge by 307 ps, and ``part_scan_in``
+to the partitions' ``scan_in`` by 298 ps, which with a tenth of the period
+outside and about 450 ps inside the partition has no room for the top's
+wire. The spine into ``u_part_7`` fails by 261 ps on 22 buffers. The tree's
+own skew was not looked into.
+
 Still open
 ----------
 
@@ -193,6 +232,9 @@ Still open
 * Credits from the far column (``u_part_0``, ``u_part_7``) reach the port
   stages' spine valids through 11 gates and 570 um of wire (-145 ps), and
   the spine to those partitions misses by up to 116 ps on 13 to 18 buffers.
+* The buffered wire of the worst paths runs at 680 to 980 ps/mm, against
+  about 350 ps/mm for the best repeater chain of the same wire. On
+  ``rst_n`` the repair put a buffer every 25 to 70 um.
 * Place 14 leaves 6 gcell edges short and 118,569 tracks over 115% at the
   strip's east edge at mid-height (150% at 45.6, 337.4 um), where the locked
   flops stand in one column. Place 13 had 1 edge and 84,846 tracks. A
