@@ -211,9 +211,9 @@ clock buffers, most of them for hold.
 
 Behind the tree the request checks fail by 355 ps, ``rst_n`` to
 ``sched_alloc_valid`` by 311 ps, the merge by 307 ps, and ``part_scan_in``
-to the partitions' ``scan_in`` by 298 ps, which with a tenth of the period
-outside and about 450 ps inside the partition has no room for the top's
-wire. The spine into ``u_part_7`` fails by 261 ps on 22 buffers. The tree's
+to the partitions' ``scan_in`` by 298 ps, a port that has a tenth of the
+period outside and up to 470 um of top wire. The partition's own share of
+that path was not read from the new views. The spine into ``u_part_7`` fails by 261 ps on 22 buffers. The tree's
 own skew was not looked into.
 
 Still open
