@@ -10,55 +10,58 @@ hardened once and placed eight times, and the top `scratchpad` with the port
 stages, request spine, landing buffers, response merge, slot allocator and the
 head of the control ring.
 
-<img src="doc/img/scratchpad_place.png" width="180" alt="scratchpad top after its clock tree stage">
+<img src="doc/img/scratchpad_place.png" width="180" alt="scratchpad top after global route">
 <img src="doc/img/bank_pair.png" width="40" alt="bank_pair routed">
 
-The top after its clock tree stage (left, run `scratchpad_clock_2`) and the
-routed partition (right, run `bank_pair_route_8`).
+The top after global route (left, run `scratchpad_place_14`) and the routed
+partition (right, run `bank_pair_route_8`).
 
-**Status.** Neither level is signed off. The partition is routed with no
-router violation and its last whole sign-off failed only on items that are
-listed in `signoff/pending`. The top is placed and globally routed but misses
-setup by about 600 ps and does not detail-route; it has had no whole sign-off.
-RTL is not frozen. Figures below come from the runs named, on the commits
-that `runs/runs.csv` gives.
+**Status.** The design is not signed off. The partition is routed with no
+router violation, and its second whole sign-off failed only on its crossings,
+which had no entries in its configuration; with them a crossings run passes.
+The top is placed and globally routed but misses setup by 220 ps there
+(320 ps after its clock tree), and it has not been detail-routed cleanly or
+signed off. RTL is not frozen. Figures below come from the runs named, on
+the commits that `runs/runs.csv` gives.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
-| | | partition sign-off slack +44.2 ps setup, +1.1 ps hold in every mode and corner | `bank_pair_signoff_1` |
-| | | top WNS -605 ps at global route, -623 ps after the tree | `scratchpad_place_10`, `scratchpad_clock_2` |
+| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner | `bank_pair_signoff_2` |
+| | | top WNS -220 ps, TNS -24.6 ns at global route; -319 ps after the tree | `scratchpad_place_14`, `scratchpad_clock_3` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
-| Top cells | about 17,000 (limit setting 34,000) | 33,314 synthesized | `build/ci/scratchpad_synth.v` |
+| Top cells | about 17,000 (limit setting 34,000) | 33,907 synthesized (partitions as black boxes) | `build/ci/scratchpad_synth.v` at aadad7f |
 | Partition starting utilization | 52% | 52.0% (57.56 x 310.23 um core) | `bank_pair_place_5` |
-| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_clock_2` |
+| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_place_14` |
 | Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.23% on VDD and VSS; top not run | `bank_pair_signoff_1` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run | `bank_pair_signoff_2` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 (top run) | sign-off `--only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL aadad7f) | sign-off `--only mutants` |
 
 ## What is closed and what is open
 
-Closed: the specification and its review table, the two protocol models, the
+Done: the specification and its review table, the two protocol models, the
 RTL of both levels, the bench with its reference model (eleven runs, all
-passing on RTL), coverage and mutants at their bars, the technology set-up
-without SLVT, synthesis, the partition's floorplan, scan, placement, clock
-tree, routing, GDS and timing views, and the partition's equivalence proofs.
+passing on RTL and on the partition's netlists), coverage and mutants at
+their bars, the technology set-up without SLVT, synthesis, the partition's
+floorplan, scan, placement, clock tree, routing, GDS and timing views, and
+its equivalence proofs.
 
-Open (see `signoff/pending` and `runs/`):
+Open (see `runs/`):
 
-- The partition's whole sign-off: the ring node's crossings need their
-  `[[crossing]]` entries, one clock leaf is over the 60 ps slew limit at TT,
-  and `runs/signoff.csv` needs its first recorded row.
-- The top: setup misses by about 600 ps on the request check at the port
-  inputs, the landing buffers' pending bits into the merge and the ready
-  logic, and the partition-to-landing wires; the first detailed route left
-  582,935 violations. No whole sign-off, flat timing, port-skew or IR-drop
-  sum has been run on it.
+- The partition's whole sign-off with the crossing entries in place.
+- The top: at global route setup misses by 220 ps on the request check at
+  the port inputs (logic pulled towards the slot table), the asynchronous
+  reset path to the east-edge scheduler outputs, the credit returns of the
+  far partitions and the scheduler's free into the next offer. After the
+  tree its registers spread from 452 to 851 ps. The first detailed route (on
+  an older placement) left 582,935 violations. No whole sign-off, flat
+  timing, port-skew or IR-drop sum has been run on it, and its crossings are
+  not listed yet.
 - RTL freeze, the top's hand-off views and the release.
 
 ## Building and testing
