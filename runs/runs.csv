@@ -41,3 +41,4 @@ scratchpad_place_14,scratchpad,aadad7f,4_groute,-219.9,-24604,16.3,6,,14772,,100
 scratchpad_place_15,scratchpad,aadad7f,4_groute,-310.2,-76423,16.2,3,,14058,,100337,slot table flops kept in the strip; dropped
 scratchpad_place_16,scratchpad,aadad7f,4_groute,-548.8,-28550,15.6,295,,14122,,98226,place 15 at density 0.55; strip's east face overflowed; dropped
 scratchpad_clock_3,scratchpad,aadad7f,5_clock,-319.4,-158101,-5.1,23,,16420,,114652,tree on place 14; top registers at 452 to 851 ps and partition registers at 874 to 880 ps; part_scan_in to scan_in -298 ps
+bank_pair_signoff_3,bank_pair,85f1d6e,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off of route 8 with the ring node's crossings listed: SIGNOFF PASS
