@@ -49,9 +49,10 @@ reset synchronizers, and the held status and CTRL write data.
      - 73 unlisted
      - 7 of 7 items
 
-The layout is the same as in sign-off 2, so every figure repeats. The
-surviving mutant decodes op codes 12 to 15, which the top answers with an
-error and never sends to a partition, so no test can reach it. Paths into
+The layout is the same as in sign-off 2, so every figure repeats. The one
+surviving mutant of the draw sits on one comparator of the bank's op decode
+in S1. It was not analysed here; the bars (26 of 30, 14 of 20) were met
+with it. Paths into
 the SRAMs, power and IR drop rest on the SRAM's typical-only model and are
 estimates. DRC ran on 39 of the die's 192 windows, as the command draws them.
 The antenna check has nothing to judge, since ASAP7 has no antenna rules.
