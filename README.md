@@ -16,10 +16,9 @@ head of the control ring.
 The top after global route (left, run `scratchpad_place_14`) and the routed
 partition (right, run `bank_pair_route_8`).
 
-**Status.** The design is not signed off. The partition is routed with no
-router violation, and its second whole sign-off failed only on its crossings,
-which had no entries in its configuration; with them a crossings run passes.
-The top is placed and globally routed but misses setup by 220 ps there
+**Status.** The design as a whole is not signed off. The partition
+`bank_pair` is: its third whole sign-off (`runs/bank_pair_signoff_3.rst`, commit
+32af389) ended in SIGNOFF PASS with no pending row. The top is placed and globally routed but misses setup by 220 ps there
 (320 ps after its clock tree), and it has not been detail-routed cleanly or
 signed off. RTL is not frozen. Figures below come from the runs named, on
 the commits that `runs/runs.csv` gives.
@@ -29,7 +28,7 @@ the commits that `runs/runs.csv` gives.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
-| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner | `bank_pair_signoff_2` |
+| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_3` |
 | | | top WNS -220 ps, TNS -24.6 ns at global route; -319 ps after the tree | `scratchpad_place_14`, `scratchpad_clock_3` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
@@ -38,13 +37,13 @@ the commits that `runs/runs.csv` gives.
 | Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_place_14` |
 | Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run | `bank_pair_signoff_2` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run | `bank_pair_signoff_3` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL aadad7f) | sign-off `--only mutants` |
 
 ## What is closed and what is open
 
-Done: the specification and its review table, the two protocol models, the
+Done: the partition's sign-off, the specification and its review table, the two protocol models, the
 RTL of both levels, the bench with its reference model (eleven runs, all
 passing on RTL and on the partition's netlists), coverage and mutants at
 their bars, the technology set-up without SLVT, synthesis, the partition's
@@ -53,7 +52,6 @@ its equivalence proofs.
 
 Open (see `runs/`):
 
-- The partition's whole sign-off with the crossing entries in place.
 - The top: at global route setup misses by 220 ps on the request check at
   the port inputs (logic pulled towards the slot table), the asynchronous
   reset path to the east-edge scheduler outputs, the credit returns of the
