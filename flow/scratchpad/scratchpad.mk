@@ -84,3 +84,28 @@ $(SCRATCHPAD)/%.png: $(SCRATCHPAD)/%.odb flow/scratchpad/picture.tcl
 	PICTURE_DEF=$(realpath $(SCRATCHPAD))/$*.def PICTURE_PNG=$(realpath $(SCRATCHPAD))/$*.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scratchpad/picture.tcl > $(SCRATCHPAD)/$*.png.log 2>&1 \
 	  || (tail -20 $(SCRATCHPAD)/$*.png.log; exit 1)
+
+# FINISH
+# Fillers, the final database, netlist, GDS and parasitics come from one
+# session. Each corner is then timed in a session of its own. A failed finish
+# leaves no database, so that the next call runs it again.
+.PHONY: scratchpad-final
+scratchpad-final: $(SCRATCHPAD)/6_final.odb $(SCRATCHPAD)/6_final_SS.rpt $(SCRATCHPAD)/6_final_FF.rpt
+
+$(SCRATCHPAD)/6_final.sha: $(SCRATCHPAD)/6_route.odb $(SCRATCHPAD_COMMON) flow/scratchpad/finish.tcl \
+  flow/bank_pair/stream.py flow/scratchpad/stream.py $(BANK_PAIR)/6_final.gds FORCE
+	$(inputs_hash)
+
+$(SCRATCHPAD)/6_final.odb: $(SCRATCHPAD)/6_final.sha
+	$(LAYOUT) -log $(SCRATCHPAD)/6_final.log flow/scratchpad/finish.tcl > /dev/null \
+	  || (tail -20 $(SCRATCHPAD)/6_final.log; rm -f $@; exit 1)
+	grep -E '^(stream|final):' $(SCRATCHPAD)/6_final.log
+
+$(SCRATCHPAD)/6_final.def $(SCRATCHPAD)/6_final.v $(SCRATCHPAD)/6_final.gds $(SCRATCHPAD)/6_final.spef: \
+  $(SCRATCHPAD)/6_final.odb
+
+$(SCRATCHPAD)/6_final_%.rpt: $(SCRATCHPAD)/6_final.odb flow/scratchpad/final_timing.tcl \
+  $(BANK_PAIR_VIEWS)/bank_pair_%.lib
+	FINAL_CORNER=$* $(LAYOUT) -log $(SCRATCHPAD)/6_final_$*.log flow/scratchpad/final_timing.tcl > /dev/null \
+	  || (tail -20 $(SCRATCHPAD)/6_final_$*.log; exit 1)
+	grep -E '^final:' $(SCRATCHPAD)/6_final_$*.log
