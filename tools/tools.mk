@@ -3,7 +3,7 @@
 THREADS := 4
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT = LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck
 

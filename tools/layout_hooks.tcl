@@ -1,0 +1,30 @@
+# Options and commands of the layout tool beyond OpenROAD's. The flow calls
+# them through layout_hook, and runs without them where this file is not read.
+
+# CLOCK TREE
+# The builder holds skew and slew to the flow's limits only when told.
+proc hook_tree_options {} {
+  set options [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+  if {[info exists ::clock_clone_gates] && $::clock_clone_gates} {
+    lappend options -clone_clock_gates
+  }
+  return $options
+}
+
+# NET LAYERS
+proc hook_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# REPAIR
+# The top is limited by wires, so setup repair goes on past the ends that
+# cannot be met, and buys time with area.
+proc hook_repair_settings {} {
+  set_opt_config -close_reachable 1
+  set_opt_config -area_per_period $::repair_area_per_period
+}
+
+# DETAILED ROUTE
+proc hook_route_options {} {
+  list -droute_time_limit $::route_time_limit
+}
