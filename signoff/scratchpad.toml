@@ -59,3 +59,79 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "part_scan_in*", "part_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# The top's ring node uses the partition's two handshakes. A crossing whose
+# far end lies inside a partition is named by the partition's pin
+# (u_part_*.rst_n), since the netlist holds each partition as one cell.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.status_ack", "u_ring_node.status_req", "u_ring_node.write_ack", "u_ring_node.write_req"]
+reason = "request and acknowledge levels of the top ring node's two four-phase handshakes, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_sched_rst_sync.stage1", "u_sched_rst_sync.stage2"]
+reason = "the clk reset pin, which clears the west and scheduler synchronizers at once and is released through their two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+reason = "the ring reset pin, which clears the ring synchronizer at once and is released through its two stages on the ring clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["sched_rst_n"]
+to = ["u_ring_node.u_clk_rst_sync.stage1"]
+reason = "the registered scheduler-side clk reset, seen by the ring side of the top's ring node so that it restarts its side of both handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_core_rst_n"]
+to = ["u_ring_node.u_ring_rst_sync.stage1"]
+reason = "the registered ring reset, seen by the clk side of the top's ring node so that it restarts its side of both handshakes"
+
+# PARTITION RESET PINS
+# The reset scheme wants a flip-flop at the far end, and these end on a
+# partition pin, so they are listed as other. The synchronizer behind each
+# pin is a reset entry of the partition's own crossings check.
+[[crossing]]
+scheme = "other"
+from = ["ring_core_rst_n"]
+to = ["u_part_*.ring_rst_n"]
+reason = "the registered ring reset into each partition, whose ring node takes it into clk through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part_*.rst_n"]
+reason = "the registered west clk reset into each partition, whose ring node takes it into ring_clk through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold"]
+to = ["u_ring_node.snapshot"]
+reason = "error count and slot table held in the clk domain while the status request is high, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_data"]
+to = ["u_ring_node.clear_pulse", "u_ring_node.count_enable"]
+reason = "CTRL write data held in the ring domain while the write request is high, loaded on the synchronized request"
+
+# SCAN AND TEST PORTS
+[[crossing]]
+scheme = "static"
+from = ["part_scan_in"]
+to = ["u_part_*.scan_in"]
+reason = "partition scan inputs, idle in func with scan_en held at 0, where one chain of each partition starts on a ring_clk flop"
+
+# Case analysis holds test_mode in func, so this entry matches no crossing
+# there. It records why the ring registers behind the mux form no domain of
+# their own.
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "select of the ring clock mux u_ring_clock_mux, held at 0 in func so that the ring registers run on ring_clk alone"
