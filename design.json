@@ -52,6 +52,7 @@
       "tb/tb_scratchpad.sv"
     ],
     "inc": [],
+    "defines": ["SPM_ASSERTIONS"],
     "data": [],
     "seconds": 10,
     "plusargs": [

@@ -16,6 +16,10 @@ module port_stage
   input  logic [TAG_W-1:0]      req_tag,
 
   input  logic [NUM_SLOTS-1:0]  slot_table,     // allocation table register
+  input  logic                  last_alloc_valid,
+  input  logic [SLOT_W-1:0]     last_alloc_slot,
+  input  logic                  last_free_valid,
+  input  logic [SLOT_W-1:0]     last_free_slot,
   input  logic [NUM_BANKS-1:0]  credit_return,
 
   output logic [NUM_PARTS-1:0]  spine_valid,    // from flops
@@ -50,25 +54,46 @@ module port_stage
   assign accept    = req_valid && ready_q;
   assign req_ready = ready_q && rst_sync_n;
 
+  // SLOT TABLE COPY
+  // The allocator's table is far away, so the check selects from a local
+  // copy registered one cycle later and corrects the selected bit with the
+  // allocation and the free handshaken at the last edge. That gives exactly
+  // the table register, and a free of a slot that is not allocated still
+  // changes nothing. The copy has no reset. It can hold the old table in the
+  // cycle after the first edge of a reset, but ready is low then, and from
+  // the second edge on it holds the table in reset.
+  logic [NUM_SLOTS-1:0] slot_copy;
+
+  always_ff @(posedge clk) begin
+    slot_copy <= slot_table;
+  end
+
   // OP AND SLOT CHECK
-  // The check is made in the acceptance cycle against the table register, so
-  // a request accepted at an edge sees exactly the handshakes before it. The
-  // table bits are settled at the start of the cycle, and only the select by
-  // the incoming slot number is on the input path, as two 8:1 levels.
+  // The check is made in the acceptance cycle, so a request accepted at an
+  // edge sees exactly the handshakes before it. The copy bits are settled at
+  // the start of the cycle, and only the select by the incoming slot number
+  // is on the input path, as two 8:1 levels. The compares against the last
+  // handshakes run beside it.
   logic [7:0] slot_group;
+  logic       copy_allocated;
+  logic       freed_last_edge;
+  logic       allocated_last_edge;
   logic       slot_allocated;
   logic       op_unused;
   logic       request_error;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      slot_group[g] = slot_table[g * 8 + int'(req_addr[8:6])];
+      slot_group[g] = slot_copy[g * 8 + int'(req_addr[8:6])];
     end
   end
 
-  assign slot_allocated = slot_group[req_addr[11:9]];
-  assign op_unused      = req_op > OP_XOR;
-  assign request_error  = op_unused || (req_addr[ADDR_W-1] && !slot_allocated);
+  assign copy_allocated      = slot_group[req_addr[11:9]];
+  assign freed_last_edge     = last_free_valid && (last_free_slot == req_addr[11:6]);
+  assign allocated_last_edge = last_alloc_valid && (last_alloc_slot == req_addr[11:6]);
+  assign slot_allocated      = (copy_allocated && !freed_last_edge) || allocated_last_edge;
+  assign op_unused           = req_op > OP_XOR;
+  assign request_error       = op_unused || (req_addr[ADDR_W-1] && !slot_allocated);
 
   // ISSUE
   // The spine valid flops and send_q are set without the check result, which
@@ -226,5 +251,23 @@ module port_stage
       ready_q <= !error_valid && !error_waits && !held_stays;
     end
   end
+
+`ifdef SPM_ASSERTIONS
+  // COPY CHECK
+  // Out of reset the corrected copy must equal the allocator's table for
+  // every slot, and the check must select the bit of the address applied.
+  logic [NUM_SLOTS-1:0] copy_corrected;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      copy_corrected[s] = (slot_copy[s] && !(last_free_valid && (last_free_slot == SLOT_W'(s))))
+                       || (last_alloc_valid && (last_alloc_slot == SLOT_W'(s)));
+    end
+  end
+
+  copy_equals_table: assert property (@(posedge clk) disable iff (!rst_n) copy_corrected == slot_table);
+  select_equals_table: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_allocated == slot_table[req_addr[11:6]]);
+`endif
 
 endmodule

@@ -141,6 +141,10 @@ module scratchpad
 
   // SLOT ALLOCATOR
   logic [NUM_SLOTS-1:0] slot_table;
+  logic                 last_alloc_valid;
+  logic [SLOT_W-1:0]    last_alloc_slot;
+  logic                 last_free_valid;
+  logic [SLOT_W-1:0]    last_free_slot;
 
   slot_allocator u_slot_allocator (
     .clk               (clk),
@@ -152,7 +156,11 @@ module scratchpad
     .sched_free_valid  (sched_free_valid),
     .sched_free_ready  (sched_free_ready),
     .sched_free_slot   (sched_free_slot),
-    .slot_table        (slot_table)
+    .slot_table        (slot_table),
+    .last_alloc_valid  (last_alloc_valid),
+    .last_alloc_slot   (last_alloc_slot),
+    .last_free_valid   (last_free_valid),
+    .last_free_slot    (last_free_slot)
   );
 
   // PORT STAGES
@@ -170,29 +178,33 @@ module scratchpad
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
     port_stage u_port_stage (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .rst_sync_n    (rst_sync_n),
-      .test_enable   (scan_en),
-      .req_valid     (port_req_valid[p]),
-      .req_ready     (port_req_ready[p]),
-      .req_op        (port_req_op[p]),
-      .req_addr      (port_req_addr[p]),
-      .req_be        (port_req_be[p]),
-      .req_data      (port_req_data[p]),
-      .req_tag       (port_req_tag[p]),
-      .slot_table    (slot_table),
-      .credit_return (credit_return[p]),
-      .spine_valid   (spine_valid[p]),
-      .spine_op      (spine_op[p]),
-      .spine_row     (spine_row[p]),
-      .spine_bank    (spine_bank[p]),
-      .spine_be      (spine_be[p]),
-      .spine_data    (spine_data[p]),
-      .spine_tag     (spine_tag[p]),
-      .error_valid   (error_valid[p]),
-      .error_tag     (error_tag[p]),
-      .error_taken   (error_taken[p])
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .rst_sync_n       (rst_sync_n),
+      .test_enable      (scan_en),
+      .req_valid        (port_req_valid[p]),
+      .req_ready        (port_req_ready[p]),
+      .req_op           (port_req_op[p]),
+      .req_addr         (port_req_addr[p]),
+      .req_be           (port_req_be[p]),
+      .req_data         (port_req_data[p]),
+      .req_tag          (port_req_tag[p]),
+      .slot_table       (slot_table),
+      .last_alloc_valid (last_alloc_valid),
+      .last_alloc_slot  (last_alloc_slot),
+      .last_free_valid  (last_free_valid),
+      .last_free_slot   (last_free_slot),
+      .credit_return    (credit_return[p]),
+      .spine_valid      (spine_valid[p]),
+      .spine_op         (spine_op[p]),
+      .spine_row        (spine_row[p]),
+      .spine_bank       (spine_bank[p]),
+      .spine_be         (spine_be[p]),
+      .spine_data       (spine_data[p]),
+      .spine_tag        (spine_tag[p]),
+      .error_valid      (error_valid[p]),
+      .error_tag        (error_tag[p]),
+      .error_taken      (error_taken[p])
     );
   end
 

@@ -13,7 +13,11 @@ module slot_allocator
   output logic                 sched_free_ready,
   input  logic [SLOT_W-1:0]    sched_free_slot,
 
-  output logic [NUM_SLOTS-1:0] slot_table
+  output logic [NUM_SLOTS-1:0] slot_table,
+  output logic                 last_alloc_valid,   // handshakes of the last edge
+  output logic [SLOT_W-1:0]    last_alloc_slot,
+  output logic                 last_free_valid,
+  output logic [SLOT_W-1:0]    last_free_slot
 );
 
   logic                offer_valid;
@@ -56,6 +60,17 @@ module slot_allocator
     end else begin
       slot_table <= (slot_table & ~free_mask) | (offer_mask & {NUM_SLOTS{sched_alloc_ready}});
     end
+  end
+
+  // LAST HANDSHAKES
+  // The port stages rebuild the table from a copy one cycle old and these
+  // flops. They have no reset. Both handshakes are low from the second edge
+  // of a reset on, and the port stages do not read them before that.
+  always_ff @(posedge clk) begin
+    last_alloc_valid <= alloc_done;
+    last_alloc_slot  <= offer_slot;
+    last_free_valid  <= free_done;
+    last_free_slot   <= sched_free_slot;
   end
 
   // NEXT OFFER
