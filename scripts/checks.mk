@@ -104,7 +104,7 @@ check-ir-drop:
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/channel_widths.py --def $(BUILD)/scratchpad/$(SCRATCHPAD_CHECK_STAGE).def \
-	  --lef $(SCRATCHPAD_ABSTRACT)/bank_pair.lef --report $(CHECKS_DIR)/channel_widths.txt
+	  --lef $(BANK_PAIR_VIEWS)/bank_pair.lef --report $(CHECKS_DIR)/channel_widths.txt
 
 # CLOCK-PATH SLEW
 # Measured only where an SDC limits it. No SDC does, so this check stands
@@ -122,7 +122,7 @@ check-vt:
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_bank_pair.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/vt_bank_pair.log || tail -3 $(CHECKS_DIR)/vt_bank_pair.log; exit $$status
 	VT_DEF=$(BUILD)/scratchpad/$(SCRATCHPAD_CHECK_STAGE).def VT_REPORT=$(CHECKS_DIR)/vt_scratchpad.txt \
-	  VT_EXTRA_LEFS=$(SCRATCHPAD_ABSTRACT)/bank_pair.lef \
+	  VT_EXTRA_LEFS=$(BANK_PAIR_VIEWS)/bank_pair.lef \
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_scratchpad.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/vt_scratchpad.log || tail -3 $(CHECKS_DIR)/vt_scratchpad.log; exit $$status
 
@@ -192,7 +192,7 @@ test-check-reset: $(CHECK_CELLS)
 test-check-channels:
 	@mkdir -p $(BAD)
 	awk '/- u_part_0 bank_pair/ { $$7 = $$7 + 2000 } { print }' $(BUILD)/scratchpad/3_place.def > $(BAD)/channel_wide.def
-	if python3 scripts/channel_widths.py --def $(BAD)/channel_wide.def --lef $(SCRATCHPAD_ABSTRACT)/bank_pair.lef \
+	if python3 scripts/channel_widths.py --def $(BAD)/channel_wide.def --lef $(BANK_PAIR_VIEWS)/bank_pair.lef \
 	  --report $(BAD)/channel_wide.txt > $(BAD)/channel_wide.log 2>&1; \
 	  $(call expect_failure,$(BAD)/channel_wide.log,u_part_1 \| u_part_0 +13\.718  FAIL)
 
