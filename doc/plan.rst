@@ -102,15 +102,19 @@ stage below is also a timing budget.
      - port response register, data at the port
 
 In the cycle before E0 the port stage checks the incoming request's op code
-and slot against the slot table register, and at E0 it registers the result
-with the request. At the same edge it registers one spine valid per
-partition for the request that it will hold, set when that request is for
-the partition and has a credit left after the edge. The check result is too
-late for these flops, so a new request that fails clears a flop of its own,
-which masks the spine valids and the credit spend with one gate in the cycle
-after. A good request with credit is therefore written into the queue at E1
-from flops, one gate and wire. A failing one moves to the port's error
-register at E1 if it is free.
+and slot against the slot table, and at E0 it registers the result with the
+request. The table register stands by the scheduler port, far from the west
+ports, so every port stage holds its own copy of the table, registered one
+cycle later and corrected by the allocation and the free handshaken at the
+last edge. The check therefore sees exactly the table register, and only the
+select of the copy and two 6-bit slot compares are on the input path. At the
+same edge it registers one spine valid per partition for the request that it
+will hold, set when that request is for the partition and has a credit left
+after the edge. The check result is too late for these flops, so a new
+request that fails clears a flop of its own, which masks the spine valids and
+the credit spend with one gate in the cycle after. A good request with credit
+is therefore written into the queue at E1 from flops, one gate and wire. A
+failing one moves to the port's error register at E1 if it is free.
 
 The stage budgets at SS are in `Timing`_.
 
@@ -118,15 +122,15 @@ The stage budgets at SS are in `Timing`_.
 Top units
 ---------
 
-* Port stage, one per port. It holds the port register with its check
-  result, the 16 credit counters of its port, the eight spine valid flops and
-  the one-entry error register. Ready is driven from a flop, computed a cycle
-  ahead from the next credit state, the error register state before and after
-  the edge and the bank of the request that will be held. Ready treats the
-  error register as full in the cycle in which it drains, to keep the merge's
-  drain decision over all 16 landing buffers off the ready flop. The port
-  budgets leave no room for a credit lookup after the clock. The flop's output is ANDed with the reset
-  synchronizer's output.
+* Port stage, one per port. It holds the port register with its check result,
+  its copy of the slot table, the 16 credit counters of its port, the eight
+  spine valid flops and the one-entry error register. Ready is driven from a
+  flop, computed a cycle ahead from the next credit state, the error register
+  state before and after the edge and the bank of the request that will be
+  held. Ready treats the error register as full in the cycle in which it
+  drains, to keep the merge's drain decision over all 16 landing buffers off
+  the ready flop. The port budgets leave no room for a credit lookup after
+  the clock. The flop's output is ANDed with the reset synchronizer's output.
 * Credit counters, one per pair of port and bank (144). Each starts at
   ``REQ_DEPTH``, is spent when a request is written to the queue and
   returned by the partition's registered ``req_credit`` pulse.
@@ -146,11 +150,12 @@ Top units
   clock. Entries freed in a cycle return to the bank as one registered bit
   per entry (``rsp_credit``) in the next cycle.
 * Slot allocator. A 64-bit table of allocated slots, offered lowest free slot
-  first on the scheduler port and freed by slot number. The port stage checks
-  an incoming request against the table register in its acceptance cycle,
-  which gives the visibility rule of *Scratchpad interface*, section "Slot
-  allocation". The offered slot is chosen when the offer starts and held until
-  the handshake.
+  first on the scheduler port and freed by slot number. Besides the table it
+  registers the allocation and the free of each edge (valid and slot) for the
+  port stages' copies. The port stage checks an incoming request against the
+  table as it stands in its acceptance cycle, which gives the visibility rule
+  of *Scratchpad interface*, section "Slot allocation". The offered slot is
+  chosen when the offer starts and held until the handshake.
 * ERROR_COUNT, ring node 0 and the top's CTRL register.
 * Three reset synchronizers and their register copies (``rst_n`` by the
   west ports and by the scheduler port, ``ring_rst_n`` by the ring), the
@@ -560,8 +565,11 @@ requirements' figures, to be corrected at the first synthesis.
    * - credits, slot table, ring node 0, counters
      - 1,000
      -
+   * - slot table copies
+     - 590
+     - 9 x 64, and 14 flops of the last edge's handshakes
    * - top
-     - 8,170
+     - 8,760
      - 17,000 cells estimated, 20,000 for the listed units before repeaters
 
 In all, 8 x 25,000 + 17,000 = 217,000 cells and 32 SRAMs. Each step of
