@@ -28,3 +28,16 @@ proc hook_repair_settings {} {
 proc hook_route_options {} {
   list -droute_time_limit $::route_time_limit
 }
+
+# CLOCK TREE ON GLOBAL ROUTES
+# Evens out the tree where the global routes disagree with the estimates it
+# was built on.
+proc hook_even_tree {} {
+  repair_clock_tree -max_skew $::clock_max_skew -judge_by skew -rounds 4
+}
+
+# EXTRACTION OF A FAULTY ROUTE
+# Trial folders only: keeps the parasitics of a route with shorts.
+proc hook_faulty_extraction_options {} {
+  list -allow_connection_faults
+}
