@@ -20,11 +20,8 @@ foreach sram $srams {
 }
 
 # TREE
-# Each queue entry's clock gate drives 155 flops. Copies of the gates let
-# each drive a shallow subtree near its flops, so the gate is clocked later
-# and the write enable from the spine has time for its setup.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -clone_clock_gates
+  {*}[layout_hook tree_options]
 
 # Each SRAM joins the leaf net of clk, not behind a clock gate, whose driver
 # is nearest its clock pin.

@@ -47,4 +47,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 60
+# Each queue entry's clock gate drives 155 flops. Copies of the gates let
+# each drive a shallow subtree near its flops, so the gate is clocked later
+# and the write enable from the spine has time for its setup.
+set clock_clone_gates 1
 set hold_margin 5

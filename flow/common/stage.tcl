@@ -1,5 +1,18 @@
 # Sourced files run at global level, where setup.tcl and tech_files.tcl
 # keep their settings.
+
+# TOOL HOOKS
+# Options and commands that only the layout tool has come from the file that
+# LAYOUT_HOOKS names. Without it a hook does nothing and returns no options.
+if {[info exists ::env(LAYOUT_HOOKS)] && [info commands hook_tree_options] eq ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc layout_hook {name args} {
+  if {[info commands ::hook_$name] eq ""} {
+    return {}
+  }
+  uplevel #0 [list ::hook_$name {*}$args]
+}
 proc stage_constraints {} {
   uplevel #0 {source flow/common/tech_design.tcl}
   read_sdc $::sdc_file

@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $clock_trunk_layer
 # The partitions' clock pins are sinks with the insertion delay of their
 # views, so the builder clocks them that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  {*}[layout_hook tree_options]
 
 # SCAN CHAIN ORDER
 scan_reorder_by_clock $scan_chains $scan_input $scan_output
@@ -33,33 +33,88 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > [file join $build_dir 5_clock_skew.rpt]
 
-# PARTITION ARRIVALS
+# GLOBAL ROUTE
+# The tree is judged on global routes: on routed clock nets the register tree
+# in the strips comes later than on estimates, while the trunk over the
+# partitions changes little.
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+layout_hook even_tree
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# PARTITION CLOCK BALANCE
 # Each partition's registers see the arrival at its clock pin plus its own
-# insertion delay, which should meet the top's registers.
+# insertion delay. Where that comes earlier than the mean arrival at the top's
+# registers, buffers go in front of the partition's clock pin one at a time
+# until it no longer does, so that the responses and credit returns into the
+# top need no hold padding for the difference.
 source flow/scratchpad/ideal_clock.tcl
 set block [ord::get_db_block]
-foreach inst [lsort [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "bank_pair" ? [$inst getName] : [continue]}
-}]] {
-  set pin [get_pins $inst/clk]
-  set arrival [get_property $pin arrival_max_rise]
-  puts [format "clock: %s clk at %.1f ps, its registers at %.1f ps" $inst $arrival \
-    [expr {$arrival + $partition_insertion}]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set top_clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "bank_pair"} {
+    lappend top_clock_pins $pin
+  }
 }
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+set top_mean [mean_arrival $top_clock_pins]
+puts [format "clock: top registers at %.1f ps on average, %d clock pins" $top_mean [llength $top_clock_pins]]
 
-# REPAIR
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set partitions [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "bank_pair" ? [$inst getName] : [continue]}
+}]]
+foreach partition $partitions {
+  set pin [get_pins $partition/clk]
+  lassign [[[$block findInst $partition] findITerm clk] getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
+  set added 0
+  while {[get_property $pin arrival_max_rise] + $partition_insertion < $top_mean - $clock_balance_tolerance
+         && $added < $clock_balance_max_buffers} {
+    insert_buffer -load_pins [list $pin] -buffer_cell $clock_balance_buffer \
+      -location $location \
+      -buffer_name ${partition}_clock_delay_$added -net_name ${partition}_clock_delay_net_$added
+    incr added
+  }
+  if {$added} {
+    set_dont_touch [get_cells ${partition}_clock_delay_*]
+  }
+  puts [format "clock: %s clk at %.1f ps after %d delay buffers, its registers at %.1f ps" $partition \
+    [get_property $pin arrival_max_rise] $added [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]]
+}
 detailed_placement
+global_route -end_incremental -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
-# On routed clock nets the bulk of the tree comes later than on estimates,
-# more so at FF, while the short branches to the east strip and the
-# partitions do not. Hold is repaired again on the global routes.
-global_route -allow_congestion -verbose
+# Legalizing leaves the timer on placement estimates, which clock the strip
+# ahead of the partitions, so each repair starts from the global routes again.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# HOLD CELLS
+# Port inputs are held against the mean arrival at the registers, which is
+# 540 ps at FF, so their 5% clock derate alone asks for about 30 ps of delay
+# on each of 1,440 input bits. The kit's delay cells, which the flow bars
+# with every xp cell, give that with one or two cells where buffers took
+# eight.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -allow_congestion \

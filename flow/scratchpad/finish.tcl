@@ -40,7 +40,7 @@ puts [exec klayout -zz -r flow/scratchpad/stream.py -rd top_gds=$top_gds -rd top
 # never does, so a faulty route stops here.
 set extract_options {}
 if {[info exists ::env(TOP_TRIAL_DIR)] && [info exists ::env(FINISH_ALLOW_FAULTS)]} {
-  lappend extract_options -allow_connection_faults
+  set extract_options [layout_hook faulty_extraction_options]
 }
 extract_parasitics -ext_model_file $tech_rcx_rules {*}$extract_options
 write_spef [file join $build_dir 6_final.spef]

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 
 # rst_n crosses the die to the scheduler port's synchronizer.
 dict set partition_nets [[[$block findBTerm rst_n] getNet] getName] 1
-set_net_routing -layers $partition_net_layers [get_nets [dict keys $partition_nets]]
+layout_hook net_layers [get_nets [dict keys $partition_nets]] $partition_net_layers
 puts "place: [dict size $partition_nets] partition nets on $partition_net_layers"
 
 # SYNCHRONIZERS
@@ -89,10 +89,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# The request checks from the input pins are out of reach, and without this
-# the repair stops early and leaves the spine and response nets on chains of
-# small buffers that are within reach.
-set_opt_config -close_reachable 1
+# Setup repair goes on past the ends it cannot meet, and may spend area on
+# speed. Without that it stopped early and left the spine and response nets
+# on chains of small buffers.
+layout_hook repair_settings
 repair_timing -setup
 
 # DETAILED PLACEMENT

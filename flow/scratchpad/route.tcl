@@ -21,7 +21,7 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max
 # this stage shows whether the floorplan routes clean. The route is cut off
 # after 45 minutes with what it has.
 detailed_route -output_drc [file join $build_dir 6_route_drc.rpt] -droute_end_iter 64 \
-  -droute_time_limit 2700 -verbose 1
+  -verbose 1 {*}[layout_hook route_options]
 
 # ANTENNAS
 set antenna_nets [check_antennas -report_file [file join $build_dir 6_route_antenna.rpt]]

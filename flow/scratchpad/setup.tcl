@@ -21,7 +21,7 @@ set SCAN_EN_FREE 1
 
 # FLOORPLAN
 set channel_limit 12.0        ;# between columns and between rows
-set west_strip_min 50.0       ;# vertical tracks for the spine and the response merge
+set west_strip_min 80.0       ;# vertical tracks for the spine and the response merge
 set east_strip_min 8.0
 set east_strip_max 16.0
 set edge_margin_min 4.32      ;# cell rows north and south of the partitions
@@ -35,6 +35,7 @@ set scan_input scan_in
 set scan_output scan_out
 
 # ROUTING
+set route_time_limit 2700      ;# seconds of detailed routing
 # M1 carries only cell pins and rails.
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -53,6 +54,11 @@ set west_strip_flops {gen_port*u_port_stage.* gen_bank*u_landing_buffer.*}
 # the worst paths. At 0.55 the strip's east face overflowed.
 set place_density 0.45
 
+# REPAIR
+# Area that setup repair may spend for 1% of the period, in percent. The core
+# has room: at the default of 1.2 the spine and merge repeaters stayed small.
+set repair_area_per_period 20
+
 # CLOCK TREE
 set clock_corners {SS FF}
 set clock_trunk_layer M6
@@ -61,3 +67,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 5
+set clock_balance_max_buffers 16
