@@ -42,3 +42,14 @@ scratchpad_place_15,scratchpad,aadad7f,4_groute,-310.2,-76423,16.2,3,,14058,,100
 scratchpad_place_16,scratchpad,aadad7f,4_groute,-548.8,-28550,15.6,295,,14122,,98226,place 15 at density 0.55; strip's east face overflowed; dropped
 scratchpad_clock_3,scratchpad,aadad7f,5_clock,-319.4,-158101,-5.1,23,,16420,,114652,tree on place 14; top registers at 452 to 851 ps and partition registers at 874 to 880 ps; part_scan_in to scan_in -298 ps
 bank_pair_signoff_3,bank_pair,85f1d6e,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off of route 8 with the ring node's crossings listed: SIGNOFF PASS
+scratchpad_place_17,scratchpad,aadad7f,4_groute,-232.1,-84522,13.1,,,165163,69,117804,nine data ports packed into the middle of the west edge; merge moved away from the landing buffers; dropped
+scratchpad_place_18,scratchpad,aadad7f,4_groute,-279.2,-67264,17.3,,,165439,69,115229,scheduler port at mid-height of the east edge; setup repair may spend area on speed; placed -165.8 ps
+scratchpad_place_19,scratchpad,aadad7f,4_groute,-199.6,-1548,16.5,3,,164378,58,116790,west strip 80 um (die 378 x 756 um); strip mid-height cut 58%; placed -254.2 ps
+scratchpad_clock_4,scratchpad,aadad7f,5_clock,-450.2,-580410,-78.6,,,,,,partition clock pins balanced on global routes (28 hold ends); hold then repaired on placement estimates (10681 buffers); fixed
+scratchpad_clock_5,scratchpad,aadad7f,5_clock,-331.4,-7171,3.4,,,165322,58,125711,place 19; balance and repairs on global routes; delay cells for hold (7571 against 12608 buffers)
+scratchpad_clock_6,scratchpad,aadad7f,5_clock,-310.0,-8193,6.7,,,165265,58,,clock 5 with the tree evened out on global routes; timer skew 200.8 to 146.7 ps
+scratchpad_clock_7,scratchpad,aadad7f,5_clock,-436.5,-39429,3.8,,,165865,59,,partition insertion delays ignored by the tree builder; partitions 250 ps late; dropped
+scratchpad_place_20,scratchpad,926a89e,4_groute,-41.5,-425,13.6,,,164650,58,118593,port stages' own slot table copies on place 19's flow; placed -30.5 ps
+scratchpad_place_21,scratchpad,926a89e,4_groute,-58.1,-701,15.6,,,163383,58,104894,one repeater a row for each spine field; placed -16.1 ps (TNS -18.7 ps)
+scratchpad_clock_8,scratchpad,926a89e,5_clock,-249.3,,3.9,,,164639,58,113886,tree on place 21; port registers 60 to 110 ps ahead of the mean arrival
+scratchpad_route_2,scratchpad,926a89e,6_route,,,,,461533,,,,detailed route of clock 8 and eight other trials: none closes; router rests after up to two rounds

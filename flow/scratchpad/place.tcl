@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source flow/scratchpad/spine.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -77,6 +79,12 @@ foreach inst $strip_flops {
 global_placement -incremental -timing_driven -density $place_density
 foreach inst $strip_flops {
   $inst setPlacementStatus PLACED
+}
+
+# The row repeaters go back to their row's pin height beside the strip's
+# east edge, wherever global placement took them.
+foreach {buffer location} $spine_row_places {
+  [$block findInst $buffer] setLocation {*}$location
 }
 
 # SCAN CHAINS

@@ -45,6 +45,14 @@ set clock_layers M4-M7
 # M6 and M7 are open to them.
 set partition_net_layers M4-M7
 
+# SPINE
+# One repeater a row for each spine field, 3 um inside the strip's east edge,
+# driving its row's four partition pins on M6 and M7.
+set spine_pin_pattern {req_[obdrt]*}
+set spine_row_buffer BUFx12f_ASAP7_75t_R
+set spine_row_inset 3.0
+set spine_row_layers M6-M7
+
 # PLACEMENT
 # Flops kept in the west strip, by instance name
 set west_strip_flops {gen_port*u_port_stage.* gen_bank*u_landing_buffer.*}
