@@ -37,16 +37,16 @@ partition.
      - 11.610
      - between the two rows, no cell rows east of the west strip
    * - West strip
-     - 50.0
-     - at least 50 um, for the vertical wires at its mid-height
+     - 80.2
+     - at least 80 um, for the vertical wires at its mid-height
    * - East strip
      - 8.75
      - at least 8 um
    * - Cell rows south and north of the partitions
-     - 27.0 and 30.0
+     - 57.2 and 60.2
      - spare height of the 2:1 die
    * - Die
-     - 347.76 x 695.52
+     - 378.0 x 756.0
      - 2:1, set by the width
 
 Derivation
@@ -58,13 +58,13 @@ M5 straps stay on the top's tracks. The column pitch is the largest grid
 multiple that keeps the channel at or under 12 um, and the row pitch the
 same.
 
-The least width is two core margins of 1.08 um, the west strip's 50 um, the
+The least width is two core margins of 1.08 um, the west strip's 80 um, the
 east strip's 8 um, four column pitches and one grid step for snapping, which
-is 347.4 um. The least height is two core margins, two cell margins of
+is 377.4 um. The least height is two core margins, two cell margins of
 4.32 um, one row pitch and one partition height, which is 647.2 um. A 2:1 die
-on 347.4 um of width is 694.9 um tall, which is more than the rows need, so
-the width sets the die: 695.52 um tall (a multiple of 2.16 um) and
-347.76 um wide. What the four columns leave of the width goes to the two
+on 377.4 um of width is 754.9 um tall, which is more than the rows need, so
+the width sets the die: 756.0 um tall (a multiple of 2.16 um) and 378.0 um
+wide. What the four columns leave of the width goes to the two
 strips, the east strip at most 16 um and the rest to the west strip. The
 spare height is split between cell rows north and south of the partitions.
 
@@ -78,7 +78,10 @@ wires run the strip's length. On the top netlist before the rework 3,259
 nets crossed that cut: about 900 spine bits and 1,500 nets of the merge. The
 plan's figure of 1,500 counted the spine alone. The cut has 64.2 tracks per
 um of M3, M5 and M7, so 50 um of strip and the 12 um first channel give
-3,982 tracks. On the reworked RTL about 2,990 nets cross it (75%).
+3,982 tracks, and about 2,830 nets crossed it (71%). At that width the
+global routes detoured around the strip's middle, and setup repair's gains
+on placement were lost there (``runs/scratchpad_place_17.rst``). At 80 um
+the cut has 5,924 tracks and 3,400 to 3,800 nets cross it (58 to 65%).
 
 Row channel
 ~~~~~~~~~~~
@@ -100,6 +103,13 @@ edge at their own height (about 1,540 flops). The strip's flops are then
 locked and the rest is placed again from where it stands, so that the
 logic that serves only those flops follows them into the strip. A region
 over the strip for them made global placement diverge.
+
+Each spine field reaches the same pin of all eight partitions.
+``flow/scratchpad/spine.tcl`` gives it one repeater a row, at that pin's
+height beside the strip's east edge, which drives the row's four pins over
+one M6 run, and keeps those nets from further buffering. Left to placement
+and repair, every partition pin got its own chain from the port stage, with
+13,700 more cells and four M6 runs across the first column for each bit.
 
 The reset synchronizer of the data ports is held in a 10 um box beside
 ``rst_n``, and that of the scheduler port beside ``sched_alloc_valid`` on
@@ -140,11 +150,15 @@ core 4. M4 and M6 are the horizontal layers of ASAP7 that can reach a
 vertical edge, so pins alternate between them at a pitch of 0.288 um. One
 layer then has a pin every 0.576 um, which is exactly 12 M4 tracks or 9 M6
 tracks, and each pin keeps 11 free M4 tracks or 8 free M6 tracks towards its
-neighbour. A port's 233 pins span 66.8 um of its 72.3 um band (the edge less
+neighbour. A port's 233 pins span 66.8 um of its 82.7 um band (the edge less
 4 um at each corner and the clock gap, over nine ports).
 
-The east edge splits its height in equal bands for the scheduler, ring input,
-ring clock and reset, test, and ring output groups, at the same pitch.
+The east edge splits its height in equal bands for the ring input, ring
+clock and reset, scheduler, test, and ring output groups, at the same pitch.
+The scheduler's band is the middle one, level with ``rst_n`` on the west
+edge, so that the reset's asynchronous path to ``sched_alloc_valid`` and
+``sched_free_ready`` crosses the die straight (about 450 um). With the band
+at the top of the edge it ran 587 um and missed its bound by 218 ps.
 
 Routing layers and track budget
 -------------------------------
@@ -216,15 +230,21 @@ Open points
 -----------
 
 - The trunk to the partitions is the tree builder's, balanced to the views'
-  insertion delay. It is balanced at SS and FF on placement estimates, but
-  on global routes the top's register tree comes about 160 ps later at FF,
-  the partitions run ahead, and hold repair adds about 15,300 buffers on the
-  response and credit paths. A trunk placed by the script is not written.
+  insertion delay. On global routes the clock stage puts up to three
+  buffers in front of a partition's clock pin where its registers would run
+  ahead of the top's, and evens out the tree. The top's own registers still
+  spread over about 150 ps, and the port stages' registers come 60 to 110 ps
+  ahead of the clock's mean arrival, which the port delays count from. That
+  costs the input paths their setup after the tree (-249 ps on clock 8,
+  against -58 ps before it), and their hold needs about 7,700 delay cells.
+  A trunk placed by the script is not written.
 - The supply grid's vias above M5 have not been through DRC, and the drop
   with the shorter stacks to the partitions has not been analysed.
-- The first detailed route left 582,935 violations, nearly all shorts on
-  M5 and M7 in the west strip and the first channel, where the partition
-  nets may cross the strip's mid-height only on M5 and M7. The global route
-  of the same layout had 18 overflowing edges.
+- No detailed route closes (``runs/scratchpad_route_2.rst``). Every trial
+  left 120,000 to 460,000 violations, mostly shorts on M7, M6 and M5 in the
+  west strip's last 20 um and the first channel at mid-height, where the
+  landing buffers and the merges stand together. The global route of the
+  same layouts has three overflowing edges, but with 30% of every layer held
+  back it overflows 34,720 tracks there.
 - ``scan_en`` gets its tree from repair: 942 buffers, 38 levels from the
   east edge to the strip, largest fanout 22.
