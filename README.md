@@ -13,15 +13,16 @@ head of the control ring.
 <img src="doc/img/scratchpad_place.png" width="180" alt="scratchpad top after global route">
 <img src="doc/img/bank_pair.png" width="40" alt="bank_pair routed">
 
-The top after global route (left, run `scratchpad_place_14`) and the routed
+The top after global route (left, run `scratchpad_place_21`) and the routed
 partition (right, run `bank_pair_route_8`).
 
 **Status.** The design as a whole is not signed off. The partition
 `bank_pair` is: its third whole sign-off (`runs/bank_pair_signoff_3.rst`, commit
-32af389) ended in SIGNOFF PASS with no pending row. The top is placed and globally routed but misses setup by 220 ps there
-(320 ps after its clock tree), and it has not been detail-routed cleanly or
-signed off. RTL is not frozen. Figures below come from the runs named, on
-the commits that `runs/runs.csv` gives.
+32af389) ended in SIGNOFF PASS with no pending row. The top is placed within
+5% of the period (-16.1 ps at SS, `scratchpad_place_21`) on its 378 x 756 um
+floorplan, but its detailed route does not close, so it has no clean GDS and
+is not signed off. The RTL is frozen at 926a89e. Figures below come from the
+runs named, on the commits that `runs/runs.csv` gives.
 
 ## Targets and results
 
@@ -29,38 +30,41 @@ the commits that `runs/runs.csv` gives.
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
 | | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_3` |
-| | | top WNS -220 ps, TNS -24.6 ns at global route; -319 ps after the tree | `scratchpad_place_14`, `scratchpad_clock_3` |
+| | | top WNS -16.1 ps, TNS -18.7 ps placed; -58.1 ps, TNS -0.70 ns at global route | `scratchpad_place_21` |
+| | | top -249 ps after the clock tree, on global routes | `scratchpad_clock_8` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
-| Top cells | about 17,000 (limit setting 34,000) | 33,907 synthesized (partitions as black boxes) | `build/ci/scratchpad_synth.v` at aadad7f |
+| Top cells | about 17,000 (limit setting 34,000) | 34,674 synthesized (partitions as black boxes), 104,894 placed | `scratchpad_place_21` |
 | Partition starting utilization | 52% | 52.0% (57.56 x 310.23 um core) | `bank_pair_place_5` |
-| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_place_14` |
+| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_place_21` |
 | Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run | `bank_pair_signoff_3` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL aadad7f) | sign-off `--only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL 926a89e) | sign-off `--only mutants` |
 
 ## What is closed and what is open
 
-Done: the partition's sign-off, the specification and its review table, the two protocol models, the
-RTL of both levels, the bench with its reference model (eleven runs, all
-passing on RTL and on the partition's netlists), coverage and mutants at
-their bars, the technology set-up without SLVT, synthesis, the partition's
-floorplan, scan, placement, clock tree, routing, GDS and timing views, and
-its equivalence proofs.
+Done: the partition's sign-off, the specification and its review table, the
+two protocol models, the RTL of both levels (frozen), the bench with its
+reference model (eleven runs, all passing on RTL and on the partition's
+netlists), coverage and mutants at their bars, the technology set-up without
+SLVT, synthesis, the partition's floorplan, scan, placement, clock tree,
+routing, GDS and timing views, its equivalence proofs, and the top's
+placement within 5% of the period.
 
 Open (see `runs/`):
 
-- The top: at global route setup misses by 220 ps on the request check at
-  the port inputs (logic pulled towards the slot table), the asynchronous
-  reset path to the east-edge scheduler outputs, the credit returns of the
-  far partitions and the scheduler's free into the next offer. After the
-  tree its registers spread from 452 to 851 ps. The first detailed route (on
-  an older placement) left 582,935 violations. No whole sign-off, flat
-  timing, port-skew or IR-drop sum has been run on it, and its crossings are
-  not listed yet.
-- RTL freeze, the top's hand-off views and the release.
+- The top's detailed route does not close (`runs/scratchpad_route_2.rst`):
+  every trial left 120,000 to 460,000 violations, mostly shorts on M5 to M7
+  in the west strip's east part and the first channel at mid-height, where
+  the landing buffers and response merges stand together. So the top has no
+  clean GDS, its whole sign-off has not passed, and flat timing, port skew
+  and the IR sum have no clean layout to read.
+- After the tree the top's port registers come 60 to 110 ps ahead of the
+  clock's mean arrival, which costs the input paths their setup (-249 ps)
+  and their hold about 7,700 delay cells.
+- The top's hand-off views and the release.
 
 ## Building and testing
 
@@ -82,6 +86,7 @@ Other targets:
 | `make bank_pair-place` | synthesis, floorplan, scan swap and placement of the partition |
 | `make bank_pair-views` | clock tree, routing, GDS and the partition's LEF and Liberty for each corner |
 | `make scratchpad-groute` | the top from synthesis to global route on the partition's views |
+| `make scratchpad-final` | the top's clock tree, routing, fillers, merged GDS and parasitics (stops at extraction while the route has faults) |
 | `make checks` | the project's own checks (scan shift, reset from unknown, flat timing, port skew, IR sum, channels, Vt) |
 | `make signoff` | every level from a clean clone to GDS, a whole sign-off of each, then `make checks` |
 | `make model` | the two protocol models (outside the landing test) |
