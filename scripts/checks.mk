@@ -70,7 +70,7 @@ check-reset-scratchpad: $(CHECK_CELLS)
 # Both levels' final netlists and extracted parasitics from their sign-off
 # runs, one session a corner: slow cells with the slow extraction, fast with
 # the fast one.
-FLAT_CORNERS := SS:slow FF:fast
+FLAT_CORNERS := SS:SS FF:FF
 flat_inputs = FLAT_CORNER=$(word 1,$(subst :, ,$(1))) \
   FLAT_TOP_NETLIST=$(SCRATCHPAD_SIGNOFF)/layout/final.v \
   FLAT_PARTITION_NETLIST=$(BANK_PAIR_SIGNOFF)/layout/final.v \
