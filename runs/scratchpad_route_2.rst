@@ -70,6 +70,11 @@ holds under 10%. The landing buffers and the response merges all stand
 between y 290 and 490 um, because each landing buffer serves all nine ports
 and each merge reads all sixteen buffers.
 
-What was not tried: a merge split by halves of the strip (a change to the
-RTL), regions holding each port's merge beside its pins, and a router other
-than the layout tool's.
+OpenROAD's own router was started on the layout of trial e, from the layout
+tool's guides, and stopped halfway through its first pass, when it had
+counted 95,454 violations, to free memory for the top's sign-off. Regions
+holding each half's landing buffers and each port's merge registers (trial
+h) stopped in legalization.
+
+What was not tried: a merge split by halves of the strip, which is a change
+to the RTL.
