@@ -1,0 +1,80 @@
+scratchpad sign-off 1
+=====================
+
+The top's first whole sign-off ran on commit 23bcd1c from a clean clone
+beside the lock folder, with four jobs, right after the partition's fourth
+sign-off (SIGNOFF PASS) in the same clone. Its layout is route trial e
+(``runs/scratchpad_route_2.rst``): place 21, clock 8, and a detailed route
+that stopped with 461,533 violations. The finish stage ran on it in the trial
+folder with router faults allowed for extraction, which the main build folder
+refuses, and wrote the final DEF, netlist, parasitics and the GDS with the
+partitions' GDS merged in. The files were copied into the clone's build
+folder. The run is a first look at a layout that is known not to route, so
+every result below rests on wires with shorts and opens.
+
+Results
+-------
+
+::
+
+   PASS  structure    6 of 6 items passed, 55 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  crossings    13 of 13 items passed, 373 s
+   PASS  placement    4 of 4 items passed, 700 s
+   PASS  grid         7 of 7 items passed, 810 s
+   PASS  coverage     3 of 3 items passed, 1248 s
+   FAIL  electrical   1 of 13 items passed, 1555 s
+   FAIL  slack        34 of 42 items passed, 1556 s
+           fail setup/func/SS: -0.20458 ns, u_part_0/req_credit[6] to gen_port[6].u_port_stage.spine_valid_q[7]; 185 of 28600 endpoints miss
+           fail output_setup/func/SS: -0.11965 ns, rst_n to sched_free_ready
+   PASS  bench        15 of 15 items passed, 1663 s
+   FAIL  lvs          6 of 7 items passed, 1686 s
+           fail shorts: 1969 shorts
+   ERROR power        0 of 1 items passed, 1798 s
+   ERROR ir           0 of 1 items passed, 1798 s
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   PASS  gatesim      22 of 22 items passed, 2376 s
+   FAIL  clocks       12 of 13 items passed, 3537 s
+           fail port_skew/func/SS/clk: 0.057153 ns (at most 0.05555)
+   FAIL  routing      4 of 44 items passed, 4406 s
+   PASS  mutants      2 of 2 items passed, 5122 s
+           survivor 106 (control): rtl/ring_node.sv:213, status_hold enable
+
+Slack on these parasitics, from sign-off: setup -204.6 ps at SS, hold -15.7 ps
+at SS, -9.3 ps at TT and -15.8 ps in shift mode at FF. The flow's own timing
+of the same files read -191.6 ps and -21.0 ps at SS, +179.6 ps and -8.2 ps at
+FF.
+
+The power and IR checks stopped before they ran: the locked limits give
+``fakeram_256x64`` a macro power for the top, while at the top the SRAMs lie
+inside the partitions and are no macro of the layout. The locked file can't
+be changed here, so both stand in ``signoff/pending`` with that reason.
+
+Project checks
+--------------
+
+Run in the same clone on the sign-off's outputs and the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, 40 chains (8 top, 32 partition)
+     - PASS, every flop known and right after the shift
+   * - reset from unknown, RTL and synthesized netlist
+     - PASS, 11 control outputs defined
+   * - channel widths
+     - PASS, widest 11.988 um
+   * - Vt report, both levels
+     - PASS, no SLVT instance
+   * - flat timing, both levels' netlists and parasitics
+     - FAIL: SS setup -295.2 ps (TNS -11.5 ns), hold -11.3 ps; FF setup
+       +179.7 ps, hold -11.3 ps
+   * - port register skew and insertion delay
+     - FAIL: worst -168.8 ps at SS and -93.3 ps at FF, both at a port
+       stage's clock gate, which sign-off's check does not count; mean
+       insertion 835.4 ps at SS
+   * - IR drop of both levels
+     - not run: the top has no drop figure
