@@ -105,8 +105,9 @@ Bad inputs
 Results
 -------
 
-Run on the partition's final layout (``6_final``) and the top's placement
-(``3_place``), since the top is not routed yet.
+Run on the partition's final layout (``6_final``) and on the top's final
+layout of its first whole sign-off, whose detailed route does not close
+(``runs/scratchpad_signoff_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -118,22 +119,25 @@ Run on the partition's final layout (``6_final``) and the top's placement
      - 4 chains of 3,309, 3,309, 3,309 and 3,307 flops, each inverting, all
        bits correct (also on ``3_place`` and ``4_clock``)
    * - scan shift, ``scratchpad``
-     - 40 chains: the 32 partition chains through the top as above, top
-       chains of 1,228 (five), 1,231 and 1,227 flops, and the ring chain of
-       152 flops, shifted through the test clock mux with ``ring_clk``
-       running at another period; all bits correct
+     - 40 chains: the 32 partition chains of 3,308 flops, top chains of
+       1,175 to 1,181 flops and the ring chain of 152 flops; all bits correct
    * - reset, ``bank_pair``
      - 4 control outputs defined, RTL and netlist
    * - reset, ``scratchpad``
      - 11 control outputs defined, RTL and netlist
    * - channels
-     - 11.718 um between columns and 11.610 um between rows
+     - 11.988 um between columns and 11.610 um between rows
    * - Vt
-     - ``bank_pair``: 75,044 RVT and 12,303 LVT instances, no SLVT.
-       ``scratchpad``: 47,854 RVT and 81,519 LVT, no SLVT
-   * - flat timing, port skew, IR drop
-     - not run: they need the sign-off outputs of both levels, and the top
-       is not routed
+     - ``bank_pair``: 76,615 RVT and 13,239 LVT instances, no SLVT.
+       ``scratchpad``: 418,668 RVT and 118,542 LVT, fillers included, no SLVT
+   * - flat timing
+     - fails: SS setup -295.2 ps (TNS -11.5 ns), hold -11.3 ps; FF setup
+       +179.7 ps, hold -11.3 ps, on the top's unfinished route
+   * - port skew
+     - fails: worst -168.8 ps at SS and -93.3 ps at FF, at a port stage's
+       clock gate; mean insertion 835.4 ps at SS and 480.7 ps at FF
+   * - IR drop
+     - not run: the top's sign-off has no drop figure
 
 In an early reset run ``sched_alloc_slot`` was unknown for one cycle in
 reset, after the second ``clk`` edge. The interface document says nothing of
