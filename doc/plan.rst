@@ -461,7 +461,9 @@ spine channel on its west side and data flows east and back.
   layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64.2 in all,
   so the wires need 23.4 um at full use and about 33 um at the 70% that the
   power straps and pin access leave. The strip's width is set by this cut,
-  not by its cells.
+  not by its cells. The merge adds its own 48 landing entries of 64 bits,
+  which reach ports north and south of them, so about 3,400 nets cross the
+  cut on the RTL and the layout uses 80 um (the top floorplan notes).
 * Channels. They hold the spine and response repeaters, the clock trunk and
   the pin access of the partition to their east.
 * East strip. It holds the scheduler port registers, ring node 0, the reset
