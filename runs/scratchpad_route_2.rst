@@ -55,6 +55,12 @@ routes clean.
      - 1,129,857 and 1,182,260
      - 274,447 and 279,350
      - not read
+   * - i
+     - e with the strip flops spread over the strip's last 19 um in five
+       columns (placed -12.3 ps, global route -54.0 ps)
+     - 1,172,687
+     - 427,834
+     - not read
 
 Shorts on M7 are the largest group in every trial (105,385 of 461,533 in e),
 then shorts on M6 and M5 and end-of-line keep-outs on M5. In trial g, with
