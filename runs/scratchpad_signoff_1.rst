@@ -10,7 +10,8 @@ folder with router faults allowed for extraction, which the main build folder
 refuses, and wrote the final DEF, netlist, parasitics and the GDS with the
 partitions' GDS merged in. The files were copied into the clone's build
 folder. The run is a first look at a layout that is known not to route, so
-every result below rests on wires with shorts and opens.
+every result below rests on wires with shorts and opens. It ended in
+SIGNOFF FAIL.
 
 Results
 -------
@@ -40,6 +41,24 @@ Results
    FAIL  routing      4 of 44 items passed, 4406 s
    PASS  mutants      2 of 2 items passed, 5122 s
            survivor 106 (control): rtl/ring_node.sv:213, status_hold enable
+   FAIL  drc          3 of 14 items passed, 7831 s
+           fail rule/M5.S.2: 18644, rule/V6.S.1-2-3: 14709, rule/V4.S.1-2-3: 9274,
+           rule/V5.S.1-2-3: 8976, rule/M4.S.2: 8906, rule/M6.S.2: 8386 and five more
+           note: the deck ran on 578 of the die's 2888 windows
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scratchpad
+   SIGNOFF FAIL scratchpad (not signed off): 21 passed; failed: routing, power, ir,
+   drc, lvs, slack, clocks, electrical, record
+
+The run took 2 hours 12 minutes, most of it in DRC. The judged DRC markers
+lie in the west strip's middle, around (52 to 58, 408 to 418) um, where the
+router left its shorts. For V6 spacing the run also points at the supply
+grid's via arrays; those were not separated from the router's markers. The
+levels check found the partition's fourth sign-off (SIGNOFF PASS) on the
+same GDS and RTL. The record check wants a run made with ``--record``, which
+this one was not, since its layout does not route.
 
 Slack on these parasitics, from sign-off: setup -204.6 ps at SS, hold -15.7 ps
 at SS, -9.3 ps at TT and -15.8 ps in shift mode at FF. The flow's own timing

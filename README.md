@@ -23,7 +23,7 @@ The top is placed within 5% of the period (-16.1 ps at SS,
 `scratchpad_place_21`) on its 378 x 756 um floorplan, but its detailed route
 does not close. Its first whole sign-off (`runs/scratchpad_signoff_1.rst`,
 commit 23bcd1c) ran on a layout whose route stopped with 461,533 violations,
-and failed; every miss stands in `signoff/pending`. The RTL is frozen at
+and ended in SIGNOFF FAIL; every miss stands in `signoff/pending`. The RTL is frozen at
 926a89e. Figures below come from the runs named, on the commits that
 `runs/runs.csv` gives.
 
@@ -69,8 +69,8 @@ Open (see `runs/` and `signoff/pending`):
   below shows the M7 wiring spread over the strip's middle. A merge split by
   halves of the strip, a change to the RTL, is the next step.
 - The top's first whole sign-off failed on that layout: routing, LVS shorts,
-  electrical, setup (-204.6 ps) and hold (-15.7 ps), and one port register
-  17 ps out of line (`runs/scratchpad_signoff_1.rst`). Its power and IR checks
+  electrical, DRC, setup (-204.6 ps) and hold (-15.7 ps), and one port
+  register 1.6 ps over its skew limit (`runs/scratchpad_signoff_1.rst`). Its power and IR checks
   stop because the locked limits give the SRAM a macro power at the top,
   where it lies inside the partitions. Flat timing fails (-295.2 ps at SS),
   our own port-skew check fails at the port stages' clock gates, and the IR
