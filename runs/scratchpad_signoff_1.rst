@@ -60,8 +60,9 @@ levels check found the partition's fourth sign-off (SIGNOFF PASS) on the
 same GDS and RTL. The record check wants a run made with ``--record``, which
 this one was not, since its layout does not route.
 
-Slack on these parasitics, from sign-off: setup -204.6 ps at SS, hold -15.7 ps
-at SS, -9.3 ps at TT and -15.8 ps in shift mode at FF. The flow's own timing
+Slack on these parasitics, from sign-off: setup -204.6 ps at SS; hold
+-15.7 ps at SS, -9.3 ps at TT and -11.3 ps at FF in func mode, and -18.7 ps
+at SS in shift mode. The flow's own timing
 of the same files read -191.6 ps and -21.0 ps at SS, +179.6 ps and -8.2 ps at
 FF.
 

@@ -35,7 +35,7 @@ and ended in SIGNOFF FAIL; every miss stands in `signoff/pending`. The RTL is fr
 | | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_4` |
 | | | top WNS -16.1 ps, TNS -18.7 ps placed; -58.1 ps, TNS -0.70 ns at global route | `scratchpad_place_21` |
 | | | top -249 ps after the clock tree, on global routes | `scratchpad_clock_8` |
-| | | top sign-off on the unfinished route: setup -204.6 ps, hold -15.7 ps; flat across both levels -295.2 ps at SS | `scratchpad_signoff_1` |
+| | | top sign-off on the unfinished route: setup -204.6 ps, hold -18.7 ps; flat across both levels -295.2 ps at SS | `scratchpad_signoff_1` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
 | Top cells | about 17,000 (limit setting 34,000) | 34,674 synthesized (partitions as black boxes), 104,894 placed | `scratchpad_place_21` |
@@ -69,7 +69,7 @@ Open (see `runs/` and `signoff/pending`):
   below shows the M7 wiring spread over the strip's middle. A merge split by
   halves of the strip, a change to the RTL, is the next step.
 - The top's first whole sign-off failed on that layout: routing, LVS shorts,
-  electrical, DRC, setup (-204.6 ps) and hold (-15.7 ps), and one port
+  electrical, DRC, setup (-204.6 ps) and hold (-18.7 ps), and one port
   register 1.6 ps over its skew limit (`runs/scratchpad_signoff_1.rst`). Its power and IR checks
   stop because the locked limits give the SRAM a macro power at the top,
   where it lies inside the partitions. Flat timing fails (-295.2 ps at SS),
