@@ -137,7 +137,7 @@ layout of its first whole sign-off, whose detailed route does not close
      - fails: worst -168.8 ps at SS and -93.3 ps at FF, at a port stage's
        clock gate; mean insertion 835.4 ps at SS and 480.7 ps at FF
    * - IR drop
-     - not run: the top's sign-off has no drop figure
+     - fails: the top's sign-off report has no drop figure
 
 In an early reset run ``sched_alloc_slot`` was unknown for one cycle in
 reset, after the second ``clk`` edge. The interface document says nothing of

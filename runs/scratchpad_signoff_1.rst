@@ -97,4 +97,4 @@ Run in the same clone on the sign-off's outputs and the final netlists.
        stage's clock gate, which sign-off's check does not count; mean
        insertion 835.4 ps at SS
    * - IR drop of both levels
-     - not run: the top has no drop figure
+     - FAIL: the top's sign-off report has no drop figure
