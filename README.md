@@ -23,8 +23,9 @@ The top is placed within 5% of the period (-16.1 ps at SS,
 `scratchpad_place_21`) on its 378 x 756 um floorplan, but its detailed route
 does not close. Its first whole sign-off (`runs/scratchpad_signoff_1.rst`,
 commit 23bcd1c) ran on a layout whose route stopped with 461,533 violations,
-and ended in SIGNOFF FAIL; every miss stands in `signoff/pending`. The RTL is frozen at
-926a89e. Figures below come from the runs named, on the commits that
+and ended in SIGNOFF FAIL; every miss stands in `signoff/pending`. The RTL is
+frozen at 926a89e, short of the change to the response merge that the top's
+route calls for. Figures below come from the runs named, on the commits that
 `runs/runs.csv` gives.
 
 ## Targets and results
@@ -78,6 +79,8 @@ Open (see `runs/` and `signoff/pending`):
 - After the tree the top's port registers come 60 to 110 ps ahead of the
   clock's mean arrival, which costs the input paths their setup and their
   hold about 7,700 delay cells.
+- The surviving control mutant at `rtl/ring_node.sv:213` (the enable of
+  `status_hold`) has no better test yet.
 - The top's hand-off views and the release.
 
 <img src="doc/img/scratchpad_route.png" width="240" alt="scratchpad top after its unfinished detailed route">
