@@ -217,14 +217,21 @@ Clock tree
 
 ``flow/scratchpad/clock.tcl`` builds the trees of ``clk`` and ``ring_clk``
 with the partitions' clock pins as sinks that carry their views' insertion
-delay, planned with M6's resistance and capacitance. The trunk runs from a
-buffer beside the ``clk`` pin east along the row channel to channel 2, splits
-to channels 0 and 3, and climbs them to the partitions' clock pin height,
-where a tap buffer beside each pin drives it, seven buffers from the pin. On
-the reworked RTL the tree has 979 buffers and 7 to 16 levels. The partitions' clock pins are reached at 416 to 429 ps
-at SS, so their registers see the clock at 761 to 775 ps. The top's clock
-pins see it at 578 to 795 ps, 773 ps on average, on placement estimates. ``ring_clk`` gets a tree of 37 buffers behind the
-test clock mux, which in shift mode carries ``clk``.
+delay, and then judges the tree on global routes, since the register tree in
+the strip comes out later there than on estimates while the trunk over the
+partitions does not. On global routes it evens the tree out, and puts BUFx4
+buffers in front of each partition's clock pin until that partition's
+registers (pin plus 399.6 ps) come no earlier than the mean of the top's
+registers. Setup and hold are then repaired from global routes, and hold
+repair may use the kit's delay cells.
+
+On place 21 (clock 8) the tree has 1,029 buffers and up to 18 levels. The
+top's registers see the clock at 978.7 ps on average at SS on global routes,
+and the partitions' pins at 577 to 605 ps after three or four balance
+buffers each, so their registers see it at 977 to 1,005 ps. Hold repair
+added 7,936 cells, most of them delay cells on the port inputs.
+``ring_clk`` gets its own tree behind the test clock mux, which in shift
+mode carries ``clk``.
 
 Open points
 -----------
