@@ -1,7 +1,7 @@
 Scratchpad integration notes
 ============================
 
-The scratchpad is a hard macro of about 320 x 640 um that sits between the
+The scratchpad is a hard macro of 378 x 756 um that sits between the
 eight handler cores and the packet DMA of a handler cluster on its west side
 and the scheduler and the control ring on its east side. Four copies go on
 the chip, one per cluster. It contains eight copies of the hardened partition
