@@ -61,8 +61,9 @@ along the edge.
 * West edge, north to south: cores 0 to 3, then ``clk`` and ``rst_n``, then
   cores 4 to 7, then the DMA port. Each port's pins stay together, so the
   core array's port order is kept.
-* East edge: scheduler, ``ring_in_*``, ``ring_clk`` and ``ring_rst_n``, the
-  test ports, then ``ring_out_*``.
+* East edge, north to south: ``ring_in_*``, ``ring_clk`` and ``ring_rst_n``,
+  the scheduler (at mid-height, level with ``rst_n``), the test ports, then
+  ``ring_out_*``.
 
 The west edge carries 2,099 pins and the east edge 184.
 
