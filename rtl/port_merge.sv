@@ -59,8 +59,15 @@ module port_merge
 
   // DATA SELECT
   // One AND-OR over all entries. The oldest bits come from flops, so each
-  // entry's select is the buffer grant and one AND.
+  // entry's select is the buffer grant and one AND. Each row of partitions
+  // (banks 0 to 7 north, 8 to 15 south) has its own partial OR on kept nets,
+  // so that only its 70 bits, not its buffers' 1,680 entry bits, need to
+  // cross the west strip's mid-height.
+  localparam int HALF_BANKS = NUM_BANKS / 2;
+
   logic [NUM_ENTRIES-1:0] entry_select;
+  (* keep *) logic [1:0][RSP_DATA_W-1:0] half_data;
+  (* keep *) logic [1:0][TAG_W-1:0]      half_tag;
   logic [RSP_DATA_W-1:0]  select_data;
   logic [TAG_W-1:0]       select_tag;
 
@@ -73,15 +80,20 @@ module port_merge
   end
 
   always_comb begin
-    select_data = '0;
-    select_tag  = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int i = 0; i < LAND_DEPTH; i++) begin
-        select_data = select_data | (entry_data[b][i] & {RSP_DATA_W{entry_select[b * LAND_DEPTH + i]}});
-        select_tag  = select_tag | (entry_tag[b][i] & {TAG_W{entry_select[b * LAND_DEPTH + i]}});
+    for (int h = 0; h < 2; h++) begin
+      half_data[h] = '0;
+      half_tag[h]  = '0;
+      for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
+        for (int i = 0; i < LAND_DEPTH; i++) begin
+          half_data[h] = half_data[h] | (entry_data[b][i] & {RSP_DATA_W{entry_select[b * LAND_DEPTH + i]}});
+          half_tag[h]  = half_tag[h] | (entry_tag[b][i] & {TAG_W{entry_select[b * LAND_DEPTH + i]}});
+        end
       end
     end
   end
+
+  assign select_data = half_data[0] | half_data[1];
+  assign select_tag  = half_tag[0] | half_tag[1];
 
   // RESPONSE REGISTER
   // Data and tag load every cycle and read zero when no response is sent. No
