@@ -42,47 +42,18 @@ foreach inst [$block getInsts] {
 source flow/scratchpad/spine.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
-
-# WEST STRIP FLOPS
-# Port stage and landing buffer flops that the placer took out to the column
-# channels, beside the partition pins they drive, go back to the
-# strip's east edge at their own height. Left there, the credit counters and
-# spine valids stretched the request check 400 um out and back. A region
-# for them made global placement diverge, and nested the reset region.
-set moved 0
-set strip_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set held 0
-  foreach pattern $west_strip_flops {
-    if {[string match $pattern [$inst getName]]} {
-      set held 1
-    }
-  }
-  if {!$held} continue
-  lappend strip_flops $inst
-  lassign [$inst getLocation] x y
-  if {$x > $strip_east - 2 * $dbu} {
-    $inst setLocation [expr {$strip_east - 3 * $dbu}] $y
-    incr moved
-  }
+# Routability-driven, with a fifth of each layer held back in its estimate of
+# the routes. The strip's flops are left where the placer puts them. Moved
+# back to the strip's east edge after a first placement, they met timing
+# sooner, but they crowded the row repeaters there, and detailed routing then
+# stayed above 200,000 violations where it now closes.
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.2
 }
-puts "place: $moved flops moved back into the west strip"
+global_placement -timing_driven -routability_driven -density $place_density
 
-# The request checks and credit logic between those flops stayed out in the
-# channels, up to 270 um east of both their port pins and their flops. They
-# are placed again from where they stand, with the strip's flops locked.
-foreach inst $strip_flops {
-  $inst setPlacementStatus LOCKED
-}
-global_placement -incremental -timing_driven -density $place_density
-foreach inst $strip_flops {
-  $inst setPlacementStatus PLACED
-}
-
-# The row repeaters go back to their row's pin height beside the strip's
-# east edge, wherever global placement took them.
+# The row repeaters go back to their places at their row's pin height,
+# wherever global placement took them.
 foreach {buffer location} $spine_row_places {
   [$block findInst $buffer] setLocation {*}$location
 }

@@ -46,17 +46,19 @@ set clock_layers M4-M7
 set partition_net_layers M4-M7
 
 # SPINE
-# One repeater a row for each spine field, 3 um inside the strip's east edge,
-# driving its row's four partition pins on M6 and M7.
+# One repeater a row for each spine field, driving its row's four partition
+# pins on M6 and M7. The fields' repeaters stand in 12 columns 5 um apart,
+# from 3 um inside the strip's east edge westward. In one column at the edge,
+# all the spine's wires from the port stages ran down the strip's last 20 um
+# and filled M7 there.
 set spine_pin_pattern {req_[obdrt]*}
 set spine_row_buffer BUFx12f_ASAP7_75t_R
 set spine_row_inset 3.0
+set spine_row_columns 12
+set spine_row_column_pitch 5.0
 set spine_row_layers M6-M7
 
 # PLACEMENT
-# Flops kept in the west strip, by instance name
-set west_strip_flops {gen_port*u_port_stage.* gen_bank*u_landing_buffer.*}
-
 # The top is limited by wires, not cell area. At 0.30 the port and merge
 # logic spread over the whole strip and its repair buffers made up most of
 # the worst paths. At 0.55 the strip's east face overflowed.

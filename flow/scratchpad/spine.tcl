@@ -3,8 +3,8 @@
 # placement and repair, each pin got its own repeater chain from the port
 # stage: four M6 runs across the first column for each bit, and eight wires
 # up or down the west strip. Each net is split here into one repeater a row,
-# at the row's pin height beside the strip's east edge, which drives that
-# row's four pins over a single M6 run. The repeaters and their nets are kept
+# at the row's pin height in the strip's east part, which drives that row's
+# four pins over a single M6 run. The repeaters and their nets are kept
 # from removal and further buffering, so placement and repair work only on
 # the way from the port stage to the two repeaters. The split comes before
 # global placement, whose own buffering would otherwise split the nets first.
@@ -32,12 +32,14 @@ foreach inst [$block getInsts] {
 }
 
 set split 0
+set field 0
 set row_nets {}
 set spine_row_places {}
 foreach {name iterms} $spine_nets {
   if {[llength $iterms] != 8} {
     error "spine: net $name reaches [llength $iterms] partition pins, not 8"
   }
+  set inset [expr {$spine_row_inset + $field % $spine_row_columns * $spine_row_column_pitch}]
   dict for {row_y partitions} $rows {
     set loads {}
     set pin_y 0
@@ -49,7 +51,7 @@ foreach {name iterms} $spine_nets {
     }
     set pin_y [expr {$pin_y / double([llength $loads]) / $dbu}]
     insert_buffer -buffer_cell $spine_row_buffer -load_pins $loads \
-      -location [list [expr {$strip_east / double($dbu) - $spine_row_inset}] $pin_y] \
+      -location [list [expr {$strip_east / double($dbu) - $inset}] $pin_y] \
       -buffer_name spine_row_${split} -net_name spine_row_net_${split}
 
     # The tool may number the names it was given, so the new net and its
@@ -62,10 +64,11 @@ foreach {name iterms} $spine_nets {
       }
     }
     lappend row_nets [$row_net getName]
-    lappend spine_row_places $row_buffer [list [expr {$strip_east - round($spine_row_inset * $dbu)}] \
+    lappend spine_row_places $row_buffer [list [expr {$strip_east - round($inset * $dbu)}] \
       [expr {round($pin_y * $dbu)}]]
     incr split
   }
+  incr field
 }
 set_dont_touch [get_nets $row_nets]
 set_dont_touch [get_cells [dict keys $spine_row_places]]
