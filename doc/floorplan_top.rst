@@ -82,6 +82,10 @@ um of M3, M5 and M7, so 50 um of strip and the 12 um first channel give
 global routes detoured around the strip's middle, and setup repair's gains
 on placement were lost there (``runs/scratchpad_place_17.rst``). At 80 um
 the cut has 5,924 tracks and 3,400 to 3,800 nets cross it (58 to 65%).
+Since the merge forms one partial result for each row of partitions and
+keeps it on its own nets, each port's other-row result is all of the merge
+that has to cross: 2,700 to 3,200 nets cross, 46 to 54%
+(``runs/scratchpad_route_3.rst``).
 
 Row channel
 ~~~~~~~~~~~
@@ -94,22 +98,28 @@ tracks now serve only wires.
 Placement
 ~~~~~~~~~
 
-The top is placed at a density of 0.45. At 0.30 the port and merge logic
-spread over the strip's full height, and most of the worst paths were repair
-buffers along those wires. At 0.55 the strip's east face overflowed. After
-global placement the flops of the port stages and landing buffers that the
-placer took out to the column channels are moved back to the strip's east
-edge at their own height (about 1,540 flops). The strip's flops are then
-locked and the rest is placed again from where it stands, so that the
-logic that serves only those flops follows them into the strip. A region
-over the strip for them made global placement diverge.
+The top is placed at a density of 0.45, routability-driven, with a fifth of
+each routing layer held back in the placer's estimate of the routes. At 0.30
+the port and merge logic spread over the strip's full height, and most of
+the worst paths were repair buffers along those wires. At 0.55 the strip's
+east face overflowed. The placer leaves many port stage flops in the first
+two channels, beside the partition pins that they drive. Moving them back
+to the strip's east edge met timing sooner, but crowded that edge, and no
+such placement routed below 200,000 violations (trials m10 and m11 in
+``runs/scratchpad_route_3.rst``).
 
 Each spine field reaches the same pin of all eight partitions.
 ``flow/scratchpad/spine.tcl`` gives it one repeater a row, at that pin's
-height beside the strip's east edge, which drives the row's four pins over
-one M6 run, and keeps those nets from further buffering. Left to placement
-and repair, every partition pin got its own chain from the port stage, with
+height in the strip's east part, which drives the row's four pins over one
+M6 run, and keeps those nets from further buffering. Left to placement and
+repair, every partition pin got its own chain from the port stage, with
 13,700 more cells and four M6 runs across the first column for each bit.
+The repeaters stand in 12 columns 5 um apart, from 3 um to 58 um inside the
+strip's east edge, field by field. In a single column 3 um inside the edge
+the wires of all 1,404 fields from the port stages to their repeaters ran
+down the strip's last 20 um, filled M7 there, and left 300,000 to 420,000
+violations after detailed routing; spread over the columns, they route
+clean.
 
 The reset synchronizer of the data ports is held in a 10 um box beside
 ``rst_n``, and that of the scheduler port beside ``sched_alloc_valid`` on
@@ -247,11 +257,8 @@ Open points
   A trunk placed by the script is not written.
 - The supply grid's vias above M5 have not been through DRC, and the drop
   with the shorter stacks to the partitions has not been analysed.
-- No detailed route closes (``runs/scratchpad_route_2.rst``). Every trial
-  left 120,000 to 460,000 violations, mostly shorts on M7, M6 and M5 in the
-  west strip's last 20 um and the first channel at mid-height, where the
-  landing buffers and the merges stand together. The global route of the
-  same layouts has three overflowing edges, but with 30% of every layer held
-  back it overflows 34,720 tracks there.
+- The placer leaves many port stage flops in the first two channels, so the
+  address checks from the west edge run up to 500 um and miss setup by
+  about 200 ps after routing (trial m9 in ``runs/scratchpad_route_3.rst``).
 - ``scan_en`` gets its tree from repair: 942 buffers, 38 levels from the
   east edge to the strip, largest fanout 22.

@@ -255,6 +255,40 @@ Three survivors remain.
   ever meets the changed decode.
 
 
+Latest draw
+~~~~~~~~~~~
+
+Sign-off's coverage and mutants of the top were run again on the RTL of
+commit dc86891, which forms the response merge as two partial ORs. The draw
+is the default one, and numbers moved by one since the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Result
+     - Note
+   * - Coverage
+     - 100% of lines and branches
+     - all eleven runs pass
+   * - Mutants, all
+     - 30 of 30
+     -
+   * - Mutants, control
+     - 19 of 20
+     - survivor 106 is top 105 above, the status hold register of
+       ``u_part_0`` loaded in every cycle
+   * - Top 108 above (109 now)
+     - caught by ``test=ring``
+     - ``u_part_5`` never clears the ``clk`` side of its crossings
+
+Survivor 106 has no better test. The hold register then follows the status
+while the ring side may copy it, and in a zero-delay simulation the copy
+still takes one whole value, only a fresher one, which the snapshot age rule
+allows. Only a check of the crossing itself can see it, and the mutants run
+without assertions. This is a reasoned case, not a proof.
+
 What was not run
 ----------------
 
