@@ -29,6 +29,16 @@ proc hook_route_options {} {
   list -droute_time_limit $::route_time_limit
 }
 
+# REPAIR ON A ROUTED LAYOUT
+# Repairs on extracted parasitics, routes the changes and extracts again,
+# and takes back a round that does not gain.
+proc hook_routed_repair {} {
+  repair_routed_timing -extract_args [list -ext_model_file $::tech_rcx_rules] \
+    -hold_margin $::hold_margin -route_args [list -droute_time_limit $::route_time_limit]
+  puts [format "route: after repair on extracted wires setup %.1f ps, hold %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
+}
+
 # CLOCK TREE ON GLOBAL ROUTES
 # Evens out the tree where the global routes disagree with the estimates it
 # was built on.
