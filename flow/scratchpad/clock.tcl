@@ -99,8 +99,11 @@ global_route -end_incremental -allow_congestion
 # REPAIR ON GLOBAL ROUTES
 # Legalizing leaves the timer on placement estimates, which clock the strip
 # ahead of the partitions, so each repair starts from the global routes again.
+# The chains reordered after the tree have hops that placement's repair never
+# saw, so slew and load come first.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -allow_congestion

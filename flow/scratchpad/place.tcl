@@ -43,14 +43,41 @@ source flow/scratchpad/spine.tcl
 
 # GLOBAL PLACEMENT
 # Routability-driven, with a fifth of each layer held back in its estimate of
-# the routes. The strip's flops are left where the placer puts them. Moved
-# back to the strip's east edge after a first placement, they met timing
-# sooner, but they crowded the row repeaters there, and detailed routing then
-# stayed above 200,000 violations where it now closes.
+# the routes.
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.2
 }
 global_placement -timing_driven -routability_driven -density $place_density
+
+# PORT STAGE FLOPS
+# The placer leaves many port stage flops in the first two channels, beside
+# the partition pins they drive, which stretches the address checks from the
+# west edge to 500 um. Those east of the strip's last 20 um go back to a
+# column 25 um inside its edge, at their own height, and the rest is placed
+# again from where it stands with them locked. At the edge itself they
+# crowded the row repeaters, and no such placement routed below 200,000
+# violations.
+set port_flops {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match $port_stage_flops [$inst getName]]} continue
+  lappend port_flops $inst
+  lassign [$inst getLocation] x y
+  if {$x > $strip_east - round($port_flop_reach * $dbu)} {
+    $inst setLocation [expr {$strip_east - round($port_flop_inset * $dbu)}] $y
+    incr moved
+  }
+}
+puts "place: $moved port stage flops moved into the west strip"
+
+foreach inst $port_flops {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $port_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # The row repeaters go back to their places at their row's pin height,
 # wherever global placement took them.

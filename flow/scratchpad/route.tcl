@@ -23,6 +23,11 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max
 detailed_route -output_drc [file join $build_dir 6_route_drc.rpt] -droute_end_iter 64 \
   -verbose 1 {*}[layout_hook route_options]
 
+# REPAIR ON EXTRACTED WIRES
+# Hold, slew and load are repaired on the routed wires, and the changed nets
+# routed again, round by round.
+layout_hook routed_repair
+
 # ANTENNAS
 set antenna_nets [check_antennas -report_file [file join $build_dir 6_route_antenna.rpt]]
 puts "route: $antenna_nets nets over the antenna ratio"

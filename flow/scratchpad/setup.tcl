@@ -59,6 +59,11 @@ set spine_row_column_pitch 5.0
 set spine_row_layers M6-M7
 
 # PLACEMENT
+# Port stage flops east of the strip's last 20 um go to 25 um inside its edge.
+set port_stage_flops {gen_port*u_port_stage.*}
+set port_flop_reach 20.0
+set port_flop_inset 25.0
+
 # The top is limited by wires, not cell area. At 0.30 the port and merge
 # logic spread over the whole strip and its repair buffers made up most of
 # the worst paths. At 0.55 the strip's east face overflowed.
