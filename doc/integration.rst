@@ -28,10 +28,12 @@ The Makefile builds every view from a clean checkout and the installed kit.
    * - LEF
      - ``scratchpad``, ``bank_pair``
      - abstracts with pins, routing obstructions and supply pins
+       (``make scratchpad-views``, ``make bank_pair-views``)
    * - Liberty
      - ``scratchpad``, ``bank_pair``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func and
-       shift modes
+     - timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), one
+       corner a session; the top's in func mode with scan off, the
+       partition's with ``scan_en`` free
    * - netlist
      - ``scratchpad``, ``bank_pair``
      - routed Verilog with scan stitched, kit cells and SRAM macros

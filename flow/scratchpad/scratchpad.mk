@@ -109,3 +109,22 @@ $(SCRATCHPAD)/6_final_%.rpt: $(SCRATCHPAD)/6_final.odb flow/scratchpad/final_tim
 	FINAL_CORNER=$* $(LAYOUT) -log $(SCRATCHPAD)/6_final_$*.log flow/scratchpad/final_timing.tcl > /dev/null \
 	  || (tail -20 $(SCRATCHPAD)/6_final_$*.log; exit 1)
 	grep -E '^final:' $(SCRATCHPAD)/6_final_$*.log
+
+# HAND-OFF VIEWS
+# Abstract and one Liberty view for each corner, each corner in a layout
+# session of its own, as for the partition.
+SCRATCHPAD_VIEWS := $(SCRATCHPAD)/views
+
+.PHONY: scratchpad-views
+scratchpad-views: $(SCRATCHPAD_VIEWS)/scratchpad.lef
+
+$(SCRATCHPAD_VIEWS)/inputs.sha: $(SCRATCHPAD)/6_final.odb $(SCRATCHPAD_COMMON) flow/scratchpad/views.tcl \
+  $(BANK_PAIR_VIEWS)/bank_pair_TT.lib $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
+	$(inputs_hash)
+
+$(SCRATCHPAD_VIEWS)/scratchpad.lef: $(SCRATCHPAD_VIEWS)/inputs.sha
+	for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner $(LAYOUT) -log $(SCRATCHPAD_VIEWS)/$$corner.log flow/scratchpad/views.tcl > /dev/null \
+	    || (tail -20 $(SCRATCHPAD_VIEWS)/$$corner.log; exit 1) || exit 1; \
+	  grep -E "^views:" $(SCRATCHPAD_VIEWS)/$$corner.log; \
+	done
