@@ -103,9 +103,12 @@ each routing layer held back in the placer's estimate of the routes. At 0.30
 the port and merge logic spread over the strip's full height, and most of
 the worst paths were repair buffers along those wires. At 0.55 the strip's
 east face overflowed. The placer leaves many port stage flops in the first
-two channels, beside the partition pins that they drive. Moving them back
-to the strip's east edge met timing sooner, but crowded that edge, and no
-such placement routed below 200,000 violations (trials m10 and m11 in
+two channels, beside the partition pins that they drive, which stretches the
+address checks from the west edge to 500 um. The flops east of the strip's
+last 20 um go back to a column 25 um inside its edge at their own height,
+and the rest is placed again from where it stands with them locked. Moved
+to the edge itself, they crowded the row repeaters, and no such placement
+routed below 200,000 violations (trials m10 and m11 in
 ``runs/scratchpad_route_3.rst``).
 
 Each spine field reaches the same pin of all eight partitions.
@@ -257,8 +260,8 @@ Open points
   A trunk placed by the script is not written.
 - The supply grid's vias above M5 have not been through DRC, and the drop
   with the shorter stacks to the partitions has not been analysed.
-- The placer leaves many port stage flops in the first two channels, so the
-  address checks from the west edge run up to 500 um and miss setup by
-  about 200 ps after routing (trial m9 in ``runs/scratchpad_route_3.rst``).
+- The address checks of the port stages miss setup by up to about 170 ps
+  after routing (trial m12 in ``runs/scratchpad_route_3.rst``), and the
+  spine's far bits into the south row by up to about 160 ps.
 - ``scan_en`` gets its tree from repair: 942 buffers, 38 levels from the
   east edge to the strip, largest fanout 22.

@@ -59,6 +59,13 @@ in func mode also time the partitions' scan inputs against their views
      - -62.8 ps
      - -182.1 ps
      - 333,814, 213,940, stopped
+   * - m12
+     - m9, port stage flops east of the strip's last 20 um moved 25 um
+       inside its edge, then placed again around them
+     - -61.7 ps
+     - -46.1 ps, 2,529 (43%)
+     - -346.2 ps
+     - 288,021, 132,012, **0** after 30 passes
 
 On the old RTL (926a89e) the same flow as m1 had crossed with 3,841 nets
 (65%). The split took the merge paths off the failing list at global route.
@@ -82,7 +89,31 @@ and the strip's flops left where the placer puts them (m9), the router
 closed in its fourth pass. The same repeater columns did not rescue the
 placements whose flops were moved back to the strip's east edge (m10, m11):
 after one pass of repair m11 still had 213,940 violations where m9 had
-18,627. The flow now places as m9 did.
+18,627. m12 keeps m9's placement but brings the port stage flops that the
+placer left in the channels back to a column 25 um inside the strip's edge.
+It also routes clean, in 30 passes instead of 10, and times better (below).
+The flow now places as m12 did.
+
+.. list-table:: Routed, func mode with scan off, SS, from the layout tool's extraction
+   :header-rows: 1
+
+   * - Trial
+     - Worst setup of clk
+     - Worst hold
+     - Slew misses
+   * - m9
+     - -221.8 ps (``gen_port[8]`` address check)
+     - -22.0 ps (scan input of a port stage flop)
+     - 346
+   * - m12
+     - -168.9 ps (``gen_port[5]`` address check)
+     - +6.5 ps
+     - 237
+
+The slew misses are on scan hops and on the wires to output buffers. The
+chains are reordered after the tree, and no repair looked at slew after
+that, so the clock stage now repairs slew and load on global routes before
+timing, and the route stage repairs on the extracted wires.
 
 Other findings
 --------------
@@ -97,10 +128,17 @@ Other findings
 - In m9 the port stages' flops stand in the first and second channels
   (median x 85 and 155 um), beside the partition pins, so the address paths
   from the west edge run 500 um. These paths are the worst of m9 after
-  routing (about -200 ps at SS in func mode with scan off).
+  routing. The clock-stage slack of m12 (-346.2 ps) is the flow's figure
+  with the partitions' scan inputs timed in func mode; in func mode with
+  scan off m12 is the better of the two.
+- A repair on m9's routed layout by the layout tool's routed repair took
+  hold from -88.4 ps to +6.1 ps (both corners in one session) and left the
+  route clean, but undid its setup round and left all 341 slew misses.
 
 Not run
 -------
 
 Sign-off was not run on any of these trials. m10 and m11 were stopped after
-their first pass or first repair, since m9 had closed.
+their first pass or first repair, since m9 had closed. The flow as
+committed (m12's placement with the slew repair at the clock stage and the
+routed repair) is a new combination whose route is not among the trials.
