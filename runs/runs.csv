@@ -55,3 +55,4 @@ scratchpad_clock_8,scratchpad,926a89e,5_clock,-249.3,,3.9,,,164639,58,113886,tre
 scratchpad_route_2,scratchpad,926a89e,6_route,,,,,461533,,,,detailed route of clock 8 and eight other trials: none closes; router rests after up to two rounds
 bank_pair_signoff_4,bank_pair,72953cd,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off on route 8 with the hooked flow and the top RTL of 926a89e: SIGNOFF PASS
 scratchpad_signoff_1,scratchpad,23bcd1c,signoff,-204.6,-6715,-18.7,,461533,,,,whole sign-off on route trial e: SIGNOFF FAIL (routing power ir drc lvs slack clocks electrical record)
+bank_pair_signoff_5,bank_pair,dc86891,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off on route 8 with the split merge in the top's bench: SIGNOFF PASS
