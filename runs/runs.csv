@@ -56,3 +56,5 @@ scratchpad_route_2,scratchpad,926a89e,6_route,,,,,461533,,,,detailed route of cl
 bank_pair_signoff_4,bank_pair,72953cd,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off on route 8 with the hooked flow and the top RTL of 926a89e: SIGNOFF PASS
 scratchpad_signoff_1,scratchpad,23bcd1c,signoff,-204.6,-6715,-18.7,,461533,,,,whole sign-off on route trial e: SIGNOFF FAIL (routing power ir drc lvs slack clocks electrical record)
 bank_pair_signoff_5,bank_pair,dc86891,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off on route 8 with the split merge in the top's bench: SIGNOFF PASS
+scratchpad_route_3,scratchpad,dc86891,6_route,,,,,0,,,,route trials on the split merge: row repeaters in 12 columns and routability-driven placement route clean (m9 and m12)
+scratchpad_signoff_2,scratchpad,b1b2e13,signoff,-226.0,-30510,-25.5,,982,14265,58,106072,whole sign-off with --record on the clean route: SIGNOFF FAIL (stale pending rows for routing lvs clocks record; open slack electrical drc power ir)

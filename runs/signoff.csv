@@ -18,3 +18,21 @@ bank_pair,setup_slack_ns,0.037288
 bank_pair,synth_cells,27682
 bank_pair,timed_endpoints,54522
 bank_pair,wire_length_um,530026
+scratchpad,bench_accesses_per_cycle,8.09
+scratchpad,bench_held_load_cycles,7
+scratchpad,bench_hot_bank_load_cycles,9
+scratchpad,bench_load_latency_cycles,6
+scratchpad,bench_same_word_atomics_per_cycle,1
+scratchpad,bench_shared_word_atomics_per_cycle,1
+scratchpad,cell_area_um2,14265.3
+scratchpad,core_area_um2,283323
+scratchpad,die_area_um2,285768
+scratchpad,excepted_endpoints,600
+scratchpad,exceptions,17
+scratchpad,hold_slack_ns,-0.025535
+scratchpad,max_delays_ns,16.111
+scratchpad,period_ns,1.111
+scratchpad,setup_slack_ns,-0.22604
+scratchpad,synth_cells,35383
+scratchpad,timed_endpoints,58708
+scratchpad,wire_length_um,2.80309e+06
