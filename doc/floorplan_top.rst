@@ -258,8 +258,12 @@ Open points
   costs the input paths their setup after the tree (-249 ps on clock 8,
   against -58 ps before it), and their hold needs about 7,700 delay cells.
   A trunk placed by the script is not written.
-- The supply grid's vias above M5 have not been through DRC, and the drop
-  with the shorter stacks to the partitions has not been analysed.
+- The top's second sign-off (``runs/scratchpad_signoff_2.rst``) fails two
+  DRC rules, M6.W.2 and V7.M7.EN.1, whose first markers lie at crossings of
+  the core grid's M5 and M8 straps; the core grid's stacks are not held to
+  four rows of cuts as the partition's macro grid's are. The drop has not
+  been analysed, since sign-off's IR check stops on the locked SRAM power
+  entry.
 - The address checks of the port stages miss setup by up to about 170 ps
   after routing (trial m12 in ``runs/scratchpad_route_3.rst``), and the
   spine's far bits into the south row by up to about 160 ps.

@@ -106,8 +106,9 @@ Results
 -------
 
 Run on the partition's final layout (``6_final``) and on the top's final
-layout of its first whole sign-off, whose detailed route does not close
-(``runs/scratchpad_signoff_1.rst``).
+layout of its second whole sign-off, which routes clean
+(``runs/scratchpad_signoff_2.rst``, commit b1b2e13), with the parasitics of
+those sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +130,15 @@ layout of its first whole sign-off, whose detailed route does not close
      - 11.988 um between columns and 11.610 um between rows
    * - Vt
      - ``bank_pair``: 76,615 RVT and 13,239 LVT instances, no SLVT.
-       ``scratchpad``: 418,668 RVT and 118,542 LVT, fillers included, no SLVT
+       ``scratchpad``: 403,796 RVT and 154,593 LVT, fillers included, no SLVT
    * - flat timing
-     - fails: SS setup -295.2 ps (TNS -11.5 ns), hold -11.3 ps; FF setup
-       +179.7 ps, hold -11.3 ps, on the top's unfinished route
+     - fails: SS setup -237.6 ps (TNS -48.9 ns), hold -19.0 ps; FF setup
+       +104.8 ps, hold -14.2 ps. The worst hold misses are port inputs, whose
+       delays count from the clock's mean arrival: 664.6 ps in the flat run
+       at SS, against 795.9 ps over the top's own registers
    * - port skew
-     - fails: worst -168.8 ps at SS and -93.3 ps at FF, at a port stage's
-       clock gate; mean insertion 835.4 ps at SS and 480.7 ps at FF
+     - fails: worst -212.8 ps at SS and -108.5 ps at FF, at the DMA port
+       stage's clock gate; mean insertion 795.9 ps at SS and 459.8 ps at FF
    * - IR drop
      - fails: the top's sign-off report has no drop figure
 

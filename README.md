@@ -10,44 +10,45 @@ hardened once and placed eight times, and the top `scratchpad` with the port
 stages, request spine, landing buffers, response merge, slot allocator and the
 head of the control ring.
 
-<img src="doc/img/scratchpad_place.png" width="180" alt="scratchpad top after global route">
+<img src="doc/img/scratchpad_route.png" width="180" alt="scratchpad top routed">
 <img src="doc/img/bank_pair.png" width="40" alt="bank_pair routed">
 
-The top after global route (left, run `scratchpad_place_21`) and the routed
-partition (right, run `bank_pair_route_8`).
+The routed top (left, the layout of `scratchpad_signoff_2`, commit b1b2e13)
+and the routed partition (right, run `bank_pair_route_8`).
 
 **Status.** The design as a whole is not signed off. The partition
-`bank_pair` is: its fourth whole sign-off (`runs/bank_pair_signoff_4.rst`,
-commit 72953cd, on the frozen RTL) ended in SIGNOFF PASS with no pending row.
-The top is placed within 5% of the period (-16.1 ps at SS,
-`scratchpad_place_21`) on its 378 x 756 um floorplan, but its detailed route
-does not close. Its first whole sign-off (`runs/scratchpad_signoff_1.rst`,
-commit 23bcd1c) ran on a layout whose route stopped with 461,533 violations,
-and ended in SIGNOFF FAIL; every miss stands in `signoff/pending`. The RTL is
-frozen at 926a89e, short of the change to the response merge that the top's
-route calls for. Figures below come from the runs named, on the commits that
-`runs/runs.csv` gives.
+`bank_pair` is: its fifth whole sign-off (`runs/bank_pair_signoff_5.rst`,
+commit dc86891, on the frozen RTL) ended in SIGNOFF PASS with no pending row.
+The top now routes clean with no router violation, on its 378 x 756 um
+floorplan, and its LVS passes. Its second whole sign-off
+(`runs/scratchpad_signoff_2.rst`, commit b1b2e13) ended in SIGNOFF FAIL:
+routing, LVS, clocks and the record passed but were failed for stale rows
+of the pending list (taken out since), and slack, electrical, DRC, power and
+IR stay open in `signoff/pending`. The RTL is frozen at dc86891, which forms the
+response merge as two partial ORs, one per row of partitions, the change
+that the top's route called for. Figures below come from the runs named,
+on the commits that `runs/runs.csv` gives.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
-| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_4` |
-| | | top WNS -16.1 ps, TNS -18.7 ps placed; -58.1 ps, TNS -0.70 ns at global route | `scratchpad_place_21` |
-| | | top -249 ps after the clock tree, on global routes | `scratchpad_clock_8` |
-| | | top sign-off on the unfinished route: setup -204.6 ps, hold -18.7 ps; flat across both levels -295.2 ps at SS | `scratchpad_signoff_1` |
+| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_5` |
+| | | top -61.7 ps placed, -46.1 ps at global route (flow's figures, which also time the partitions' scan inputs in func mode) | trial m12, `scratchpad_route_3` |
+| | | top sign-off on its clean route: setup -226.0 ps at SS (812 ends), -20.1 ps at TT, +91.3 ps at FF; hold -3.1 ps in func at FF (one end), -25.5 ps in shift at TT | `scratchpad_signoff_2` |
+| | | flat across both levels: setup -237.6 ps and hold -19.0 ps at SS, setup +104.8 ps and hold -14.2 ps at FF | `make checks` on `scratchpad_signoff_2` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
-| Top cells | about 17,000 (limit setting 34,000) | 34,674 synthesized (partitions as black boxes), 104,894 placed | `scratchpad_place_21` |
+| Top cells | about 17,000 (limit setting 34,000) | 35,383 synthesized (partitions as black boxes), 106,072 placed, most of the difference repair buffers; 256,789 at both levels | `scratchpad_signoff_2` |
 | Partition starting utilization | 52% | 52.0% (57.56 x 310.23 um core) | `bank_pair_place_5` |
-| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `scratchpad_place_21` |
+| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make checks` on `scratchpad_signoff_2` |
 | Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run (sign-off stops on the locked SRAM power entry) | `bank_pair_signoff_4`, `scratchpad_signoff_1` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run (sign-off stops on the locked SRAM power entry) | `bank_pair_signoff_5`, `scratchpad_signoff_2` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL 926a89e); survivor rtl/ring_node.sv:213 not analysed | sign-off `--only mutants` |
-| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 57.2 ps, one register over | `bank_pair_signoff_4`, `scratchpad_signoff_1` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL dc86891); survivor 106 at rtl/ring_node.sv:213 has no better test (*Verification notes*, section "Latest draw") | sign-off `--only mutants` |
+| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 47.6 ps, passing | `bank_pair_signoff_4`, `scratchpad_signoff_2` |
 
 ## What is closed and what is open
 
@@ -56,38 +57,44 @@ two protocol models, the RTL of both levels (frozen), the bench with its
 reference model (eleven runs, all passing on RTL and on the partition's
 netlists), coverage and mutants at their bars, the technology set-up without
 SLVT, synthesis, the partition's floorplan, scan, placement, clock tree,
-routing, GDS and timing views, its equivalence proofs, the top's placement
-within 5% of the period, the top's finish stage with its GDS merge, and on
-the top's final netlist the scan shift through all 40 chains, the reset
-check, channel widths and the Vt report.
+routing, GDS and timing views, its equivalence proofs, the top's floorplan,
+scan, placement, clock tree and a detailed route with no violation, its
+finish stage with the merged GDS, its hand-off LEF and Liberty for each
+corner, and, on the top's final netlists, LVS, equivalence, crossings, the
+scan shift through all 40 chains, the reset check, channel widths and the
+Vt report.
 
 Open (see `runs/` and `signoff/pending`):
 
-- The top's detailed route does not close (`runs/scratchpad_route_2.rst`):
-  every trial left 120,000 to 460,000 violations, mostly shorts on M5 to M7
-  in the west strip's east part and the first channel at mid-height, where
-  the landing buffers and response merges stand together. The layout picture
-  below shows the M7 wiring spread over the strip's middle. A merge split by
-  halves of the strip, a change to the RTL, is the next step.
-- The top's first whole sign-off failed on that layout: routing, LVS shorts,
-  electrical, DRC, setup (-204.6 ps) and hold (-18.7 ps), and one port
-  register 1.6 ps over its skew limit (`runs/scratchpad_signoff_1.rst`). Its power and IR checks
-  stop because the locked limits give the SRAM a macro power at the top,
-  where it lies inside the partitions. Flat timing fails (-295.2 ps at SS),
-  our own port-skew check fails at the port stages' clock gates, and the IR
-  sum has no top figure.
-- After the tree the top's port registers come 60 to 110 ps ahead of the
-  clock's mean arrival, which costs the input paths their setup and their
-  hold about 7,700 delay cells.
+- The top misses setup by 226 ps at SS in func mode (812 ends, by sign-off).
+  The worst paths are the port stages' address checks from the west edge
+  (DMA and cores), the partitions' credit returns into the port stages, and
+  the spine's far bits into the south row. Hold misses by 3.1 ps at one end
+  in func at FF and by up to 25.5 ps on the partitions' scan inputs in
+  shift mode.
+- 219 pins are over their slew limit at SS, nearly all of them the far
+  partitions' spine pins, whose row nets the flow keeps from further
+  buffering (one BUFx12f over about 300 um of M6); sign-off also wants a
+  buffer on `rst_n`.
+- Power and IR stop because the locked limits give the SRAM a macro power
+  at the top, where it lies inside the partitions; the IR sum of both
+  levels therefore has no top figure.
+- Flat timing fails (above), and our own port-skew check fails at the port
+  stages' clock gates (up to 212.8 ps ahead of the mean at SS).
+- The top places 106,072 cells against the plan's 17,000:
+  repair buffers on the landing entries' fanout and on the partitions'
+  responses make up most of them.
 - The surviving control mutant at `rtl/ring_node.sv:213` (the enable of
-  `status_hold`) has no better test yet.
-- The top's hand-off views and the release.
-
-<img src="doc/img/scratchpad_route.png" width="240" alt="scratchpad top after its unfinished detailed route">
-
-The top after its unfinished detailed route (route trial e, the layout of
-`scratchpad_signoff_1`): M6 runs of the spine over the columns, and M7
-spread over the west strip's middle.
+  `status_hold`) has no better test; it is analysed in *Verification notes*,
+  section "Latest draw".
+- DRC: two rules fail on the clean route, M6.W.2 (864 markers) and
+  V7.M7.EN.1 (118). The first marker of each lies at a crossing of the core
+  grid's M5 and M8 straps, whose stacks follow the 1.6 um M8 strap, while
+  the partition's macro grid holds its stacks to four rows of cuts.
+- `make signoff` was not run from a clean checkout end to end. The layouts
+  were built by the make targets in the build cache from committed files,
+  and each sign-off ran on a clean clone with those files copied in.
+- The release.
 
 ## Building and testing
 
@@ -109,7 +116,8 @@ Other targets:
 | `make bank_pair-place` | synthesis, floorplan, scan swap and placement of the partition |
 | `make bank_pair-views` | clock tree, routing, GDS and the partition's LEF and Liberty for each corner |
 | `make scratchpad-groute` | the top from synthesis to global route on the partition's views |
-| `make scratchpad-final` | the top's clock tree, routing, fillers, merged GDS and parasitics (stops at extraction while the route has faults) |
+| `make scratchpad-final` | the top's clock tree, routing, fillers, merged GDS and parasitics |
+| `make scratchpad-views` | the top's hand-off LEF and Liberty for each corner |
 | `make checks` | the project's own checks (scan shift, reset from unknown, flat timing, port skew, IR sum, channels, Vt) |
 | `make signoff` | every level from a clean clone to GDS, a whole sign-off of each, then `make checks` |
 | `make model` | the two protocol models (outside the landing test) |
