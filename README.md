@@ -23,8 +23,9 @@ The top now routes clean with no router violation, on its 378 x 756 um
 floorplan, and its LVS passes. Its second whole sign-off
 (`runs/scratchpad_signoff_2.rst`, commit b1b2e13) ended in SIGNOFF FAIL:
 routing, LVS, clocks and the record passed but were failed for stale rows
-of the pending list (taken out since), and slack, electrical, DRC, power and
-IR stay open in `signoff/pending`. The RTL is frozen at dc86891, which forms the
+of the pending list, which are taken out (a partial run of routing, LVS and
+clocks with the new list passed all three), and slack, electrical, DRC,
+power and IR stay open in `signoff/pending`. The RTL is frozen at dc86891, which forms the
 response merge as two partial ORs, one per row of partitions, the change
 that the top's route called for. Figures below come from the runs named,
 on the commits that `runs/runs.csv` gives.
