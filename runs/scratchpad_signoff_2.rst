@@ -85,12 +85,12 @@ What changed against sign-off 1
      - the same
 
 Routing, LVS, clocks and record pass, but the run lists them as FAIL,
-because the pending list of b1b2e13 still held rows for them ("nothing fails under the
-pending row ...: remove the row"). Those rows were taken out after the run,
-and the run's 18 figures were committed to ``runs/signoff.csv``. A partial
-run of routing, LVS and clocks on the same layout with the new list
-(``--only routing,lvs,clocks``) passed all three: routing 6 of 6, LVS 7 of 7 and clocks 13 of 13 items,
-SIGNOFF PARTIAL.
+because the pending list of b1b2e13 still held rows for them ("nothing
+fails under the pending row ...: remove the row"). Those rows were taken
+out after the run, and the run's 18 figures were committed to
+``runs/signoff.csv``. A partial run of routing, LVS and clocks on the same
+layout with the new list (``--only routing,lvs,clocks``) passed all three:
+routing 6 of 6, LVS 7 of 7 and clocks 13 of 13 items, SIGNOFF PARTIAL.
 
 Misses
 ------
