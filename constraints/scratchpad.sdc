@@ -116,9 +116,25 @@ if {$mode eq "shift"} {
   # every port timed. At 40% the partitions' scan inputs, whose first flop
   # may sit deep inside the partition, left too little for the top's wire.
   # The top's last chain holds the ring registers alone, so its ports go with
-  # ring_clk.
+  # ring_clk. Each partition's first chain (part_scan_in[4p]) starts at its
+  # ring node's registers, which its timing view clocks by ring_clk in func,
+  # so those inputs go with ring_clk too. Timed on clk, they met ring_clk only
+  # through the clk to ring_clk bound, with the clk tree's latency in their
+  # delay (-87 ps at SS in the top's second sign-off), and the layout flow,
+  # to which that crossing has no hold check, left their shift-mode hold
+  # unrepaired (-25.5 ps at TT there).
+  set ring_chain_inputs {}
+  set part_scan_inputs {}
+  foreach port [get_ports part_scan_in*] {
+    regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+    if {$bit % 4 == 0} {
+      lappend ring_chain_inputs $port
+    } else {
+      lappend part_scan_inputs $port
+    }
+  }
   set test_budget [expr {0.1 * $clk_period}]
-  set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] part_scan_in*}]
+  set test_inputs [concat [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] $part_scan_inputs]
   set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] part_scan_out*}]
   set_input_delay {*}$at_clk -max $test_budget $test_inputs
   set_input_delay {*}$at_clk -min 0 $test_inputs
@@ -126,8 +142,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$at_clk -min 0 $test_outputs
 
   set ring_test_budget [expr {0.4 * $ring_period}]
-  set_input_delay {*}$at_ring_clk -max $ring_test_budget [get_ports {scan_in[7]}]
-  set_input_delay {*}$at_ring_clk -min 0 [get_ports {scan_in[7]}]
+  set ring_test_inputs [concat [get_ports {scan_in[7]}] $ring_chain_inputs]
+  set_input_delay {*}$at_ring_clk -max $ring_test_budget $ring_test_inputs
+  set_input_delay {*}$at_ring_clk -min 0 $ring_test_inputs
   set_output_delay {*}$at_ring_clk -max $ring_test_budget [get_ports {scan_out[7]}]
   set_output_delay {*}$at_ring_clk -min 0 [get_ports {scan_out[7]}]
 }

@@ -34,8 +34,10 @@ load_ff = 5
 
 # TEST PORTS
 # Scan and test ports are static in func mode and keep a tenth of the period
-# only so that every port is timed; in shift mode every port works against
-# the 5 ns shift clock.
+# only so that every port is timed; the chains that begin at ring registers
+# (the top's scan_in[7], each partition's part_scan_in[4p]) keep 40% of the
+# ring clock's period instead. In shift mode every port works against the
+# 5 ns shift clock.
 [[timing.port]]
 name = "*scan*"
 modes = ["func"]
