@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacks from M5 through M6 and M7 keep their cuts 78 nm apart, and those
 # from M8 to M9 114 nm, because the default via arrays break the deck's V6 and
-# V8 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# V8 spacing. Each stack from M5 to M8 is held to four rows of cuts, as over
+# the partitions: as tall as the 1.6 um M8 strap, its M6 and M7 pads broke the
+# deck's M6 width (M6.W.2) and V7 enclosure (V7.M7.EN.1) rules at the straps'
+# crossings in the strips and channels (the top's second sign-off).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
