@@ -93,6 +93,35 @@ scan_stitch_top $scan_chains $scan_input $scan_output
 # spine fields reach thousands of pins, so their trees are built here.
 estimate_parasitics -placement
 buffer_ports
+
+# The resets meet only the synchronizers' flops, which repair may not touch,
+# so the port buffering passes them by. Each gets its buffer here, beside its
+# pin, with its flops released for the insertion only, and the net behind
+# the buffer keeps the port net's layers.
+proc buffer_reset_port {port} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads [get_pins -of_objects [get_nets [[[$block findBTerm $port] getNet] getName]] -filter "direction == input"]
+  set flops [lmap load $loads {$block findInst [get_full_name [get_cells -of_objects $load]]}]
+  foreach flop $flops {
+    $flop setDoNotTouch 0
+  }
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {[$box xMin] == [[$block getDieArea] xMin] ? [$box xMax] / double($dbu) + 1.0 : [$box xMin] / double($dbu) - 1.0}]
+  insert_buffer -load_pins $loads -buffer_cell $::reset_port_buffer \
+    -location [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  foreach flop $flops {
+    $flop setDoNotTouch 1
+  }
+  set load [lindex $loads 0]
+  set net [[[lindex $flops 0] findITerm [get_property $load lib_pin_name]] getNet]
+  layout_hook net_layers [get_nets [$net getName]] $::partition_net_layers
+  puts "place: $port buffered for [llength $loads] loads on [$net getName]"
+}
+buffer_reset_port rst_n
+buffer_reset_port ring_rst_n
+
 repair_design
 
 # Setup repair goes on past the ends it cannot meet, and may spend area on

@@ -70,6 +70,9 @@ set port_flop_inset 25.0
 set place_density 0.45
 
 # REPAIR
+# The reset ports' own buffers.
+set reset_port_buffer BUFx12f_ASAP7_75t_R
+
 # Area that setup repair may spend for 1% of the period, in percent. The core
 # has room: at the default of 1.2 the spine and merge repeaters stayed small.
 set repair_area_per_period 20
@@ -86,3 +89,4 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 5
 set clock_balance_max_buffers 16
+
