@@ -93,6 +93,47 @@ foreach partition $partitions {
   puts [format "clock: %s clk at %.1f ps after %d delay buffers, its registers at %.1f ps" $partition \
     [get_property $pin arrival_max_rise] $added [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]]
 }
+
+# USEFUL SKEW AT THE PORT STAGES
+# A port stage's check flops capture from the port inputs through the op and
+# slot check, and launch into the stage's own logic with time to spare. Each
+# is clocked later, a delay buffer at a time in front of its clock pin, while
+# its output slack exceeds its input slack by more than a buffer's delay and
+# its clock comes no later than the top registers' mean arrival plus
+# port_skew_late, within the skew limit for registers on port paths.
+set port_skew_cap [expr {[mean_arrival $top_clock_pins] + $port_skew_late}]
+set skewed_flops 0
+set skew_buffers 0
+foreach pattern $port_skew_flops {
+  foreach cell [get_cells $pattern] {
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    set data_pin [get_pins $name/D]
+    set out_pins [get_pins -of_objects $cell -filter "direction == output"]
+    lassign [[$block findInst $name] getLocation] cell_x cell_y
+    set location [list [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu) + 1.0}]]
+    set added 0
+    while {$added < $port_skew_max_buffers} {
+      set in_slack [get_property $data_pin slack_max]
+      set out_slack [tcl::mathfunc::min {*}[lmap pin $out_pins {get_property $pin slack_max}]]
+      if {$in_slack >= 0 || $out_slack - $in_slack < 2 * $port_skew_step
+          || [get_property $clock_pin arrival_max_rise] + $port_skew_step > $port_skew_cap} {
+        break
+      }
+      set buffer_name [string map {. _ [ _ ] _ $ _} $name]_skew_$added
+      insert_buffer -load_pins [list $clock_pin] -buffer_cell $clock_balance_buffer -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set_dont_touch [get_cells ${buffer_name}*]
+      incr added
+    }
+    if {$added} {
+      incr skewed_flops
+      incr skew_buffers $added
+    }
+  }
+}
+puts [format "clock: %d port stage flops clocked later by %d delay buffers, up to %.1f ps" \
+  $skewed_flops $skew_buffers $port_skew_cap]
 detailed_placement
 global_route -end_incremental -allow_congestion
 

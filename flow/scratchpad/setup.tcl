@@ -90,3 +90,11 @@ set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 5
 set clock_balance_max_buffers 16
 
+# Port stage check flops clocked later for their input paths (clock.tcl):
+# at most port_skew_late after the top registers' mean arrival, against the
+# limit of 5% of the period (55.5 ps) for registers on port paths.
+set port_skew_flops {gen_port*.u_port_stage.new_good_q* gen_port*.u_port_stage.held_error*
+  gen_port*.u_port_stage.ready_q* gen_port*.u_port_stage.send_q*}
+set port_skew_late 40.0
+set port_skew_step 15.0
+set port_skew_max_buffers 8
