@@ -128,7 +128,10 @@ The reset synchronizer of the data ports is held in a 10 um box beside
 ``rst_n``, and that of the scheduler port beside ``sched_alloc_valid`` on
 the east edge, since each one's output reaches its ready and valid outputs
 in the same cycle. Their flops are ``dont_touch``, so repair can neither copy
-nor resize them.
+nor resize them, and the port buffering passes ``rst_n`` and ``ring_rst_n``
+by. The placement stage releases the flops for one insertion and puts a
+BUFx12f beside each of the two pins, so that each reset port drives one
+buffer as sign-off's electrical check asks.
 
 Until the clock tree is built, each partition's clock pin is timed 399.6 ps
 ahead of the top's registers (``flow/scratchpad/ideal_clock.tcl``), the
@@ -218,8 +221,11 @@ straps (0.12 um, 10.8 um pitch) in the strips and channels, and a mesh of
 supply pins. The partitions' M5 straps are their supply pins, and a macro
 grid joins them to M8 with stacks of at most four rows of cuts. Stacks as
 tall as the M8 strap (1.6 um) cut 25 M6 tracks each and left the global
-router no M6 at the first column's west edge. M6 and M7 carry no supply, because the spine needs
-them over the partitions. The M5 to M8 stacks use a cut pitch of 0.078 um and
+router no M6 at the first column's west edge. The core grid's own M5 to M8
+stacks in the strips and channels are held to four rows too: as tall as the
+strap, their M6 and M7 pads broke the deck's M6 width (M6.W.2) and V7
+enclosure (V7.M7.EN.1) rules in the top's second sign-off. M6 and M7 carry
+no supply, because the spine needs them over the partitions. The M5 to M8 stacks use a cut pitch of 0.078 um and
 the M8 to M9 vias 0.114 um, to keep the V6 and V8 spacing of the kit's deck.
 The kit's technology gives M8 and M9 no resistance, so the flow's own drop
 analysis needs ``set_layer_rc`` on them (8.4e-3 and 8.9e-3); that step is not
@@ -235,7 +241,13 @@ the strip comes out later there than on estimates while the trunk over the
 partitions does not. On global routes it evens the tree out, and puts BUFx4
 buffers in front of each partition's clock pin until that partition's
 registers (pin plus 399.6 ps) come no earlier than the mean of the top's
-registers. Setup and hold are then repaired from global routes, and hold
+registers. Inside the same incremental route, each port stage's check
+flops (``new_good_q``, ``held_error``, ``ready_q``, ``send_q``) get BUFx4
+delay buffers in front of their clock pins while their output slack exceeds
+their input slack by more than a buffer's delay, up to 40 ps after the top
+registers' mean arrival, inside the 55.5 ps limit for registers on port
+paths; on trial s6 of ``runs/scratchpad_route_4.rst`` 29 flops took 30
+buffers. Setup and hold are then repaired from global routes, and hold
 repair may use the kit's delay cells.
 
 On place 21 (clock 8) the tree has 1,029 buffers and up to 18 levels. The
@@ -258,14 +270,20 @@ Open points
   costs the input paths their setup after the tree (-249 ps on clock 8,
   against -58 ps before it), and their hold needs about 7,700 delay cells.
   A trunk placed by the script is not written.
-- The top's second sign-off (``runs/scratchpad_signoff_2.rst``) fails two
-  DRC rules, M6.W.2 and V7.M7.EN.1, whose first markers lie at crossings of
-  the core grid's M5 and M8 straps; the core grid's stacks are not held to
-  four rows of cuts as the partition's macro grid's are. The drop has not
-  been analysed, since sign-off's IR check stops on the locked SRAM power
-  entry.
-- The address checks of the port stages miss setup by up to about 170 ps
-  after routing (trial m12 in ``runs/scratchpad_route_3.rst``), and the
-  spine's far bits into the south row by up to about 160 ps.
+- The drop has not been analysed, since sign-off's IR check stops on the
+  locked SRAM power entry.
+- The address checks of the port stages and the response merge's paths
+  from the landing buffers still miss setup after routing: -92.8 ps on
+  trial s6 of ``runs/scratchpad_route_4.rst`` (flow's figure at SS).
+- The spine's row nets: one BUFx12f drives each row's four partition pins
+  over about 300 um of M6. On global routes their far pins read about
+  180 ps of slew, in sign-off up to 441 ps against 320 ps, so no repair
+  before routing sees them, and releasing them to repair at the clock stage
+  or on the routed wires made timing worse (trials s1, s4 and s7). A second
+  repeater in the column channel for the far pair is not written.
+- In shift mode the ring node's synchronizer first stages and snapshot
+  flops, which take clk data and run on ``ring_clk`` in func, miss hold by
+  up to about 15 ps (trial s6): the flow times func only, where those
+  crossings have no hold check.
 - ``scan_en`` gets its tree from repair: 942 buffers, 38 levels from the
   east edge to the strip, largest fanout 22.
