@@ -105,10 +105,10 @@ Bad inputs
 Results
 -------
 
-Run on the partition's final layout (``6_final``) and on the top's final
-layout of its second whole sign-off, which routes clean
-(``runs/scratchpad_signoff_2.rst``, commit b1b2e13), with the parasitics of
-those sign-off runs.
+Run by ``make signoff`` on a fresh clone of commit 0386661, after the
+whole sign-off of each level (``runs/bank_pair_signoff_6.rst`` and
+``runs/scratchpad_signoff_3.rst``), on those layouts and the parasitics of
+those runs.
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +117,30 @@ those sign-off runs.
    * - Check
      - Result
    * - scan shift, ``bank_pair``
-     - 4 chains of 3,309, 3,309, 3,309 and 3,307 flops, each inverting, all
-       bits correct (also on ``3_place`` and ``4_clock``)
+     - 4 chains, each inverting, all bits correct
    * - scan shift, ``scratchpad``
-     - 40 chains: the 32 partition chains of 3,308 flops, top chains of
-       1,175 to 1,181 flops and the ring chain of 152 flops; all bits correct
+     - 40 chains: the 32 partition chains, top chains of 1,175 to 1,181
+       flops and the ring chain of 152 flops; all bits correct
    * - reset, ``bank_pair``
      - 4 control outputs defined, RTL and netlist
    * - reset, ``scratchpad``
      - 11 control outputs defined, RTL and netlist
    * - channels
      - 11.988 um between columns and 11.610 um between rows
+   * - clock slew
+     - no SDC sets a clock-path slew limit, so there is none to measure
    * - Vt
      - ``bank_pair``: 76,615 RVT and 13,239 LVT instances, no SLVT.
-       ``scratchpad``: 403,796 RVT and 154,593 LVT, fillers included, no SLVT
+       ``scratchpad``: 405,300 RVT and 153,304 LVT, fillers included, no SLVT
    * - flat timing
-     - fails: SS setup -237.6 ps (TNS -48.9 ns), hold -19.0 ps; FF setup
-       +104.8 ps, hold -14.2 ps. The worst hold misses are port inputs, whose
-       delays count from the clock's mean arrival: 664.6 ps in the flat run
-       at SS, against 795.9 ps over the top's own registers
+     - fails: SS setup -101.4 ps (TNS -6.1 ns), hold +4.7 ps; FF setup
+       +202.9 ps, hold -10.5 ps (TNS -0.22 ns). The run reports 349 drivers
+       without parasitics, which were not looked into
    * - port skew
-     - fails: worst -212.8 ps at SS and -108.5 ps at FF, at the DMA port
-       stage's clock gate; mean insertion 795.9 ps at SS and 459.8 ps at FF
+     - fails: worst -185.1 ps at SS (gen_port[0]'s clock gate) and -98.3 ps
+       at FF (gen_port[8]'s); mean insertion 841.2 ps at SS and 468.0 ps at
+       FF over 2,287 port registers. This check counts the port stages'
+       clock gates, which sign-off's skew check leaves out
    * - IR drop
      - fails: the top's sign-off report has no drop figure
 

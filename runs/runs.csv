@@ -58,3 +58,6 @@ scratchpad_signoff_1,scratchpad,23bcd1c,signoff,-204.6,-6715,-18.7,,461533,,,,wh
 bank_pair_signoff_5,bank_pair,dc86891,signoff,37.3,0.0,3.9,0,0,,58,27682,whole sign-off on route 8 with the split merge in the top's bench: SIGNOFF PASS
 scratchpad_route_3,scratchpad,dc86891,6_route,,,,,0,,,,route trials on the split merge: row repeaters in 12 columns and routability-driven placement route clean (m9 and m12)
 scratchpad_signoff_2,scratchpad,b1b2e13,signoff,-226.0,-30510,-25.5,,982,14265,58,106072,whole sign-off with --record on the clean route: SIGNOFF FAIL (stale pending rows for routing lvs clocks record; open slack electrical drc power ir)
+scratchpad_route_4,scratchpad,dc86891,6_route,-92.8,-6345,3.1,,0,163739,58,,trials on the flow after sign-off 2: core grid stacks of four rows; reset port buffers; ring-chain scan inputs on ring_clk; port stage check flops clocked later (s6 kept)
+bank_pair_signoff_6,bank_pair,0386661,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone: SIGNOFF PASS
+scratchpad_signoff_3,scratchpad,0386661,signoff,-106.3,-6006,-24.4,,0,14014,58,104528,top part of make signoff from a clean clone: SIGNOFF FAIL (drc for its stale pending row; clocks port skew 67.4 ps; record); open slack electrical power ir

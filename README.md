@@ -13,43 +13,44 @@ head of the control ring.
 <img src="doc/img/scratchpad_route.png" width="180" alt="scratchpad top routed">
 <img src="doc/img/bank_pair.png" width="40" alt="bank_pair routed">
 
-The routed top (left, the layout of `scratchpad_signoff_2`, commit b1b2e13)
-and the routed partition (right, run `bank_pair_route_8`).
+The routed top (left, the layout of `scratchpad_signoff_3`, commit 0386661,
+built by `make signoff`) and the routed partition (right, run
+`bank_pair_route_8`).
 
-**Status.** The design as a whole is not signed off. The partition
-`bank_pair` is: its fifth whole sign-off (`runs/bank_pair_signoff_5.rst`,
-commit dc86891, on the frozen RTL) ended in SIGNOFF PASS with no pending row.
-The top now routes clean with no router violation, on its 378 x 756 um
-floorplan, and its LVS passes. Its second whole sign-off
-(`runs/scratchpad_signoff_2.rst`, commit b1b2e13) ended in SIGNOFF FAIL:
-routing, LVS, clocks and the record passed but were failed for stale rows
-of the pending list, which are taken out (a partial run of routing, LVS and
-clocks with the new list passed all three), and slack, electrical, DRC,
-power and IR stay open in `signoff/pending`. The RTL is frozen at dc86891, which forms the
-response merge as two partial ORs, one per row of partitions, the change
-that the top's route called for. Figures below come from the runs named,
-on the commits that `runs/runs.csv` gives.
+**Status.** The design as a whole is not signed off. `make signoff` ran
+end to end from a fresh clone of commit 0386661: it rebuilt both levels from
+synthesis to GDS, signed off each, ran the project's checks, and exited with
+an error because the top does not pass. The partition's part
+(`runs/bank_pair_signoff_6.rst`) ended in SIGNOFF PASS. The top's third
+whole sign-off (`runs/scratchpad_signoff_3.rst`) ended in SIGNOFF FAIL:
+routing, LVS, equivalence, crossings and now DRC pass (DRC was failed only
+for its stale pending row, since taken out), clocks fails on a new port skew
+miss (67.4 ps against 55.5 ps at four port stage flops), the record was
+renewed from a partial `--record` run on the same layout, and slack,
+electrical, power and IR stay open in `signoff/pending`. The RTL is frozen
+at dc86891. Figures below come from the runs named, on the commits that
+`runs/runs.csv` gives.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS | partition met after routing, WNS +24.4 ps, hold +10.1 ps (flow's figures) | `bank_pair_route_8` |
-| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_5` |
-| | | top -61.7 ps placed, -46.1 ps at global route (flow's figures, which also time the partitions' scan inputs in func mode) | trial m12, `scratchpad_route_3` |
-| | | top sign-off on its clean route: setup -226.0 ps at SS (812 ends), -20.1 ps at TT, +91.3 ps at FF; hold -3.1 ps in func at FF (one end), -25.5 ps in shift at TT | `scratchpad_signoff_2` |
-| | | flat across both levels: setup -237.6 ps and hold -19.0 ps at SS, setup +104.8 ps and hold -14.2 ps at FF | `make checks` on `scratchpad_signoff_2` |
+| | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_6` |
+| | | top -15.5 ps placed, -9.0 ps at global route, -122.4 ps after the tree, -92.8 ps routed (flow's figures; the same in `make signoff`'s build) | trials s3 and s6, `scratchpad_route_4` |
+| | | top sign-off: setup -106.3 ps at SS (160 ends), +108.4 ps at TT, +198.2 ps at FF; output setup -15.7 ps (`rst_n` to `dma_req_ready`); hold -4.7 ps in func at FF (17 ends), -24.4 ps in shift (ring node) | `scratchpad_signoff_3` |
+| | | flat across both levels: setup -101.4 ps and hold +4.7 ps at SS, setup +202.9 ps and hold -10.5 ps at FF | `make signoff` checks, `scratchpad_signoff_3` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
-| Top cells | about 17,000 (limit setting 34,000) | 35,383 synthesized (partitions as black boxes), 106,072 placed, most of the difference repair buffers; 256,789 at both levels | `scratchpad_signoff_2` |
+| Top cells | about 17,000 (limit setting 34,000) | 35,383 synthesized (partitions as black boxes), 104,528 placed, most of the difference repair buffers; 256,789 at both levels | `scratchpad_signoff_3` |
 | Partition starting utilization | 52% | 52.0% (57.56 x 310.23 um core) | `bank_pair_place_5` |
-| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make checks` on `scratchpad_signoff_2` |
+| Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make signoff` checks, `scratchpad_signoff_3` |
 | Load latency | at most 6 cycles | 6 (`FIGURE load_latency_cycles`) | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.09 (`FIGURE accesses_per_cycle`) | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run (sign-off stops on the locked SRAM power entry) | `bank_pair_signoff_5`, `scratchpad_signoff_2` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD and VSS at 40.3 mW (typical SRAM model, so an estimate); top not run (sign-off stops on the locked SRAM power entry) | `bank_pair_signoff_6`, `scratchpad_signoff_3` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (top's draw, RTL dc86891); survivor 106 at rtl/ring_node.sv:213 has no better test (*Verification notes*, section "Latest draw") | sign-off `--only mutants` |
-| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 47.6 ps, passing | `bank_pair_signoff_4`, `scratchpad_signoff_2` |
+| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 67.4 ps, failing (four port stage flops clocked late on purpose, capped against the wrong mean) | `bank_pair_signoff_6`, `scratchpad_signoff_3` |
 
 ## What is closed and what is open
 
@@ -61,40 +62,40 @@ SLVT, synthesis, the partition's floorplan, scan, placement, clock tree,
 routing, GDS and timing views, its equivalence proofs, the top's floorplan,
 scan, placement, clock tree and a detailed route with no violation, its
 finish stage with the merged GDS, its hand-off LEF and Liberty for each
-corner, and, on the top's final netlists, LVS, equivalence, crossings, the
-scan shift through all 40 chains, the reset check, channel widths and the
-Vt report.
+corner, and, on the top's final layout, LVS, DRC, equivalence, crossings,
+the scan shift through all 40 chains, the reset check, channel widths and
+the Vt report. `make signoff` runs from a clean checkout end to end.
 
 Open (see `runs/` and `signoff/pending`):
 
-- The top misses setup by 226 ps at SS in func mode (812 ends, by sign-off).
-  The worst paths are the port stages' address checks from the west edge
-  (DMA and cores), the partitions' credit returns into the port stages, and
-  the spine's far bits into the south row. Hold misses by 3.1 ps at one end
-  in func at FF and by up to 25.5 ps on the partitions' scan inputs in
-  shift mode.
-- 219 pins are over their slew limit at SS, nearly all of them the far
-  partitions' spine pins, whose row nets the flow keeps from further
-  buffering (one BUFx12f over about 300 um of M6); sign-off also wants a
-  buffer on `rst_n`.
+- The top misses setup by 106.3 ps at SS in func mode (160 ends, by
+  sign-off); TT and FF meet. The worst paths are the partitions' credit
+  returns into the port stages' spine valids, the port stages' address
+  checks and the response merge. `rst_n` to `dma_req_ready` misses its
+  bound by 15.7 ps since `rst_n` has its port buffer. Hold misses by 4.7 ps
+  on 17 port inputs in func at FF, and by up to 24.4 ps in shift at the
+  ring node's synchronizer first stages and snapshot flops, which the
+  layout flow does not time (it times func only). A scripted hold repair
+  in shift mode on the routed layout fixed them on a trial but broke func
+  setup by 400 ps (not in the flow).
+- 94 pins are over their slew limit at SS, all far partitions' spine pins
+  on row nets that the flow keeps from buffering (one BUFx12f over about
+  300 um of M6). Estimates before routing read half their slew, and
+  releasing them to repair made timing worse in three trials.
+- Clocks: the flow's delay buffers on the port stages' check flops are
+  capped 40 ps after the mean of all top registers, but the limit counts
+  from the mean of the port registers, so four of them end 67.4 ps out.
 - Power and IR stop because the locked limits give the SRAM a macro power
   at the top, where it lies inside the partitions; the IR sum of both
   levels therefore has no top figure.
 - Flat timing fails (above), and our own port-skew check fails at the port
-  stages' clock gates (up to 212.8 ps ahead of the mean at SS).
-- The top places 106,072 cells against the plan's 17,000:
+  stages' clock gates (up to 185.1 ps ahead of the mean at SS).
+- The top places 104,528 cells against the plan's 17,000:
   repair buffers on the landing entries' fanout and on the partitions'
   responses make up most of them.
 - The surviving control mutant at `rtl/ring_node.sv:213` (the enable of
   `status_hold`) has no better test; it is analysed in *Verification notes*,
   section "Latest draw".
-- DRC: two rules fail on the clean route, M6.W.2 (864 markers) and
-  V7.M7.EN.1 (118). The first marker of each lies at a crossing of the core
-  grid's M5 and M8 straps, whose stacks follow the 1.6 um M8 strap, while
-  the partition's macro grid holds its stacks to four rows of cuts.
-- `make signoff` was not run from a clean checkout end to end. The layouts
-  were built by the make targets in the build cache from committed files,
-  and each sign-off ran on a clean clone with those files copied in.
 - The release.
 
 ## Building and testing
