@@ -70,8 +70,12 @@ What changed against sign-off 2
   limit counts from the mean of the port registers: four flops end up to
   67.4 ps from it.
 - Record: setup slack and the excepted ends moved past the record's
-  tolerance; the record was renewed from a partial run of slack and
-  constrained with ``--record`` on the same layout (``runs/signoff.csv``).
+  tolerance. A partial run of slack and constrained with ``--record`` on
+  the same layout (36 minutes, slack open with the same figures,
+  constrained 19 of 19) renewed setup and hold slack in
+  ``runs/signoff.csv``; the excepted ends (584 against 600) are written by
+  a check that was not in that run and stay to be renewed, so the next
+  whole run's record fails on them unless it records.
 - Lock reads not applicable: a clone under the build folder has no locked
   copy beside it. The landing test compares the lock.
 

@@ -29,10 +29,10 @@ scratchpad,core_area_um2,283323
 scratchpad,die_area_um2,285768
 scratchpad,excepted_endpoints,600
 scratchpad,exceptions,17
-scratchpad,hold_slack_ns,-0.025535
+scratchpad,hold_slack_ns,-0.024448
 scratchpad,max_delays_ns,16.111
 scratchpad,period_ns,1.111
-scratchpad,setup_slack_ns,-0.22604
+scratchpad,setup_slack_ns,-0.106327
 scratchpad,synth_cells,35383
 scratchpad,timed_endpoints,58708
 scratchpad,wire_length_um,2.80309e+06

@@ -25,8 +25,11 @@ an error because the top does not pass. The partition's part
 whole sign-off (`runs/scratchpad_signoff_3.rst`) ended in SIGNOFF FAIL:
 routing, LVS, equivalence, crossings and now DRC pass (DRC was failed only
 for its stale pending row, since taken out), clocks fails on a new port skew
-miss (67.4 ps against 55.5 ps at four port stage flops), the record was
-renewed from a partial `--record` run on the same layout, and slack,
+miss (67.4 ps against 55.5 ps at four port stage flops), the record failed
+on two figures that moved (setup slack was renewed by a partial `--record`
+run of slack and constrained on the same layout; the excepted ends, 584
+against the recorded 600, were not, since the check that writes them was
+not in that run), and slack,
 electrical, power and IR stay open in `signoff/pending`. The RTL is frozen
 at dc86891. Figures below come from the runs named, on the commits that
 `runs/runs.csv` gives.
