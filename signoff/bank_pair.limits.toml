@@ -34,3 +34,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 18700                      # 59.724 x 312.39 um at 52% starting utilization

@@ -61,8 +61,8 @@ ir_drop_pct = 2.0                # the top's share of 3% per rail
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 4.0
+# Each bank_pair instance carries its own sign-off's power, which counts
+# 4 mW per SRAM, so the top sets no macro power of its own.
 
 # PERFORMANCE
 [[goal]]
@@ -72,3 +72,8 @@ min = 6.0
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 286000                     # 378.0 x 756.0 um, from the partition outline and 12 um channels
