@@ -3,6 +3,7 @@
 include flow/flow.mk
 include tools/tools.mk
 include flow/scratchpad/scratchpad.mk
+include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
 

@@ -1,0 +1,71 @@
+# HAND-OFF VIEWS
+# What the cluster places the block with, gathered from each level's final
+# layout under build/views: the top's GDS, which holds the partitions', and
+# for each level its abstract, timing views, netlists, parasitics and the
+# constraints of each mode. files.sha lists what was delivered and is
+# written last.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+BANK_PAIR_HANDOFF := $(VIEWS)/bank_pair
+SCRATCHPAD_HANDOFF := $(VIEWS)/scratchpad
+
+.PHONY: views
+views: $(BANK_PAIR_HANDOFF)/files.sha $(SCRATCHPAD_HANDOFF)/files.sha
+
+$(SCRATCHPAD_VIEWS)/scratchpad_SS.lib $(SCRATCHPAD_VIEWS)/scratchpad_TT.lib $(SCRATCHPAD_VIEWS)/scratchpad_FF.lib: \
+  $(SCRATCHPAD_VIEWS)/scratchpad.lef
+
+# The folder is emptied first, so that no view of an earlier layout stays.
+define handoff_start
+find $(@D) -mindepth 1 ! -name inputs.sha -delete
+endef
+
+# Netlists with the func session, and one session a mode for its constraints.
+define handoff_sessions
+for mode in $(VIEW_MODES); do \
+  VIEW_LEVEL=$(1) VIEW_MODE=$$mode VIEW_DIR=$(@D) $(LAYOUT) -log $(@D)/$$mode.log flow/common/handoff.tcl > /dev/null \
+    || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+  grep -E '^views:' $(@D)/$$mode.log; \
+done
+endef
+
+# The kit has one set of extraction rules, so every corner's parasitics are
+# the finish stage's one extraction, from which the timing views were written.
+define handoff_parasitics
+for corner in $(VIEW_CORNERS); do cp $(2) $(@D)/$(1)_$$corner.spef; done
+endef
+
+define handoff_finish
+cd $(@D) && sha256sum $$(ls | grep -v -E '^(inputs|files)\.sha$$|\.log$$') > files.sha.new && mv files.sha.new files.sha
+@echo "views: $(@D), $$(wc -l < $@) files"
+endef
+
+# PARTITION
+$(BANK_PAIR_HANDOFF)/inputs.sha: $(BANK_PAIR)/6_final.odb $(BANK_PAIR)/6_final.spef \
+  $(BANK_PAIR_VIEWS)/bank_pair.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_PAIR_VIEWS)/bank_pair_$(corner).lib) \
+  flow/bank_pair/setup.tcl flow/common/tech.tcl flow/common/tech_files.tcl $(BANK_PAIR_SDC) \
+  flow/common/handoff.tcl FORCE
+	$(inputs_hash)
+
+$(BANK_PAIR_HANDOFF)/files.sha: $(BANK_PAIR_HANDOFF)/inputs.sha
+	$(handoff_start)
+	cp $(BANK_PAIR_VIEWS)/bank_pair.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_PAIR_VIEWS)/bank_pair_$(corner).lib) $(@D)
+	$(call handoff_parasitics,bank_pair,$(BANK_PAIR)/6_final.spef)
+	$(call handoff_sessions,bank_pair)
+	$(handoff_finish)
+
+# TOP
+$(SCRATCHPAD_HANDOFF)/inputs.sha: $(SCRATCHPAD)/6_final.odb $(SCRATCHPAD)/6_final.gds $(SCRATCHPAD)/6_final.spef \
+  $(SCRATCHPAD_VIEWS)/scratchpad.lef $(foreach corner,$(VIEW_CORNERS),$(SCRATCHPAD_VIEWS)/scratchpad_$(corner).lib) \
+  $(BANK_PAIR_VIEWS)/bank_pair_SS.lib flow/scratchpad/setup.tcl flow/common/tech.tcl flow/common/tech_files.tcl \
+  $(SCRATCHPAD_SDC) flow/common/handoff.tcl FORCE
+	$(inputs_hash)
+
+$(SCRATCHPAD_HANDOFF)/files.sha: $(SCRATCHPAD_HANDOFF)/inputs.sha
+	$(handoff_start)
+	cp $(SCRATCHPAD)/6_final.gds $(@D)/scratchpad.gds
+	cp $(SCRATCHPAD_VIEWS)/scratchpad.lef $(foreach corner,$(VIEW_CORNERS),$(SCRATCHPAD_VIEWS)/scratchpad_$(corner).lib) $(@D)
+	$(call handoff_parasitics,scratchpad,$(SCRATCHPAD)/6_final.spef)
+	$(call handoff_sessions,scratchpad)
+	$(handoff_finish)
