@@ -144,7 +144,7 @@ signoff:
 signoff-levels:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_FINALS) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_FINALS) views || status=1; \
 	for level in bank_pair scratchpad; do \
 	  echo "=== signoff $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
