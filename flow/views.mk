@@ -69,3 +69,32 @@ $(SCRATCHPAD_HANDOFF)/files.sha: $(SCRATCHPAD_HANDOFF)/inputs.sha
 	$(call handoff_parasitics,scratchpad,$(SCRATCHPAD)/6_final.spef)
 	$(call handoff_sessions,scratchpad)
 	$(handoff_finish)
+
+# LIBERTY CHECK OF THE TOP
+# The delivered Liberty against the timer on the routed top at SS and FF,
+# with the partitions as their views. The limit is about 1% of the period,
+# and the load is the one that the top's SDC puts on every output.
+LIBERTY_CHECK := $(CHECKS_DIR)/liberty
+LIBERTY_CHECK_CORNERS := SS FF
+LIBERTY_COMPARE = python3 scripts/liberty_check.py --load 5.0 --limit 10
+
+.PHONY: check-liberty test-check-liberty
+check-liberty: $(SCRATCHPAD_HANDOFF)/files.sha
+	@mkdir -p $(LIBERTY_CHECK)
+	@status=0; \
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  echo "=== $$corner"; \
+	  LIBERTY_CORNER=$$corner LIBERTY_FIGURES=$(LIBERTY_CHECK)/$$corner.txt $(CHECK_TIMER) scripts/liberty_check.tcl \
+	    > $(LIBERTY_CHECK)/$$corner.log 2>&1 || { tail -3 $(LIBERTY_CHECK)/$$corner.log; status=1; }; \
+	  $(LIBERTY_COMPARE) --liberty $(SCRATCHPAD_HANDOFF)/scratchpad_$$corner.lib --figures $(LIBERTY_CHECK)/$$corner.txt \
+	    --report $(LIBERTY_CHECK)/$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Must fail on a view of the wrong corner: the fast view against the slow
+# timer's figures.
+test-check-liberty:
+	@mkdir -p $(BAD)
+	if $(LIBERTY_COMPARE) --liberty $(SCRATCHPAD_HANDOFF)/scratchpad_FF.lib --figures $(LIBERTY_CHECK)/SS.txt \
+	  --report $(BAD)/liberty_corner.rpt > $(BAD)/liberty_corner.log 2>&1; \
+	  $(call expect_failure,$(BAD)/liberty_corner.log,^FAIL [0-9]+ arcs differ)
