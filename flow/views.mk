@@ -78,7 +78,7 @@ LIBERTY_CHECK := $(CHECKS_DIR)/liberty
 LIBERTY_CHECK_CORNERS := SS FF
 LIBERTY_COMPARE = python3 scripts/liberty_check.py --load 5.0 --limit 10
 
-.PHONY: check-liberty test-check-liberty
+.PHONY: check-liberty test-check-liberty test-check-vt-sum
 check-liberty: $(SCRATCHPAD_HANDOFF)/files.sha
 	@mkdir -p $(LIBERTY_CHECK)
 	@status=0; \
@@ -98,3 +98,13 @@ test-check-liberty:
 	if $(LIBERTY_COMPARE) --liberty $(SCRATCHPAD_HANDOFF)/scratchpad_FF.lib --figures $(LIBERTY_CHECK)/SS.txt \
 	  --report $(BAD)/liberty_corner.rpt > $(BAD)/liberty_corner.log 2>&1; \
 	  $(call expect_failure,$(BAD)/liberty_corner.log,^FAIL [0-9]+ arcs differ)
+
+# The whole block's Vt sum must fail on a partition report with one SLVT
+# instance, which the eight copies make eight.
+test-check-vt-sum:
+	@mkdir -p $(BAD)
+	sed 's/^SLVT  *0  *0  *0\.0 /SLVT                1          0          0.1 /' $(CHECKS_DIR)/vt_bank_pair.txt > $(BAD)/vt_bank_pair_slvt.txt
+	if VT_DEF=$(SCRATCHPAD)/$(SCRATCHPAD_CHECK_STAGE).def VT_REPORT=$(BAD)/vt_block_slvt.txt \
+	  VT_EXTRA_LEFS=$(BANK_PAIR_VIEWS)/bank_pair.lef VT_PARTITIONS="bank_pair $(BAD)/vt_bank_pair_slvt.txt" \
+	  $(CHECK_RUN) scripts/vt_report.tcl > $(BAD)/vt_block_slvt.log 2>&1; \
+	  $(call expect_failure,$(BAD)/vt_block_slvt.log,^FAIL 8 instances)

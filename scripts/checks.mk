@@ -114,15 +114,16 @@ check-clock-slew:
 	  echo "FAIL an SDC limits the clock-path slew, and no script measures it"; exit 1; fi
 	@echo "PASS no SDC sets a clock-path slew limit, so there is none to measure"
 
-# VT REPORT OF EACH LEVEL
-# The top's DEF holds the partitions as blocks, so their abstract is read too.
+# VT REPORT OF EACH LEVEL AND OF THE WHOLE BLOCK
+# The top's DEF holds the partitions as blocks, so their abstract is read too,
+# and the partition's report is added once for each of them.
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
 	VT_DEF=$(BUILD)/bank_pair/$(BANK_PAIR_CHECK_STAGE).def VT_REPORT=$(CHECKS_DIR)/vt_bank_pair.txt \
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_bank_pair.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/vt_bank_pair.log || tail -3 $(CHECKS_DIR)/vt_bank_pair.log; exit $$status
 	VT_DEF=$(BUILD)/scratchpad/$(SCRATCHPAD_CHECK_STAGE).def VT_REPORT=$(CHECKS_DIR)/vt_scratchpad.txt \
-	  VT_EXTRA_LEFS=$(BANK_PAIR_VIEWS)/bank_pair.lef \
+	  VT_EXTRA_LEFS=$(BANK_PAIR_VIEWS)/bank_pair.lef VT_PARTITIONS="bank_pair $(CHECKS_DIR)/vt_bank_pair.txt" \
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_scratchpad.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/vt_scratchpad.log || tail -3 $(CHECKS_DIR)/vt_scratchpad.log; exit $$status
 
