@@ -78,7 +78,7 @@ LIBERTY_CHECK := $(CHECKS_DIR)/liberty
 LIBERTY_CHECK_CORNERS := SS FF
 LIBERTY_COMPARE = python3 scripts/liberty_check.py --load 5.0 --limit 10
 
-.PHONY: check-liberty test-check-liberty test-check-vt-sum
+.PHONY: check-liberty test-check-liberty test-check-vt-sum check-pins test-check-pins
 check-liberty: $(SCRATCHPAD_HANDOFF)/files.sha
 	@mkdir -p $(LIBERTY_CHECK)
 	@status=0; \
@@ -108,3 +108,20 @@ test-check-vt-sum:
 	  VT_EXTRA_LEFS=$(BANK_PAIR_VIEWS)/bank_pair.lef VT_PARTITIONS="bank_pair $(BAD)/vt_bank_pair_slvt.txt" \
 	  $(CHECK_RUN) scripts/vt_report.tcl > $(BAD)/vt_block_slvt.log 2>&1; \
 	  $(call expect_failure,$(BAD)/vt_block_slvt.log,^FAIL 8 instances)
+
+# PINS OF THE TOP
+# The final layout's pins against the pin table: each on its edge and
+# layers, and the groups north to south in the table's order.
+check-pins:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_pins.py --table constraints/scratchpad.pins \
+	  --def $(SCRATCHPAD)/$(SCRATCHPAD_CHECK_STAGE).def --report $(CHECKS_DIR)/pins.txt
+
+# Must fail on a table that lists core 2 after core 3.
+test-check-pins:
+	@mkdir -p $(BAD)
+	awk '$$1 == "core2" {held = held $$0 "\n"; next} seen && $$1 != "core3" && held != "" {printf "%s", held; held = ""} \
+	  $$1 == "core3" {seen = 1} {print}' constraints/scratchpad.pins > $(BAD)/pins_swapped.pins
+	if python3 scripts/check_pins.py --table $(BAD)/pins_swapped.pins --def $(SCRATCHPAD)/$(SCRATCHPAD_CHECK_STAGE).def \
+	  --report $(BAD)/pins_swapped.txt > $(BAD)/pins_swapped.log 2>&1; \
+	  $(call expect_failure,$(BAD)/pins_swapped.log,^FAIL core2 reaches)
