@@ -1,137 +1,359 @@
 Scratchpad integration notes
 ============================
 
-The scratchpad is a hard macro of 378 x 756 um that sits between the
-eight handler cores and the packet DMA of a handler cluster on its west side
+The scratchpad is a hard macro of 378.0 x 756.0 um that sits between the
+eight handler cores and the packet DMA of a handler cluster on its west side,
 and the scheduler and the control ring on its east side. Four copies go on
 the chip, one per cluster. It contains eight copies of the hardened partition
-``bank_pair`` and 32 ``fakeram_256x64`` macros, and uses RVT and LVT cells
-only. The behaviour at its ports is specified in *Scratchpad interface*, and
-its structure in *Scratchpad specification*.
+``bank_pair`` and 32 ``fakeram_256x64`` SRAM macros, and uses RVT and LVT
+cells only. The behaviour at its ports is specified in *Scratchpad
+interface*, and its structure in *Scratchpad specification*.
+
+The views and figures below come from one layout, the one that ``make
+signoff`` built from a fresh clone of commit 0386661. Its sign-off runs are
+``bank_pair_signoff_6`` (SIGNOFF PASS) and ``scratchpad_signoff_3`` (SIGNOFF
+FAIL). We call the hand-off run the ``make views``, ``check-liberty``,
+``check-vt`` and ``check-pins`` targets of commit 84b84ae on that layout,
+with the layout copied in and not rebuilt. The block is therefore not signed
+off, and the views describe a top that misses setup at SS (see `Open
+items`_).
+
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Outline
+     - 378.0 x 756.0 um, origin at the south-west corner, class BLOCK
+   * - Partition outline
+     - 59.724 x 312.39 um, eight copies in four columns of two rows, all R0
+   * - Signal pins
+     - 2,285, every one on M4 or M6
+   * - Pin pitch
+     - 0.288 um along the edge, alternating M4 and M6, so 0.576 um on one
+       layer (12 M4 or 9 M6 tracks)
+   * - Pin shapes
+     - M4 0.084 x 0.024 um, M6 0.070 x 0.032 um, at the die edge
+   * - Obstructions
+     - M1 to M9 over the whole outline
+
+No wire of the cluster can cross the block, on any layer. The pins of each
+group are placed north to south in the order of the pin table,
+``constraints/scratchpad.pins``, which the flow reads. The hand-off run's
+``check-pins`` read the final DEF and found every pin on its table's edge and
+layers, with the groups in the table's order.
+
+.. list-table:: Pin groups north to south (hand-off run, ``check-pins``)
+   :header-rows: 1
+   :widths: 14 10 10 16 16 34
+
+   * - Group
+     - Edge
+     - Pins
+     - North (um)
+     - South (um)
+     - Ports
+   * - core0 to core3
+     - west
+     - 233 each
+     - 744.060
+     - 429.276
+     - ``core_*`` slices 0 to 3, 82.656 um pitch
+   * - clock
+     - west
+     - 2
+     - 419.484
+     - 419.216
+     - ``clk``, ``rst_n``
+   * - core4 to core7
+     - west
+     - 233 each
+     - 409.404
+     - 94.572
+     - ``core_*`` slices 4 to 7
+   * - dma
+     - west
+     - 233
+     - 78.732
+     - 11.916
+     - ``dma_*``
+   * - ring_in
+     - east
+     - 43
+     - 683.244
+     - 671.148
+     - ``ring_in_*``
+   * - ring_clock
+     - east
+     - 2
+     - 527.724
+     - 527.440
+     - ``ring_clk``, ``ring_rst_n``
+   * - sched
+     - east
+     - 16
+     - 380.172
+     - 375.824
+     - ``sched_*``, level with ``rst_n``
+   * - test
+     - east
+     - 82
+     - 240.060
+     - 216.720
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``part_scan_in``, ``part_scan_out``
+   * - ring_out
+     - east
+     - 43
+     - 84.828
+     - 72.732
+     - ``ring_out_*``
+
+The west edge carries 2,099 pins and the east edge 186. The nine data ports
+follow the core array's order (cores 0 to 7, then the DMA), each port's 233
+pins together, so the cluster's wires from each core need not cross. The
+pin table was found right and is unchanged. Note that the floorplan check of
+the landing test covers the partition's pins only; ``check-pins`` is the
+check for the top, and is not yet in the landing test.
+
+
+Supplies and grid
+-----------------
+
+The block has one supply, VDD at 0.63 V (SS), 0.70 V (TT) or 0.77 V (FF), and
+ground VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - Supply pins
+     - 35 VDD and 35 VSS straps on M9, each 1.6 um wide and running from
+       y = 1.071 to 754.929 um. Each net repeats every 10.8 um, VDD from
+       x = 7.68 um and VSS from x = 2.28 um, so the two alternate 5.4 um apart.
+   * - Top grid
+     - M1 and M2 rails in the cell rows, M5 straps (0.12 um, 10.8 um pitch)
+       in the strips and channels, M8 and M9 straps of 1.6 um at 10.8 um
+   * - Partition grid
+     - M1 rails and M5 straps of 0.12 um, each net every 5.4 um. The M5
+       straps are the partition's supply pins, joined to the top's M8 by via
+       stacks of at most four rows of cuts.
+   * - Layers without supply
+     - M6 and M7, which carry the spine over the partitions
+
+The cluster's grid joins the block at the M9 straps. The top's grid is
+described in *Top floorplan*, section "Supply grid".
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed kit.
+``make views`` writes every view from each level's final routed database
+into ``build/views/``, one folder a level. It redoes a level only when one of
+its inputs changes in content, and ``make signoff`` builds it too.
+``files.sha`` in each folder lists the files delivered with their SHA-256,
+and is written last.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 56
+   :widths: 30 70
 
-   * - View
-     - Levels
+   * - File
+     - Contents
+   * - ``scratchpad/scratchpad.gds``
+     - the top merged with the partitions' GDS. The SRAM cells
+       ``fakeram_256x64`` are empty, because the kit has no layout for them.
+   * - ``scratchpad.lef``, ``bank_pair.lef``
+     - abstracts with pins, supply pins and obstructions, written from the
+       SS session
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 0 C) and FF
+       (0.77 V, 25 C), each written in a session of its own
+   * - ``*.v``
+     - routed netlist with scan stitched, without fill, decap and tap cells
+   * - ``*.pg.v``
+     - the same with every cell and its supply pins, for LVS
+   * - ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
+     - extracted parasitics; the top's name the partitions as blocks
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - the constraints of each mode, written out by the timer
+
+The top's Liberty is timed in func mode with scan off, and the partition's
+with ``scan_en`` free, so that its scan inputs keep their checks at the top.
+Each Liberty is written from a copy of the SDC without ``set_driving_cell``,
+because the timing model would count the input's driving cell into every
+arc from that input (about 25 ps).
+
+Parasitics. The kit has one set of extraction rules, so the flow extracts
+once, in its finish stage, and each corner's SPEF is a copy of that one
+extraction. The Liberty views were written from the same file. Sign-off
+extracts again from the same layout with its own via resistances and also
+writes one file for all three corners. On this layout its total
+capacitance is 5.6% lower than the delivered file's at the top (490.1 against
+519.4 pF) and 7.8% lower in the partition (106.0 against 115.0 pF), and its
+total resistance 1.3% and 1.6% higher. The sign-off figures in these notes
+rest on sign-off's extraction, and the views on the flow's.
+
+Constraints. The SDC files hold the block's constraints as sign-off times
+them: ``scan_en`` and ``test_mode`` held by case analysis, clocks propagated,
+a BUFx4 driver on each input and 5 fF on each output. Each port budget
+names the register whose clock arrival it counts from (``-reference_pin``),
+so the files apply to the delivered netlist only.
+
+
+Liberty against the timer
+-------------------------
+
+``make check-liberty`` compares the top's Liberty at SS and FF with the
+timer on the routed top, with the partitions read as their own Liberty and
+the view's SDC. It takes 41 inputs (valid, the lowest address bit, the
+highest data bit and the lowest tag bit of each core port, the DMA port's
+four, three of the scheduler port and two of the ring) and 41 outputs
+(ready, response valid, highest data bit and lowest tag bit of each port,
+three of the scheduler port and two of the ring), both edges, and both
+clocks' pins. It fails where an arc differs by more than 10 ps.
+
+In the hand-off run all 338 compared figures agreed at each corner. Setup
+and hold agreed within 0.02 ps, the minimum period and the clock tree paths
+exactly, and clock to output within 5.1 ps at SS and 2.3 ps at FF, which is
+the view's interpolation between its load points of 0.21 and 23 fF at the
+5 fF load. The comparison showed how the view is written, which the
+cluster's constraints must follow.
+
+* Setup and hold carry the block's 5% derates but no clock uncertainty. A
+  first run of the check at SS that kept the uncertainty differed by exactly
+  35 ps on every ``clk`` setup, 300 ps on every ``ring_clk`` setup and 10 ps
+  on every hold. The cluster's SDC adds its own.
+* Clock to output and the clock tree paths carry no derate. The cluster's
+  own 5% cell derate applies to them as to any cell. Without it the late
+  clock to output reads up to 64 ps short at SS and 35 ps at FF, and the
+  early one up to 59 ps and 32 ps long.
+* The clock tree paths are the earliest and latest clock arrival at the
+  top's registers and, through the partitions' own views, at the partitions'
+  registers.
+
+.. list-table:: The top's Liberty (hand-off run), ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` minimum period
+     - 1,203.9
+     - 723.3
+   * - ``ring_clk`` minimum period
+     - 1,793.3
+     - 1,009.6
+   * - ``clk`` tree path, rise, min to max
+     - 726.3 to 885.5
+     - 400.3 to 478.6
+   * - ``ring_clk`` tree path, rise, min to max
+     - 539.6 to 584.8
+     - 290.0 to 333.9
+   * - setup at core inputs
+     - -537.1 to -158.9
+     - -306.6 to -96.5
+   * - hold at core inputs
+     - 461.0 to 692.6
+     - 299.1 to 383.3
+   * - ``clk`` to core outputs, late
+     - 1,022.9 to 1,270.4
+     - 546.5 to 689.3
+
+Setup and hold count from the clock edge at the ``clk`` pin and contain the
+insertion delay. Setup is negative and hold large because the port
+registers are clocked 700 to 900 ps after the pin. A cluster register
+balanced to the view's earliest tree path launches after the largest hold
+figure at both corners (726.3 against 692.6 ps at SS, 400.3 against
+383.3 ps at FF), before its own clock to output. The minimum period of 1,203.9 ps at SS is
+the flow's figure of the top's internal paths (setup -92.9 ps at 1,111 ps),
+and sign-off reads -106.3 ps there (``scratchpad_signoff_3``).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Period
+     - Pin
      - Notes
-   * - GDS
-     - ``scratchpad``
-     - merged with the partitions' layout and the SRAM macros
-   * - LEF
-     - ``scratchpad``, ``bank_pair``
-     - abstracts with pins, routing obstructions and supply pins
-       (``make scratchpad-views``, ``make bank_pair-views``)
-   * - Liberty
-     - ``scratchpad``, ``bank_pair``
-     - timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), one
-       corner a session; the top's in func mode with scan off, the
-       partition's with ``scan_en`` free
-   * - netlist
-     - ``scratchpad``, ``bank_pair``
-     - routed Verilog with scan stitched, kit cells and SRAM macros
-   * - SPEF
-     - ``scratchpad``, ``bank_pair``
-     - extracted parasitics per corner
-   * - SDC
-     - ``scratchpad``, ``bank_pair``
-     - the block's constraints, by mode
-
-The SRAM macro has a typical timing view only. Its clock to output and setup
-carry a 10% derate in every corner, and every timing figure that rests on an
-SRAM path is an estimate.
-
-Layers. The top routes signals on M1 to M7 and its power mesh on M8 and M9,
-and the partitions stay on M1 to M5. The cluster connects its supply to the
-M8 and M9 straps of the mesh.
-
-
-Pin file
---------
-
-The pin file lists every top-level port with its group, edge and layers (M4
-and M6), one line per port or bus, in the order in which the pins are placed
-along the edge.
-
-* West edge, north to south: cores 0 to 3, then ``clk`` and ``rst_n``, then
-  cores 4 to 7, then the DMA port. Each port's pins stay together, so the
-  core array's port order is kept.
-* East edge, north to south: ``ring_in_*``, ``ring_clk`` and ``ring_rst_n``,
-  the scheduler (at mid-height, level with ``rst_n``), the test ports, then
-  ``ring_out_*``.
-
-The west edge carries 2,099 pins and the east edge 184.
-
-
-Vt report
----------
-
-The Vt report gives, for each level and for the whole block, the instance
-count and cell area of each Vt class (RVT, LVT and SLVT) and of the macros,
-read from the final layout. The SLVT row must be zero at every level. The
-figures are in the run record of the deciding layout run.
-
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 54
-
-   * - Pin
-     - Connect to
-     - Rules
    * - ``clk``
-     - the cluster clock, 1.111 ns (5 ns in shift)
-     - enters on the west edge; the cluster's tree is balanced against the
-       insertion delay in the block's Liberty view
+     - 1.111 ns, 5 ns in shift
+     - west edge, between core 3 and core 4
+     - drives the top's registers and every partition. The cluster's tree
+       is balanced against the insertion delay of the Liberty view.
    * - ``ring_clk``
-     - the ring clock, 10 ns, asynchronous to ``clk``
-     - enters on the east edge; unused in shift mode
-   * - ``rst_n``
-     - the cluster's reset of the ``clk`` domain
-     - asserted asynchronously; low for at least 40 ns with both clocks
-       running
-   * - ``ring_rst_n``
-     - the ring's reset
-     - as ``rst_n``, on the ring side
-   * - ``test_mode``
-     - 0 in func, 1 in shift
-     - changed only while the clocks are stopped or the ring is in reset
-   * - ``scan_en``
-     - 0 in func, 1 in shift
-     -
+     - 10 ns, asynchronous to ``clk``
+     - east edge
+     - reaches the ring registers through the test clock mux, which selects
+       ``clk`` in shift, so ``ring_clk`` is unused there
 
-Both resets are released through synchronizers inside the block, so they
-need no timing relation to either clock. Counting the first ``clk`` edge
-after ``rst_n`` rises as edge 1, the first request or free can be taken at
-edge 4. After ``ring_rst_n`` rises, the ring takes frames from its fourth
-``ring_clk`` edge. The scheduler must reset with the block, because a reset
-frees every slot.
+Setup uncertainty is 35 ps on ``clk`` and 300 ps on ``ring_clk``, and hold
+uncertainty 10 ps on both. Every crossing between the clocks goes through a
+two-flop synchronizer or a held handshake, bounded to one ``clk`` period, so
+the cluster needs no relation between them.
+
+.. list-table:: Insertion delay and skew (OPEN: figures to come from the clock figures target)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, top registers, min / mean / max
+     - to come
+     - to come
+     - to come
+   * - ``clk`` insertion delay, partition registers, min / mean / max
+     - to come
+     - to come
+     - to come
+   * - ``clk`` skew, top registers against partition registers
+     - to come
+     - to come
+     - to come
+   * - ``ring_clk`` insertion delay, min / mean / max
+     - to come
+     - to come
+     - to come
+   * - ``ring_clk`` skew, top ring node against partition ring nodes
+     - to come
+     - to come
+     - to come
+
+The clock tree paths in the Liberty view are given in `Liberty against the
+timer`_, and they are the figures the cluster's tree builder reads.
 
 
 Port budgets
 ------------
 
-The budgets count from the clock edge at the block's own registers, at the
-mean arrival of ``clk`` (or ``ring_clk``) over them. The cluster's logic on
-each port must fit in the rest of the period.
+The views assume these budgets, from the top's SDC and *Top floorplan*. A
+budget counts from the block's own clock edge, at the mean arrival of
+``clk`` (or ``ring_clk``) over its registers, and the cluster's logic on each
+port must fit in the rest of the period. Minimum delays are 0, so hold is met
+against a driver or receiver clocked by the same edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 40 16 16 28
 
-   * - Ports
-     - Input delay (ps)
-     - Output delay (ps)
+   * - Ports (func)
+     - Input (ps)
+     - Output (ps)
      - Clock
    * - ``core_*``
      - 445
@@ -149,25 +371,72 @@ each port must fit in the rest of the period.
      - 5,000
      - 5,000
      - ``ring_clk``
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``,
+       ``part_scan_out``, and ``part_scan_in`` other than bits 4k
+     - 111.1
+     - 111.1
+     - ``clk``
+   * - ``scan_in[7]``, ``scan_out[7]`` and ``part_scan_in[4k]``, which
+       start or end at ring registers
+     - 4,000
+     - 4,000
+     - ``ring_clk``
 
-The constraints assume a BUFx4 driver on every input and 5 fF on every
-output. Minimum delays are 0, so hold is met against a driver or receiver
-clocked by the same edge. Every output comes from a flop, and ready,
-``sched_alloc_valid`` and ``sched_free_ready`` also pass an AND with the
-reset synchronizer. Responses are one-cycle pulses that the cluster must take
-in the cycle they appear.
+In shift mode every port gets 2,000 ps (40% of the shift period) on ``clk``.
+The test ports are static in func, and their budgets keep them timed. The
+SDC assumes a BUFx4 driver on every input, the clocks and resets included,
+and 5 fF on every output. Every output comes from a flop. Ready,
+``sched_alloc_valid`` and ``sched_free_ready`` also pass an AND with a reset
+synchronizer, and ``rst_n`` reaches them within one ``clk`` period. Responses
+are one-cycle pulses, which the cluster must take in the cycle they appear.
+
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pin and released through a
+synchronizer inside the block, so neither needs a timing relation to a clock.
+Each must be held low for at least 4 ``ring_clk`` cycles (40 ns) with both
+clocks running, because each ring node resets its handshake only after the
+other side's reset has passed its synchronizer (*Scratchpad specification*,
+section "Resets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Reset
+     - Minimum
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 40 ns
+     - port, error and response registers, request queues, bank pipelines,
+       credits, landing buffers, the slot table (all free), CTRL
+       (count_enable 1) and the counters
+     - memory, and the ring, which keeps passing frames
+   * - ``ring_rst_n``
+     - 40 ns
+     - frames in the ring, node registers and snapshots, the crossings on
+       both sides
+     - CTRL values and everything else in the ``clk`` domain
+
+Ready, ``sched_alloc_valid`` and ``sched_free_ready`` fall with ``rst_n`` at
+once. Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, the
+first request or free can be taken at edge 4. After ``ring_rst_n`` rises,
+the ring takes frames from its fourth ``ring_clk`` edge. Requests in flight
+are dropped, and since a reset frees every slot, the scheduler must reset
+with the block. The details are in *Scratchpad interface*, section "Resets".
 
 
 Ring host
 ---------
 
-The host that drives ``ring_in_*`` and reads ``ring_out_*`` must follow the
-host rule of *Scratchpad interface*, section "Control ring".
+The host that drives ``ring_in_*`` and reads ``ring_out_*`` follows the host
+rule of *Scratchpad interface*, section "Control ring".
 
-* It sends frames with taken at 0.
-* It keeps at most one frame in flight per node, and sends the next frame to
-  a node only after the previous one has returned taken. It resends a frame
-  that returns without taken.
+* It sends frames with taken at 0, keeps at most one frame in flight per
+  node, and resends a frame that returns without taken.
 * A frame sampled at ``ring_in`` returns on ``ring_out`` nine ``ring_clk``
   cycles later, with hop reduced by 9 modulo 16.
 * A CTRL value read back 20 ``ring_clk`` cycles or more after the write was
@@ -178,25 +447,179 @@ host rule of *Scratchpad interface*, section "Control ring".
 Scan
 ----
 
-The block has 40 scan chains, shifted at 5 ns with ``test_mode`` and
-``scan_en`` at 1.
+The block has full scan in 40 chains, shifted on ``clk`` at 5 ns with
+``test_mode`` and ``scan_en`` at 1. In shift the test clock mux puts the
+ring registers on ``clk``. The reset synchronizers' flops are the only ones
+off the chains. Hold both resets high from at least two ``clk`` cycles
+before the first shift, so that the synchronizer outputs are known.
 
-.. list-table::
+.. list-table:: Chains (``check-scan-scratchpad`` in ``make signoff`` of 0386661)
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 12 30 28
 
    * - Chains
      - Count
      - Ports
-   * - top
-     - 8
-     - ``scan_in[i]`` to ``scan_out[i]``
+     - Flops
    * - partition k, chain j
      - 32
      - ``part_scan_in[4k+j]`` to ``part_scan_out[4k+j]``
+     - 3,308 each
+   * - top 0 to 6
+     - 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1,175 to 1,181
+   * - top 7, the ring registers
+     - 1
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 152
 
-The chains are stitched by location in the layout, and their lengths and
-order come from the layout's scan report. The estimate is about 3,300 flops
-per partition chain and 1,000 per top chain. The two reset synchronizers'
-flops are not on any chain. Hold both resets high from at least two ``clk``
-cycles before the first shift, so that the synchronizer outputs are known.
+The chains of ``scan_in[3]`` and ``scan_in[6]`` invert once, and the others
+not at all. Every chain shifted its pattern through in that check.
+
+
+IR drop
+-------
+
+The budget is 3% of the supply per rail in all, shared as 1.0% in a
+partition and 2.0% at the top, since the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - 0.26%
+     - 0.26%
+     - ``bank_pair_signoff_6``, 1.83 mV at 40.3 mW
+   * - top
+     - open
+     - open
+     - in progress
+   * - sum
+     - open
+     - open
+     - needs the top's figure
+
+
+Vt report
+---------
+
+``make check-vt`` counts every instance of the final DEF of each level by
+the Vt of its cell, and the whole block as the top plus eight copies of the
+partition, with the SRAMs in place of the partition blocks. Fill, decap and
+tap cells are counted in their Vt too, since they are drawn on its implant,
+and their share is shown apart. The check fails on any SLVT or SRAM-Vt
+instance.
+
+.. list-table:: Vt report (hand-off run, layout of ``scratchpad_signoff_3``)
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14 16
+
+   * - Level
+     - Vt
+     - Instances
+     - of them fill, decap, tap
+     - Area (um2)
+     - Share of cell area
+     - Macros
+   * - partition
+     - RVT
+     - 76,615
+     - 46,451
+     - 12,862.5
+     - 89.5%
+     - 4 SRAMs
+   * -
+     - LVT
+     - 13,239
+     - 6,891
+     - 1,514.8
+     - 10.5%
+     -
+   * -
+     - SLVT
+     - 0
+     - 0
+     - 0.0
+     - 0.0%
+     -
+   * - top
+     - RVT
+     - 405,300
+     - 350,457
+     - 91,998.3
+     - 77.1%
+     - 8 partitions
+   * -
+     - LVT
+     - 153,304
+     - 103,619
+     - 27,276.3
+     - 22.9%
+     -
+   * -
+     - SLVT
+     - 0
+     - 0
+     - 0.0
+     - 0.0%
+     -
+   * - whole block
+     - RVT
+     - 1,018,220
+     - 722,065
+     - 194,898.3
+     - 83.2%
+     - 32 SRAMs
+   * -
+     - LVT
+     - 259,216
+     - 158,747
+     - 39,394.7
+     - 16.8%
+     -
+   * -
+     - SLVT
+     - 0
+     - 0
+     - 0.0
+     - 0.0%
+     -
+
+Without fill, decap and tap cells the partition has 36,512 cells and the top
+104,528, as their sign-off runs give.
+
+
+Estimates
+---------
+
+* The SRAM has a typical view only, which stands for every corner with 10%
+  derates on its delays and checks. Every timing figure on an SRAM path, in
+  both levels' Liberty views too, is therefore an estimate.
+* The partition's IR drop and power (40.3 mW, 26.3 mW of it the SRAMs'
+  typical model) are estimates for the same reason.
+* Every corner's parasitics are one typical extraction, since the kit has no
+  corner rules.
+
+
+Open items
+----------
+
+* The top is not signed off (``scratchpad_signoff_3``, SIGNOFF FAIL). Setup
+  misses by 106.3 ps at SS in func (160 ends), ``rst_n`` to
+  ``dma_req_ready`` by 15.7 ps, hold by 4.7 ps on 17 port inputs in func at
+  FF and by 24.4 ps in shift at the ring node. The views describe that
+  layout, so their minimum period at SS is 1,203.9 ps against 1,111 ps.
+* Four port stage flops are clocked 67.4 ps after the mean, against the
+  55.5 ps limit on port registers.
+* 94 pins exceed the slew limit at SS, all far partitions' spine pins.
+* The top's IR drop has not been run, so the sum of both levels is open.
+* The clocks' insertion delay and skew at each corner are to come from the
+  clock figures target.
+* ``check-pins`` is not in the landing test.
+* The SRAM's layout, and every corner but typical of its timing.
