@@ -205,7 +205,29 @@ Constraints. The SDC files hold the block's constraints as sign-off times
 them: ``scan_en`` and ``test_mode`` held by case analysis, clocks propagated,
 a BUFx4 driver on each input and 5 fF on each output. Each port budget
 names the register whose clock arrival it counts from (``-reference_pin``),
-so the files apply to the delivered netlist only.
+so the files apply to the delivered netlist only. We read each file back
+once, by hand, on the delivered netlist and parasitics at SS, and the worst
+slacks were those of the session that wrote it.
+
+.. list-table:: Worst slack at SS on the flow's extraction (hand-off run)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - ``bank_pair``
+     - +24.4 ps
+     - +8.1 ps
+     - +2,275.9 ps
+     - +7.6 ps
+   * - ``scratchpad``
+     - -92.9 ps
+     - +5.1 ps
+     - +1,657.4 ps
+     - -14.8 ps
 
 
 Liberty against the timer
