@@ -13,10 +13,10 @@ The views and figures below come from one layout, the one that ``make
 signoff`` built from a fresh clone of commit 0386661. Its sign-off runs are
 ``bank_pair_signoff_6`` (SIGNOFF PASS) and ``scratchpad_signoff_3`` (SIGNOFF
 FAIL). We call the hand-off run the ``make views``, ``check-liberty``,
-``check-vt`` and ``check-pins`` targets of commit 84b84ae on that layout,
-with the layout copied in and not rebuilt. The block is therefore not signed
-off, and the views describe a top that misses setup at SS (see `Open
-items`_).
+``check-vt`` and ``check-pins`` targets of commit d9519b3 on that layout,
+with the layout copied in and not rebuilt. The top fails its sign-off, so the
+block is not signed off, and the views describe a top that misses setup at
+SS (see `Open items`_).
 
 
 Outline and pins
@@ -118,7 +118,7 @@ The west edge carries 2,099 pins and the east edge 186. The nine data ports
 follow the core array's order (cores 0 to 7, then the DMA), each port's 233
 pins together, so the cluster's wires from each core need not cross. The
 pin table was found right and is unchanged. Note that the floorplan check of
-the landing test covers the partition's pins only; ``check-pins`` is the
+the landing test covers the partition's pins only. ``check-pins`` is the
 check for the top, and is not yet in the landing test.
 
 
@@ -238,8 +238,8 @@ timer on the routed top, with the partitions read as their own Liberty and
 the view's SDC. It takes 41 inputs (valid, the lowest address bit, the
 highest data bit and the lowest tag bit of each core port, the DMA port's
 four, three of the scheduler port and two of the ring) and 41 outputs
-(ready, response valid, highest data bit and lowest tag bit of each port,
-three of the scheduler port and two of the ring), both edges, and both
+(ready, response valid, highest data bit and lowest tag bit of each core
+port and the DMA port, three of the scheduler port and two of the ring), both edges, and both
 clocks' pins. It fails where an arc differs by more than 10 ps.
 
 In the hand-off run all 338 compared figures agreed at each corner. Setup
@@ -292,12 +292,12 @@ cluster's constraints must follow.
 
 Setup and hold count from the clock edge at the ``clk`` pin and contain the
 insertion delay. Setup is negative and hold large because the port
-registers are clocked 700 to 900 ps after the pin. A cluster register
-balanced to the view's earliest tree path launches after the largest hold
-figure at both corners (726.3 against 692.6 ps at SS, 400.3 against
-383.3 ps at FF), before its own clock to output. The minimum period of 1,203.9 ps at SS is
-the flow's figure of the top's internal paths (setup -92.9 ps at 1,111 ps),
-and sign-off reads -106.3 ps there (``scratchpad_signoff_3``).
+registers are clocked 700 to 900 ps after the pin. The cluster's registers,
+balanced to the view's tree paths, launch at about the same time, so hold at
+these ports rests on their clock to output and wire, less the cluster's own
+skew. The minimum period of 1,203.9 ps at SS is the flow's figure of the
+top's internal paths (setup -92.9 ps at 1,111 ps), and sign-off reads
+-106.3 ps there (``scratchpad_signoff_3``).
 
 
 Clocks
@@ -503,7 +503,7 @@ not at all. Every chain shifted its pattern through in that check.
 IR drop
 -------
 
-The budget is 3% of the supply per rail in all, shared as 1.0% in a
+The budget is 3% of the supply per rail in all, split as 1.0% in a
 partition and 2.0% at the top, since the drops of the two levels add.
 
 .. list-table::

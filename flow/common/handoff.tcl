@@ -35,7 +35,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Written out, the constraints no longer need the port budget helper, and
+# Written out, the constraints no longer source the port budget procedures, and
 # each budget names the register that it counts from.
 write_sdc [file join $view_dir ${design}_$view_mode.sdc]
 puts [format "views: %s %s setup %.1f ps, hold %.1f ps at SS" $design $view_mode \
