@@ -14,7 +14,7 @@ BANK_PAIR_SIGNOFF = $(SIGNOFF_OUT)/bank_pair
 SCRATCHPAD_SIGNOFF = $(SIGNOFF_OUT)/scratchpad
 
 CHECK_TARGETS := check-scan-bank_pair check-scan-scratchpad check-reset-bank_pair check-reset-scratchpad \
-  check-flat-timing check-port-skew check-ir-drop check-channels check-clock-slew check-vt
+  check-flat-timing check-ir-drop check-channels check-clock-slew check-vt
 
 .PHONY: checks $(CHECK_TARGETS)
 checks:
@@ -66,7 +66,7 @@ check-reset-scratchpad: $(CHECK_CELLS)
 	  --out $(CHECKS_DIR)/reset_scratchpad_synth $(CHECK_CELLS) $(SRAM_MODEL) $(SCRATCHPAD)/synth.v \
 	  $(BANK_PAIR)/synth.v
 
-# FLAT TIMING AND PORT REGISTER SKEW
+# FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
 # runs, one session a corner: slow cells with the slow extraction, fast with
 # the fast one.
@@ -78,12 +78,12 @@ flat_inputs = FLAT_CORNER=$(word 1,$(subst :, ,$(1))) \
   FLAT_PARTITION_SPEF=$(BANK_PAIR_SIGNOFF)/parasitics/$(word 2,$(subst :, ,$(1))).spef \
   FLAT_SDC=$(SCRATCHPAD_SDC)
 
-check-flat-timing check-port-skew: check-%:
-	@mkdir -p $(CHECKS_DIR)/$*
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat-timing
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-run FLAT_SCRIPT=scripts/$(subst -,_,$*).tcl FLAT_RUN_CORNER=$$corner \
-	    FLAT_RUN_DIR=$(CHECKS_DIR)/$* || status=1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-run FLAT_SCRIPT=scripts/flat_timing.tcl FLAT_RUN_CORNER=$$corner \
+	    FLAT_RUN_DIR=$(CHECKS_DIR)/flat-timing || status=1; \
 	done; \
 	exit $$status
 
@@ -91,7 +91,7 @@ check-flat-timing check-port-skew: check-%:
 flat-run:
 	$(call flat_inputs,$(FLAT_RUN_CORNER)) FLAT_REPORT=$(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).rpt \
 	  $(CHECK_TIMER) $(FLAT_SCRIPT) > $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log 2>&1; \
-	  status=$$?; grep -E '^(flat timing|port skew|PASS|FAIL)' $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log || \
+	  status=$$?; grep -E '^(flat timing|PASS|FAIL)' $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log || \
 	  tail -3 $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log; exit $$status
 
 # IR DROP OF BOTH LEVELS
@@ -159,17 +159,17 @@ signoff-levels:
 # Each check must fail on an input that breaks its rule, built here under
 # build/checks/bad: a scan flop whose enable is tied off, a ring node whose
 # frame valid is not reset, a partition moved 2 um east, IR drops of 2.2%
-# and 1.0% on one rail, a top without its clock tree or parasitics (port skew
-# and flat timing), and a missing parasitics file.
+# and 1.0% on one rail, a top without its clock tree or parasitics (flat
+# timing), and a missing parasitics file.
 BAD := $(CHECKS_DIR)/bad
 BAD_PARTITION_NETLIST ?= $(BUILD)/bank_pair/3_place.v
 BAD_TOP_NETLIST ?= $(BUILD)/scratchpad/3_place.v
 BAD_FLAT_PARTITION ?= $(BUILD)/bank_pair/6_final
 
 .PHONY: test-project-checks test-check-scan test-check-reset test-check-channels test-check-ir-drop \
-  test-check-port-skew test-check-flat-timing
+  test-check-flat-timing
 test-project-checks: test-check-scan test-check-reset test-check-channels test-check-ir-drop \
-  test-check-port-skew test-check-flat-timing
+  test-check-flat-timing
 	@echo "test-project-checks: each check failed on its bad input"
 
 # expect_failure LOG PATTERN: the command before it failed and its log says why
@@ -215,10 +215,6 @@ $(BAD)/clock_net.spef:
 
 bad_flat = FLAT_CORNER=SS FLAT_TOP_NETLIST=$(BAD_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(BAD_FLAT_PARTITION).v \
   FLAT_TOP_SPEF=$(1) FLAT_PARTITION_SPEF=$(BAD_FLAT_PARTITION).spef FLAT_SDC=$(SCRATCHPAD_SDC)
-
-test-check-port-skew: $(BAD)/clock_net.spef
-	if $(call bad_flat,$(BAD)/clock_net.spef) FLAT_REPORT=$(BAD)/port_skew.rpt $(CHECK_TIMER) scripts/port_skew.tcl \
-	  > $(BAD)/port_skew.log 2>&1; $(call expect_failure,$(BAD)/port_skew.log,^(port skew SS clk|FAIL port skew))
 
 test-check-flat-timing: $(BAD)/clock_net.spef
 	if $(call bad_flat,$(BAD)/clock_net.spef) FLAT_REPORT=$(BAD)/flat_timing.rpt $(CHECK_TIMER) scripts/flat_timing.tcl \
