@@ -159,12 +159,14 @@ signoff-levels:
 # Each check must fail on an input that breaks its rule, built here under
 # build/checks/bad: a scan flop whose enable is tied off, a ring node whose
 # frame valid is not reset, a partition moved 2 um east, IR drops of 2.2%
-# and 1.0% on one rail, a top without its clock tree or parasitics (flat
-# timing), and a missing parasitics file.
+# and 1.0% on one rail, and for flat timing a top without its clock tree or
+# parasitics, a partition SPEF without one of its loaded nets, one without
+# its part of a net on a partition pin, and a missing parasitics file.
 BAD := $(CHECKS_DIR)/bad
 BAD_PARTITION_NETLIST ?= $(BUILD)/bank_pair/3_place.v
 BAD_TOP_NETLIST ?= $(BUILD)/scratchpad/3_place.v
 BAD_FLAT_PARTITION ?= $(BUILD)/bank_pair/6_final
+BAD_FLAT_TOP ?= $(BUILD)/scratchpad/6_final
 
 .PHONY: test-project-checks test-check-scan test-check-reset test-check-channels test-check-ir-drop \
   test-check-flat-timing
@@ -216,8 +218,45 @@ $(BAD)/clock_net.spef:
 bad_flat = FLAT_CORNER=SS FLAT_TOP_NETLIST=$(BAD_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(BAD_FLAT_PARTITION).v \
   FLAT_TOP_SPEF=$(1) FLAT_PARTITION_SPEF=$(BAD_FLAT_PARTITION).spef FLAT_SDC=$(SCRATCHPAD_SDC)
 
-test-check-flat-timing: $(BAD)/clock_net.spef
+# The first net in the partition's SPEF that has a driver and a load, and no
+# port, is taken out. Its name goes to net_removed.name for the report check.
+$(BAD)/net_removed.spef: $(BAD_FLAT_PARTITION).spef
+	@mkdir -p $(BAD)
+	awk '$$1 == "*NAME_MAP" { in_map = 1 } \
+	  in_map && $$1 ~ /^\*[0-9]+$$/ { name[$$1] = $$2 } \
+	  in_map && $$1 ~ /^\*[A-Z]/ && $$1 != "*NAME_MAP" { in_map = 0 } \
+	  $$1 == "*D_NET" { block = $$0 "\n"; in_net = 1; ports = 0; pins = 0; net = $$2; next } \
+	  in_net { block = block $$0 "\n" } \
+	  in_net && $$1 == "*P" { ports++ } \
+	  in_net && $$1 == "*I" { pins++ } \
+	  in_net && $$1 == "*END" { in_net = 0; \
+	    if (!removed && ports == 0 && pins > 1) { removed = 1; print name[net] > "$(BAD)/net_removed.name"; next } \
+	    printf "%s", block; next } \
+	  !in_net { print }' $< > $@
+	test -s $(BAD)/net_removed.name
+
+# The partition's part of ring_out_valid, a net on a partition pin, is taken
+# out, so its loads in the top lose their path to the driver.
+$(BAD)/port_net_removed.spef: $(BAD_FLAT_PARTITION).spef
+	@mkdir -p $(BAD)
+	awk '$$2 == "ring_out_valid" && !net { net = $$1 } \
+	  $$1 == "*D_NET" { skip = ($$2 == net) } \
+	  !skip { print } \
+	  $$1 == "*END" { skip = 0 }' $< > $@
+	! cmp -s $< $@
+
+bad_flat_routed = FLAT_CORNER=SS FLAT_TOP_NETLIST=$(BAD_FLAT_TOP).v FLAT_PARTITION_NETLIST=$(BAD_FLAT_PARTITION).v \
+  FLAT_TOP_SPEF=$(BAD_FLAT_TOP).spef FLAT_PARTITION_SPEF=$(1) FLAT_SDC=$(SCRATCHPAD_SDC)
+
+test-check-flat-timing: $(BAD)/clock_net.spef $(BAD)/net_removed.spef $(BAD)/port_net_removed.spef
 	if $(call bad_flat,$(BAD)/clock_net.spef) FLAT_REPORT=$(BAD)/flat_timing.rpt $(CHECK_TIMER) scripts/flat_timing.tcl \
 	  > $(BAD)/flat_timing.log 2>&1; $(call expect_failure,$(BAD)/flat_timing.log,FAIL flat timing at SS: negative slack)
 	if $(call bad_flat,$(BAD)/missing.spef) FLAT_REPORT=$(BAD)/flat_missing.rpt $(CHECK_TIMER) scripts/flat_timing.tcl \
 	  > $(BAD)/flat_missing.log 2>&1; $(call expect_failure,$(BAD)/flat_missing.log,FAIL FLAT_TOP_SPEF: missing file)
+	if $(call bad_flat_routed,$(BAD)/net_removed.spef) FLAT_REPORT=$(BAD)/flat_net_removed.rpt $(CHECK_TIMER) \
+	  scripts/flat_timing.tcl > $(BAD)/flat_net_removed.log 2>&1; \
+	  $(call expect_failure,$(BAD)/flat_net_removed.log,FAIL flat timing at SS: 8 loaded drivers without full parasitics)
+	grep -F "/$$(cat $(BAD)/net_removed.name)" $(BAD)/flat_net_removed.rpt
+	if $(call bad_flat_routed,$(BAD)/port_net_removed.spef) FLAT_REPORT=$(BAD)/flat_port_net_removed.rpt $(CHECK_TIMER) \
+	  scripts/flat_timing.tcl > $(BAD)/flat_port_net_removed.log 2>&1; \
+	  $(call expect_failure,$(BAD)/flat_port_net_removed.log,FAIL flat timing at SS: 8 loads on partition pin nets without parasitics)
