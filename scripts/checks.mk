@@ -94,6 +94,32 @@ flat-run:
 	  status=$$?; grep -E '^(flat timing|PASS|FAIL)' $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log || \
 	  tail -3 $(FLAT_RUN_DIR)/$(word 1,$(subst :, ,$(FLAT_RUN_CORNER))).log; exit $$status
 
+# CLOCK INSERTION AND SKEW
+# Figures for the integration notes, with no pass or fail, so this target is
+# not part of make checks. The partition is timed alone from its routed
+# database, and both levels flat as for flat timing, one session a corner.
+# Both read the parasitics of the sign-off runs.
+CLOCK_CORNERS := SS TT FF
+CLOCK_DIR := $(BUILD)/clock_insertion
+CLOCK_PARTITION_DB ?= $(BANK_PAIR)/6_final.odb
+
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_LEVEL=partition CLOCK_CORNER=$$corner CLOCK_ROWS=$(CLOCK_DIR)/partition_$$corner.txt \
+	    CLOCK_PARTITION_DB=$(CLOCK_PARTITION_DB) CLOCK_PARTITION_SPEF=$(BANK_PAIR_SIGNOFF)/parasitics/$$corner.spef \
+	    $(CHECK_TIMER) scripts/clock_insertion.tcl > $(CLOCK_DIR)/partition_$$corner.log 2>&1 \
+	    || { tail -3 $(CLOCK_DIR)/partition_$$corner.log; exit 1; }; \
+	  $(call flat_inputs,$$corner:$$corner) CLOCK_LEVEL=flat CLOCK_CORNER=$$corner CLOCK_ROWS=$(CLOCK_DIR)/flat_$$corner.txt \
+	    $(CHECK_TIMER) scripts/clock_insertion.tcl > $(CLOCK_DIR)/flat_$$corner.log 2>&1 \
+	    || { tail -3 $(CLOCK_DIR)/flat_$$corner.log; exit 1; }; \
+	done
+	@( printf '%-6s %-9s %-8s %-26s %7s %7s %7s %7s\n' corner level clock pins count min_ps mean_ps max_ps; \
+	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_DIR)/partition_$$corner.txt $(CLOCK_DIR)/flat_$$corner.txt; done ) \
+	  > $(CLOCK_DIR)/insertion.txt
+	@cat $(CLOCK_DIR)/insertion.txt
+
 # IR DROP OF BOTH LEVELS
 check-ir-drop:
 	@mkdir -p $(CHECKS_DIR)
