@@ -199,7 +199,8 @@ of ``u_part_0``, for example, carries 0.26 fF from the partition's SPEF and
 The buffers and tie cells without loads are left by the layout flow at
 both levels. They cost area and leakage and nothing else. The flow should
 remove logic without loads (``eliminate_dead_logic``) after its last repair
-and before detailed placement. The unused adder outputs belong to
+and before detailed placement. Tried on a copy of the partition's final
+database, that command removed 10 instances, which were not written back. The unused adder outputs belong to
 synthesis and stay.
 
 The check now fails on what matters, as described under "Checks". It was
