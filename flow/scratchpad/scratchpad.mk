@@ -78,6 +78,24 @@ $(SCRATCHPAD)/4_groute.def: $(SCRATCHPAD)/4_groute.odb
 $(SCRATCHPAD)/5_clock.v $(SCRATCHPAD)/5_clock.def: $(SCRATCHPAD)/5_clock.odb
 $(SCRATCHPAD)/6_route.def $(SCRATCHPAD)/6_route.spef: $(SCRATCHPAD)/6_route.odb
 
+# TIMING BY MODE
+# A routed stage's setup and hold in each mode at each corner, one session
+# apiece, on the stage's own extracted parasitics.
+TIMING_MODES := func shift
+TIMING_CORNERS := SS FF
+
+$(SCRATCHPAD)/%_modes.txt: $(SCRATCHPAD)/%.odb flow/scratchpad/mode_timing.tcl $(SCRATCHPAD_SDC) \
+  $(BANK_PAIR_VIEWS)/bank_pair_SS.lib $(BANK_PAIR_VIEWS)/bank_pair_FF.lib
+	rm -f $@.new
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  TIMING_STAGE=$* TIMING_MODE=$$mode TIMING_CORNER=$$corner $(LAYOUT) -log $(SCRATCHPAD)/$*_$${mode}_$$corner.log \
+	    flow/scratchpad/mode_timing.tcl > /dev/null || { tail -20 $(SCRATCHPAD)/$*_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^timing:' $(SCRATCHPAD)/$*_$${mode}_$$corner.log >> $@.new; \
+	done; done
+	mv $@.new $@
+	cat $@
+
+
 # PICTURE
 # Drawn by OpenROAD from the DEF, since the layout tool draws none.
 $(SCRATCHPAD)/%.png: $(SCRATCHPAD)/%.odb flow/scratchpad/picture.tcl
