@@ -4,7 +4,7 @@ source flow/common/tech_files.tcl
 
 # Nothing here is timed, so the session reads no Liberty. Each corner is
 # timed in a session of its own by final_timing.tcl.
-read_db [file join $build_dir 6_route.odb]
+read_db [file join $build_dir 6_eco.odb]
 
 # FILLERS
 filler_placement $tech_fill_cells

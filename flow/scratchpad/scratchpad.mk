@@ -10,7 +10,7 @@ SCRATCHPAD_COMMON := flow/scratchpad/setup.tcl flow/common/stage.tcl flow/common
   $(BANK_PAIR_VIEWS)/bank_pair.lef $(BANK_PAIR_VIEWS)/bank_pair_SS.lib
 
 .PHONY: scratchpad-box scratchpad-synth scratchpad-floorplan scratchpad-scan \
-  scratchpad-place scratchpad-groute scratchpad-clock scratchpad-route scratchpad-picture
+  scratchpad-place scratchpad-groute scratchpad-clock scratchpad-route scratchpad-eco scratchpad-picture
 scratchpad-box: $(SCRATCHPAD_BOX)
 scratchpad-synth: $(SCRATCHPAD)/synth.v
 scratchpad-floorplan: $(SCRATCHPAD)/1_floorplan.odb
@@ -19,6 +19,7 @@ scratchpad-place: $(SCRATCHPAD)/3_place.odb
 scratchpad-groute: $(SCRATCHPAD)/4_groute.odb
 scratchpad-clock: $(SCRATCHPAD)/5_clock.odb
 scratchpad-route: $(SCRATCHPAD)/6_route.odb
+scratchpad-eco: $(SCRATCHPAD)/6_eco.odb $(SCRATCHPAD)/6_eco_modes.txt
 scratchpad-picture: $(SCRATCHPAD)/3_place.png
 
 # PARTITION BOX
@@ -68,15 +69,21 @@ $(SCRATCHPAD)/6_route.sha: $(SCRATCHPAD)/5_clock.odb $(SCRATCHPAD_COMMON) flow/s
   $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
 	$(inputs_hash)
 
+# Hold in both modes at SS and FF, mended by delay cells on the routed layout.
+$(SCRATCHPAD)/6_eco.sha: $(SCRATCHPAD)/6_route.odb $(SCRATCHPAD_COMMON) flow/scratchpad/eco.tcl \
+  $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
+	$(inputs_hash)
+
 $(SCRATCHPAD)/%.odb: $(SCRATCHPAD)/%.sha
 	$(LAYOUT) -log $(SCRATCHPAD)/$*.log flow/scratchpad/$(word 2,$(subst _, ,$*)).tcl > /dev/null \
 	  || (tail -20 $(SCRATCHPAD)/$*.log; exit 1)
-	grep -E '^(floorplan|scan|place|ideal clock|groute|clock|route):' $(SCRATCHPAD)/$*.log || true
+	grep -E '^(floorplan|scan|place|ideal clock|groute|clock|route|eco):' $(SCRATCHPAD)/$*.log || true
 
 $(SCRATCHPAD)/3_place.v $(SCRATCHPAD)/3_place.def: $(SCRATCHPAD)/3_place.odb
 $(SCRATCHPAD)/4_groute.def: $(SCRATCHPAD)/4_groute.odb
 $(SCRATCHPAD)/5_clock.v $(SCRATCHPAD)/5_clock.def: $(SCRATCHPAD)/5_clock.odb
 $(SCRATCHPAD)/6_route.def $(SCRATCHPAD)/6_route.spef: $(SCRATCHPAD)/6_route.odb
+$(SCRATCHPAD)/6_eco.def $(SCRATCHPAD)/6_eco.spef: $(SCRATCHPAD)/6_eco.odb
 
 # TIMING BY MODE
 # A routed stage's setup and hold in each mode at each corner, one session
@@ -95,7 +102,6 @@ $(SCRATCHPAD)/%_modes.txt: $(SCRATCHPAD)/%.odb flow/scratchpad/mode_timing.tcl $
 	mv $@.new $@
 	cat $@
 
-
 # PICTURE
 # Drawn by OpenROAD from the DEF, since the layout tool draws none.
 $(SCRATCHPAD)/%.png: $(SCRATCHPAD)/%.odb flow/scratchpad/picture.tcl
@@ -110,7 +116,7 @@ $(SCRATCHPAD)/%.png: $(SCRATCHPAD)/%.odb flow/scratchpad/picture.tcl
 .PHONY: scratchpad-final
 scratchpad-final: $(SCRATCHPAD)/6_final.odb $(SCRATCHPAD)/6_final_SS.rpt $(SCRATCHPAD)/6_final_FF.rpt
 
-$(SCRATCHPAD)/6_final.sha: $(SCRATCHPAD)/6_route.odb $(SCRATCHPAD_COMMON) flow/scratchpad/finish.tcl \
+$(SCRATCHPAD)/6_final.sha: $(SCRATCHPAD)/6_eco.odb $(SCRATCHPAD_COMMON) flow/scratchpad/finish.tcl \
   flow/bank_pair/stream.py flow/scratchpad/stream.py $(BANK_PAIR)/6_final.gds FORCE
 	$(inputs_hash)
 

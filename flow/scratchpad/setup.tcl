@@ -98,3 +98,18 @@ set port_skew_flops {gen_port*.u_port_stage.new_good_q* gen_port*.u_port_stage.h
 set port_skew_late 40.0
 set port_skew_step 15.0
 set port_skew_max_buffers 8
+
+# ECO ON THE ROUTED LAYOUT
+# The layout stages time func alone, so shift hold is first seen here, with
+# both modes at both corners. At the port stage and ring node ends the
+# routed layout's extraction reads hold 6 to 12 ps better than sign-off's,
+# so these ends are padded to 15 ps. A touched end keeps 20 ps of setup at
+# SS in both modes, or it is left as it was.
+set eco_modes {func shift}
+set eco_corners {SS FF}
+set eco_hold_endpoints {gen_port*.u_port_stage.held_* u_ring_node.*}
+set eco_hold_target 15
+set eco_setup_margin 20
+set eco_delay_cells $hold_delay_cells
+set eco_max_cells 3              ;# delay cells in series on one end
+set eco_rounds 12

@@ -1,0 +1,307 @@
+source flow/scratchpad/setup.tcl
+source flow/common/stage.tcl
+source flow/common/tech_files.tcl
+set ::clock_tree_built 1
+
+# Both modes are timed here, each with scan_en held by its own case
+# analysis as at sign-off, so the layout stages' free scan_en is dropped.
+unset -nocomplain ::SCAN_EN_FREE
+
+read_db [file join $build_dir 6_route.odb]
+
+# LIBERTY
+# Each corner's cells and partition view, every file read once. The SRAM's
+# typical view stands in both corners.
+suppress_message STA 1212
+set corner_libs [dict create]
+set read_libs {}
+foreach corner $eco_corners {
+  set libs [concat [dict get $tech_libs $corner] [list [file join $abstract_dir bank_pair_$corner.lib]]]
+  foreach lib $libs {
+    if {$lib ni $read_libs} {
+      read_liberty $lib
+      lappend read_libs $lib
+    }
+  }
+  dict set corner_libs $corner $libs
+}
+source flow/common/tech_design.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_dont_use [get_lib_cells $eco_delay_cells]
+
+# MODES AND SCENES
+# One scene for each mode and corner. The SDC takes its mode from
+# SIGNOFF_MODE while it is read.
+foreach mode $eco_modes {
+  set ::SIGNOFF_MODE $mode
+  read_sdc -mode $mode $sdc_file
+}
+set eco_scenes {}
+foreach mode $eco_modes {
+  foreach corner $eco_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+    lappend eco_scenes ${mode}_$corner
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+read_spef [file join $build_dir 6_route.spef]
+
+# SLACK QUERIES
+proc report_slacks {args} {
+  sta::redirect_string_begin
+  report_checks -format end -digits 3 {*}$args
+  set text [sta::redirect_string_end]
+  set slacks {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+      lappend slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+
+proc pin_slack {pin min_max scenes} {
+  set worst 1e9
+  foreach scene $scenes {
+    foreach {name slack} [report_slacks -path_delay $min_max -to $pin -scenes $scene] {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc scene_summary {label} {
+  foreach scene $::eco_scenes {
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $label $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+
+scene_summary before
+
+# FAILING ENDS
+# Data pins of the listed registers whose hold is short of the target in
+# any scene. Scan inputs are left alone, since a cell there would also
+# delay the shift path of the chain.
+set ends [dict create]
+foreach scene $eco_scenes {
+  foreach {name slack} [report_slacks -path_delay min -scenes $scene -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $eco_hold_target] {
+    if {![string match */D $name]} {
+      continue
+    }
+    set register [file dirname $name]
+    set listed 0
+    foreach pattern $eco_hold_endpoints {
+      if {[string match $pattern $register]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      dict set ends $name {}
+    }
+  }
+}
+puts "eco: [dict size $ends] ends short of the hold target"
+
+proc pin_object {name} {
+  get_pins [string map {\[ \\\[ \] \\\]} $name]
+}
+
+set setup_scenes [lsearch -all -inline $eco_scenes *_SS]
+set end_state [dict create]
+set skipped 0
+foreach name [dict keys $ends] {
+  set pin [pin_object $name]
+  set setup [pin_slack $pin max $setup_scenes]
+  set hold [pin_slack $pin min $eco_scenes]
+  # An end without room for any delay is left as it is.
+  if {$setup < $eco_setup_margin} {
+    puts [format "eco: %s left, setup %.1f ps" $name $setup]
+    incr skipped
+    continue
+  }
+  dict set end_state $name [dict create pin $pin chain {} size -1 done 0 \
+    setup_before $setup hold_before $hold]
+}
+
+# DELAY CELLS
+# Each round steps every open end up by one delay cell size, or adds a
+# cell in series once the largest is in, then times the touched ends. A
+# step that takes an end's setup below the margin is taken back, and the
+# end is closed at the size before it.
+proc step_up {name} {
+  global end_state eco_delay_cells eco_max_cells
+  set state [dict get $end_state $name]
+  set chain [dict get $state chain]
+  set size [dict get $state size]
+  set pin [dict get $state pin]
+  if {[llength $chain] > 0 && $size < [llength $eco_delay_cells] - 1} {
+    incr size
+    replace_cell [get_cells [lindex $chain end]] [lindex $eco_delay_cells $size]
+  } elseif {[llength $chain] < $eco_max_cells} {
+    set size 0
+    set cell [insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold]
+    lappend chain [get_full_name $cell]
+  } else {
+    return 0
+  }
+  dict set end_state $name [dict replace $state chain $chain size $size]
+  return 1
+}
+
+proc step_back {name} {
+  global end_state eco_delay_cells
+  set state [dict get $end_state $name]
+  set chain [dict get $state chain]
+  set size [dict get $state size]
+  set last [lindex $chain end]
+  if {[llength $chain] > 1 && $size == 0} {
+    remove_buffers [list $last]
+    set chain [lrange $chain 0 end-1]
+    set size [expr {[llength $eco_delay_cells] - 1}]
+  } elseif {$size > 0} {
+    incr size -1
+    replace_cell [get_cells $last] [lindex $eco_delay_cells $size]
+  } else {
+    remove_buffers [list $last]
+    set chain {}
+    set size -1
+  }
+  dict set end_state $name [dict replace $state chain $chain size $size]
+}
+
+global_route -start_incremental
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set stepped {}
+  dict for {name state} $end_state {
+    if {![dict get $state done] && [step_up $name]} {
+      lappend stepped $name
+    } else {
+      dict set end_state $name done 1
+    }
+  }
+  if {[llength $stepped] == 0} {
+    break
+  }
+  set taken_back 0
+  foreach name $stepped {
+    set pin [dict get $end_state $name pin]
+    set setup [pin_slack $pin max $setup_scenes]
+    if {$setup < $eco_setup_margin} {
+      step_back $name
+      dict set end_state $name done 1
+      incr taken_back
+    } elseif {[pin_slack $pin min $eco_scenes] >= $eco_hold_target} {
+      dict set end_state $name done 1
+    }
+  }
+  puts "eco: round $round stepped [llength $stepped] ends, took back $taken_back"
+}
+
+# CHANGED NETS
+# Every net on a touched end's chain, the first also where its cells were
+# all taken back, since the insertion took off its wires.
+set eco_cells {}
+set changed_nets {}
+set block [ord::get_db_block]
+set short 0
+dict for {name state} $end_state {
+  set pin [dict get $state pin]
+  if {[pin_slack $pin min $eco_scenes] < $eco_hold_target} {
+    incr short
+  }
+  set eco_cells [concat $eco_cells [dict get $state chain]]
+  lappend changed_nets [get_full_name [get_nets -of_objects $pin]]
+  foreach cell [dict get $state chain] {
+    set input [lindex [get_pins -of_objects [get_cells $cell] -filter "direction == input"] 0]
+    lappend changed_nets [get_full_name [get_nets -of_objects $input]]
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+puts "eco: [llength $eco_cells] delay cells on [dict size $end_state] ends, $short short of the target, $skipped left for setup"
+scene_summary placed
+
+# LEGALIZE NEW CELLS
+# Every other cell is locked, so that only the delay cells move.
+set new_cells [dict create]
+foreach cell $eco_cells {
+  dict set new_cells $cell 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set drc_report [file join $build_dir 6_eco_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}[layout_hook route_options]
+
+
+# ROUTER VIOLATIONS
+# A report that is not empty but names no violation is taken as unread,
+# never as clean.
+proc router_violations {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "eco: no violation could be read from $report"
+  }
+  return $count
+}
+
+set violations [router_violations $drc_report]
+puts "eco: $violations router violations"
+if {$violations > 0} {
+  error "eco: the route has $violations violations, see $drc_report"
+}
+
+# ANTENNAS
+set antenna_nets [check_antennas -report_file [file join $build_dir 6_eco_antenna.rpt]]
+puts "eco: $antenna_nets nets over the antenna ratio"
+
+stage_save 6_eco
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $tech_rcx_rules
+write_spef [file join $build_dir 6_eco.spef]
+read_spef [file join $build_dir 6_eco.spef]
+scene_summary routed
+
+# TOUCHED ENDS
+# Hold and setup of every touched end, before and after, on extracted wires.
+set report [open [file join $build_dir 6_eco.rpt] w]
+puts $report [format "%-60s %6s %9s %9s %9s %9s" end cells "hold_bef" "hold_aft" "setup_bef" "setup_aft"]
+set setup_short 0
+dict for {name state} $end_state {
+  set pin [dict get $state pin]
+  set hold [pin_slack $pin min $eco_scenes]
+  set setup [pin_slack $pin max $setup_scenes]
+  if {$setup < 0} {
+    incr setup_short
+  }
+  puts $report [format "%-60s %6d %9.1f %9.1f %9.1f %9.1f" $name [llength [dict get $state chain]] \
+    [dict get $state hold_before] $hold [dict get $state setup_before] $setup]
+}
+close $report
+puts "eco: $setup_short touched ends miss setup on extracted wires"

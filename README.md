@@ -121,7 +121,8 @@ Other targets:
 | `make bank_pair-place` | synthesis, floorplan, scan swap and placement of the partition |
 | `make bank_pair-views` | clock tree, routing, GDS and the partition's LEF and Liberty for each corner |
 | `make scratchpad-groute` | the top from synthesis to global route on the partition's views |
-| `make scratchpad-final` | the top's clock tree, routing, fillers, merged GDS and parasitics |
+| `make scratchpad-eco` | the top's hold ECO on the routed layout, timed in func and shift at SS and FF |
+| `make scratchpad-final` | the top's clock tree, routing, hold ECO, fillers, merged GDS and parasitics |
 | `make scratchpad-views` | the top's hand-off LEF and Liberty for each corner |
 | `make checks` | the project's own checks (scan shift, reset from unknown, flat timing, port skew, IR sum, channels, Vt) |
 | `make signoff` | every level from a clean clone to GDS, a whole sign-off of each, then `make checks` |
