@@ -61,3 +61,4 @@ scratchpad_signoff_2,scratchpad,b1b2e13,signoff,-226.0,-30510,-25.5,,982,14265,5
 scratchpad_route_4,scratchpad,dc86891,6_route,-92.8,-6345,3.1,,0,163739,58,,trials on the flow after sign-off 2: core grid stacks of four rows; reset port buffers; ring-chain scan inputs on ring_clk; port stage check flops clocked later (s6 kept)
 bank_pair_signoff_6,bank_pair,0386661,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone: SIGNOFF PASS
 scratchpad_signoff_3,scratchpad,0386661,signoff,-106.3,-6006,-24.4,,0,14014,58,104528,top part of make signoff from a clean clone: SIGNOFF FAIL (drc for its stale pending row; clocks port skew 67.4 ps; record); open slack electrical power ir
+scratchpad_eco_1,scratchpad,dc86891,6_eco,-92.8,-6300,5.7,,0,163751,58,,hold ECO on the routed top in func and shift at SS and FF: 165 delay cells; sign-off slack check alone after finish: hold +4.4 ps (func FF) and +4.6 ps (shift FF) against -4.7 and -24.4; setup -106.3 ps unchanged

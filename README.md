@@ -42,6 +42,7 @@ at dc86891. Figures below come from the runs named, on the commits that
 | | | partition sign-off slack +37.3 ps setup, +3.9 ps hold in every mode and corner, SIGNOFF PASS | `bank_pair_signoff_6` |
 | | | top -15.5 ps placed, -9.0 ps at global route, -122.4 ps after the tree, -92.8 ps routed (flow's figures; the same in `make signoff`'s build) | trials s3 and s6, `scratchpad_route_4` |
 | | | top sign-off: setup -106.3 ps at SS (160 ends), +108.4 ps at TT, +198.2 ps at FF; output setup -15.7 ps (`rst_n` to `dma_req_ready`); hold -4.7 ps in func at FF (17 ends), -24.4 ps in shift (ring node) | `scratchpad_signoff_3` |
+| | | top after the hold ECO: hold +4.4 ps in func and +4.6 ps in shift (worst at FF), setup as before (sign-off's slack check alone) | `scratchpad_eco_1` |
 | | | flat across both levels: setup -101.4 ps and hold +4.7 ps at SS, setup +202.9 ps and hold -10.5 ps at FF | `make signoff` checks, `scratchpad_signoff_3` |
 | No SLVT instance | 0 | 0 at both levels (Vt report) | `make check-vt` |
 | Partition cells | about 25,000 (limit setting 50,000) | 27,686 synthesized at `REQ_DEPTH` 4 | `bank_pair-synth` |
@@ -75,12 +76,13 @@ Open (see `runs/` and `signoff/pending`):
   sign-off); TT and FF meet. The worst paths are the partitions' credit
   returns into the port stages' spine valids, the port stages' address
   checks and the response merge. `rst_n` to `dma_req_ready` misses its
-  bound by 15.7 ps since `rst_n` has its port buffer. Hold misses by 4.7 ps
+  bound by 15.7 ps since `rst_n` has its port buffer. Hold missed by 4.7 ps
   on 17 port inputs in func at FF, and by up to 24.4 ps in shift at the
   ring node's synchronizer first stages and snapshot flops, which the
-  layout flow does not time (it times func only). A scripted hold repair
-  in shift mode on the routed layout fixed them on a trial but broke func
-  setup by 400 ps (not in the flow).
+  layout stages do not time in shift. The hold ECO stage after routing
+  mends both with 165 delay cells, timed in func and shift at SS and FF;
+  sign-off's slack check then read hold +4.4 ps at worst, but the whole
+  sign-off has not run on that layout yet.
 - 94 pins are over their slew limit at SS, all far partitions' spine pins
   on row nets that the flow keeps from buffering (one BUFx12f over about
   300 um of M6). Estimates before routing read half their slew, and
