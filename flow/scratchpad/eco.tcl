@@ -48,6 +48,8 @@ foreach mode $eco_modes {
 read_spef [file join $build_dir 6_route.spef]
 
 # SLACK QUERIES
+# Slacks are read from the endpoint report. A slack line that the pattern
+# does not take stops the stage, rather than leaving an end unseen.
 proc report_slacks {args} {
   sta::redirect_string_begin
   report_checks -format end -digits 3 {*}$args
@@ -56,6 +58,8 @@ proc report_slacks {args} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
       lappend slacks $pin $slack
+    } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+      error "eco: unread slack line: $line"
     }
   }
   return $slacks
