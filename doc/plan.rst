@@ -133,7 +133,10 @@ Top units
   the clock. The flop's output is ANDed with the reset synchronizer's output.
 * Credit counters, one per pair of port and bank (144). Each starts at
   ``REQ_DEPTH``, is spent when a request is written to the queue and
-  returned by the partition's registered ``req_credit`` pulse.
+  returned by the partition's registered ``req_credit`` pulse. The port
+  stage registers every returning pulse as it arrives (144 flops, no reset)
+  and counts it one cycle later, so the wire from the partition ends at a
+  flop with no logic on it.
 * Request spine. Each port's fields are broadcast to all eight partitions
   with one valid per partition, so every partition sees all nine ports. That
   is 9 x 156 = 1,404 bits and 72 valids. Fields and valids both leave flops
@@ -205,15 +208,45 @@ Credit loops and queue sizes
 Three credit loops set the queue sizes. A loop of n cycles needs n credits
 for one transfer per cycle.
 
-Request queues. A credit is spent when the request is written at E1, the
-queue pops at the grant at E2, the partition registers the ``req_credit``
-pulse at E2, and the counter takes it back at E3. The ready and credit flops
-computed at E3 already count it, so the credit is spent again at E4. The loop
-is three cycles, so ``REQ_DEPTH`` must be at least 3 for one port to reach
-one bank every cycle. At 2 it reaches the bank in two cycles of three, and
-one core's back-to-back atomics on one counter cannot run one per cycle. We
-plan 4, which leaves one entry for a grant lost to another port, and the
-first synthesis may move it within 3 to 8.
+Request queues. The loop runs as follows for a request that meets no
+other port in its bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Credit
+   * - E1
+     - spent, the request is written into its queue and the counter drops
+   * - E2
+     - the queue pops at the grant and the partition registers ``req_credit``
+   * - E3
+     - the port stage's return register takes the pulse
+   * - E4
+     - the counter takes the credit back, and the ready, send and spine
+       valid flops computed at this edge already count it
+   * - E5
+     - spent again
+
+The loop is four cycles, so one port reaches one bank at ``REQ_DEPTH`` / 4
+requests per cycle at most. ``REQ_DEPTH`` must therefore be at least 4 for
+one port to reach one bank every cycle, and one core's back-to-back atomics
+on one counter run one per cycle only then. At 3 a port reaches a bank in
+three cycles of four, and at 2 in two of four. We use 4, which meets the
+loop with no margin. A port that streams into one bank therefore pauses
+for a cycle whenever one of its requests waits a cycle behind another
+port's grant.
+
+Before the return register the loop was three cycles and depth 4 left one
+credit spare. The register was added because the credit wire and the
+counter logic behind it missed setup in sign-off run
+``scratchpad_signoff_3`` by 106.3 ps at SS, from ``u_part_0/req_credit[8]``
+to port 8's ``spine_valid_q[7]``. A wire that crosses most of the die leaves
+no room for the count and the credit select in the same cycle. With the
+register the testbench's workload run gives 8.12 accesses per cycle (8.09
+before), and the load latency stays 6 cycles, since a load that finds a
+credit free does not wait on the loop.
 
 Response queues. The arbiter counts the queue, S1 and S2 against
 ``RSP_DEPTH``, so a grant holds its place from the grant decision until the
@@ -241,9 +274,9 @@ its port's round robin holds its credit longer, and the bank then pauses.
      - Minimum
      - Chosen
    * - request queue per port and bank
-     - 3
-     - 3
-     - ``REQ_DEPTH`` = 4 (legal 3 to 8)
+     - 4
+     - 4
+     - ``REQ_DEPTH`` = 4 (legal 4 to 8)
    * - response queue per bank
      - 4
      - 4
@@ -335,6 +368,15 @@ compute their first value at edge 3, and the register copy releases every
 other register at edge 4. The first request can therefore be taken at edge 4,
 as *Scratchpad interface*, section "Resets" states. The ring domain follows
 the same count on ``ring_clk``.
+
+Credits across a reset. ``core_rst_n`` is sampled low at two edges at least
+(edges 2 and 3 above, for the shortest pulse on the pin). At the first of
+them the partitions empty their queues and clear ``req_credit``, and the
+counters load ``REQ_DEPTH``. The port stages' return registers have no
+reset and may take a last pulse at that edge, but they load the cleared
+``req_credit`` at the next, while the counters are still held. No credit
+from before the reset is counted, and the counters and queues restart
+together, full and empty.
 
 Each ring node resets its handshake while the other side's reset, seen
 through a two-flop synchronizer, is active. The minimum reset length follows
@@ -576,8 +618,9 @@ requirements' figures, to be corrected at the first synthesis.
 
 In all, 8 x 25,000 + 17,000 = 217,000 cells and 32 SRAMs. Each step of
 ``REQ_DEPTH`` adds 2,790 flops and 18 clock gates to a partition.
-``REQ_DEPTH`` is set at the first synthesis, between 3 and 8, to come
-nearest the partition's estimate, and the top's estimate is corrected there.
+``REQ_DEPTH`` is set at the first synthesis, between 4 and 8 (see `Credit
+loops and queue sizes`_), to come nearest the partition's estimate, and the
+top's estimate is corrected there.
 
 Synthesized size
 ~~~~~~~~~~~~~~~~
@@ -706,10 +749,14 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - output delay 445 (DMA 555, scheduler 500), clock insertion and drive
        180
      - 625
-   * - request credit
-     - ``req_credit`` to ready and credit flops
-     - wire 400, count and select 150
-     - 550
+   * - request credit, E2 to E3
+     - ``req_credit`` to the port stage's return register
+     - partition output 50, wire 400
+     - 450
+   * - credit count, E3 to E4
+     - return register to the ready, send, spine valid and credit flops
+     - count and select 150, wire in the port stage 50
+     - 200
    * - landing credit
      - ``rsp_credit`` to the bank's send decision and counter
      - wire 400, send decision and add 80

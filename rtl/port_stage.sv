@@ -151,6 +151,18 @@ module port_stage
   assign spine_data = held_data;
   assign spine_tag  = held_tag;
 
+  // CREDIT RETURN REGISTER
+  // The partitions' credit pulses cross most of the die, so they end at this
+  // flop and reach the counters one cycle later. It has no reset, because a
+  // reset gate would sit on the long wire. A pulse it takes at the first edge
+  // of a reset is never counted, since the partitions clear their pulses at
+  // that edge and the counters stay in reset for at least one edge more.
+  logic [NUM_BANKS-1:0] credit_return_q;
+
+  always_ff @(posedge clk) begin
+    credit_return_q <= credit_return;
+  end
+
   // CREDIT COUNTERS
   // A counter stays above zero after this edge when it holds two or more or
   // gets a credit back, and at one only if it is not spent.
@@ -162,8 +174,8 @@ module port_stage
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       spend[b]        = send && (held_bank == 4'(b));
-      credit_kept[b]  = credit_return[b] || (credit[b] != '0);
-      credit_after[b] = credit_return[b] || (credit[b] > CREDIT_W'(1))
+      credit_kept[b]  = credit_return_q[b] || (credit[b] != '0);
+      credit_after[b] = credit_return_q[b] || (credit[b] > CREDIT_W'(1))
                      || ((credit[b] == CREDIT_W'(1)) && !spend[b]);
     end
   end
@@ -173,7 +185,7 @@ module port_stage
       if (!rst_n) begin
         credit[b] <= CREDIT_W'(REQ_DEPTH);
       end else begin
-        credit[b] <= credit[b] + CREDIT_W'(credit_return[b]) - CREDIT_W'(spend[b]);
+        credit[b] <= credit[b] + CREDIT_W'(credit_return_q[b]) - CREDIT_W'(spend[b]);
       end
     end
   end
