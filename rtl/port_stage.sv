@@ -280,6 +280,16 @@ module port_stage
   copy_equals_table: assert property (@(posedge clk) disable iff (!rst_n) copy_corrected == slot_table);
   select_equals_table: assert property (@(posedge clk) disable iff (!rst_n)
     slot_allocated == slot_table[req_addr[11:6]]);
+
+  // CREDIT CHECK
+  // A credit is spent only from a counter that holds one, and a return never
+  // finds its counter full.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit_check
+    spent_from_credit: assert property (@(posedge clk) disable iff (!rst_n)
+      spend[b] |-> credit[b] != '0);
+    returned_below_depth: assert property (@(posedge clk) disable iff (!rst_n)
+      credit_return_q[b] |-> credit[b] < CREDIT_W'(REQ_DEPTH));
+  end
 `endif
 
 endmodule
