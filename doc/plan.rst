@@ -248,6 +248,15 @@ register the testbench's workload run gives 8.12 accesses per cycle (8.09
 before), and the load latency stays 6 cycles, since a load that finds a
 credit free does not wait on the loop.
 
+The testbench was also built at depths 2 and 3 for a trial, with the
+register and without it. Its run of one port's back-to-back atomics on one
+word passed only at depth 3 without the register. With the register it
+stopped at depth 3 on the fourth response, one idle cycle after the third,
+and at depth 2 on the third, two idle cycles after the second, as the
+four-cycle loop predicts. The workload run gave 8.17 and 8.09 accesses per
+cycle with the register at depths 2 and 3 (8.10 and 8.03 without), since
+uniform traffic seldom streams one port into one bank.
+
 Response queues. The arbiter counts the queue, S1 and S2 against
 ``RSP_DEPTH``, so a grant holds its place from the grant decision until the
 cycle after its response is sent, four cycles in all. At one response per
