@@ -230,13 +230,18 @@ other port in its bank.
      - spent again
 
 The loop is four cycles, so one port reaches one bank at ``REQ_DEPTH`` / 4
-requests per cycle at most. ``REQ_DEPTH`` must therefore be at least 4 for
-one port to reach one bank every cycle, and one core's back-to-back atomics
-on one counter run one per cycle only then. At 3 a port reaches a bank in
-three cycles of four, and at 2 in two of four. We use 4, which meets the
-loop with no margin. A port that streams into one bank therefore pauses
-for a cycle whenever one of its requests waits a cycle behind another
-port's grant.
+requests per cycle at most. From depth 4 up one port reaches one bank every
+cycle, and one core's back-to-back atomics on one word run one per cycle. At
+3 a port reaches a bank in three cycles of four, and at 2 in two of four.
+The bank still takes back-to-back atomics on one word at one per cycle at
+any depth when they come from two or more ports, and uniform traffic seldom
+streams one port into one bank. Depths 2 and 3 therefore stay legal. The
+workload run must give at least 6 accesses per cycle at depths 3 to 8 and at
+least 5 at depth 2.
+
+We use 4, which meets the loop with no margin. A port that streams into one
+bank therefore pauses for a cycle whenever one of its requests waits a cycle
+behind another port's grant.
 
 Before the return register the loop was three cycles and depth 4 left one
 credit spare. The register was added because the credit wire and the
@@ -256,6 +261,9 @@ and at depth 2 on the third, two idle cycles after the second, as the
 four-cycle loop predicts. The workload run gave 8.17 and 8.09 accesses per
 cycle with the register at depths 2 and 3 (8.10 and 8.03 without), since
 uniform traffic seldom streams one port into one bank.
+A second trial build at both depths, with the register, also passed the
+resets run and the random run with seed 1, with the credit checks on, and
+its workload run gave 8.10 accesses per cycle at each.
 
 Response queues. The arbiter counts the queue, S1 and S2 against
 ``RSP_DEPTH``, so a grant holds its place from the grant decision until the
@@ -285,7 +293,7 @@ its port's round robin holds its credit longer, and the bank then pauses.
    * - request queue per port and bank
      - 4
      - 4
-     - ``REQ_DEPTH`` = 4 (legal 4 to 8)
+     - ``REQ_DEPTH`` = 4 (legal 2 to 8)
    * - response queue per bank
      - 4
      - 4
@@ -627,7 +635,7 @@ requirements' figures, to be corrected at the first synthesis.
 
 In all, 8 x 25,000 + 17,000 = 217,000 cells and 32 SRAMs. Each step of
 ``REQ_DEPTH`` adds 2,790 flops and 18 clock gates to a partition.
-``REQ_DEPTH`` is set at the first synthesis, between 4 and 8 (see `Credit
+``REQ_DEPTH`` is set at the first synthesis, between 2 and 8 (see `Credit
 loops and queue sizes`_), to come nearest the partition's estimate, and the
 top's estimate is corrected there.
 
