@@ -7,7 +7,8 @@ with a failing case. A second round went through the port stage, the ring
 host and the scheduler port. Every finding was fixed in *Scratchpad
 specification* and *Scratchpad interface*. The table keeps the failing case, its severity, the fix, and the test or run
 that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
-later by the pipeline model.
+later by the pipeline model. R-17 is the review of the credit return register
+that the port stage gained after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +94,17 @@ later by the pipeline model.
      - ``test=slots``, a slot freed while an accepted access to it waits for
        credit.
    * - R-8
-     - A credit returns three cycles after it is spent, so at ``REQ_DEPTH``
-       2 one port reaches one bank in two cycles of three, and one core's
+     - A credit returns four cycles after it is spent (three before the
+       return register of R-17), so at ``REQ_DEPTH`` 2 one port reaches one
+       bank in two cycles of four and at 3 in three of four, and one core's
        back-to-back atomics on one counter cannot run one per cycle.
      - medium
-     - ``REQ_DEPTH`` is at least 3, with the loop derived in the
-       specification. Response queues have at least 4 entries. The landing
-       loop is three cycles, since the bank counts the freed-entry mask in
-       the cycle it arrives, so landing buffers have at least 3.
+     - ``REQ_DEPTH`` is 4, the least depth at which one port reaches one
+       bank every cycle, with the loop derived in the specification. Depths
+       2 and 3 stay legal at the lower rate. Response queues have at least 4
+       entries. The landing loop is three cycles, since the bank counts the
+       freed-entry mask in the cycle it arrives, so landing buffers have at
+       least 3.
      - ``test=hot``, one port's back-to-back atomics on one address measured
        at one per cycle at the chosen depth.
    * - R-9
@@ -177,3 +181,26 @@ later by the pipeline model.
        granted, so no later arrival can pass it with another write-back.
      - The pipeline model's bound on a winner's wait, and ``test=hot``, the
        model's sequence at the ports with a bound on the load's latency.
+   * - R-17
+     - The return register on ``req_credit`` makes the request credit loop
+       four cycles, and the specification then limited ``REQ_DEPTH`` to 4
+       to 8. Built at depths 2 and 3, the block passes the workload (8.10
+       accesses per cycle at both), resets and random runs, and only one
+       port's stream into one bank slows, to two and three requests in four
+       cycles. Separately, a ``rst_n`` pulse that ``core_rst_n`` samples low
+       at only two edges, with a credit pulse taken into the register at the
+       first, fails ``returned_below_depth`` at the second, although the
+       counter rightly ignores the pulse there.
+     - medium, and low for the check
+     - ``REQ_DEPTH`` is legal from 2 to 8, with the rate of one port
+       into one bank given as ``REQ_DEPTH`` / 4 and the workload bars of 6
+       and, at depth 2, 5 accesses per cycle. The check is left as it is,
+       because that pulse is far shorter than the 40 ns minimum reset and no
+       legal reset leaves a pulse in the register at release. The check
+       would need the sampled reset in its antecedent instead of
+       ``disable iff`` to pass it.
+     - ``test=hot`` at one atomic per cycle from one port at depth 4,
+       ``test=workload`` at 8.12, and ``test=resets``, whose six resets were
+       each seen to put five to eight credit pulses into the return registers at
+       their first edge, with the credit checks on. The timing of the new
+       stage waits for the top's next sign-off, which has not been run.
