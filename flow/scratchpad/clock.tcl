@@ -99,9 +99,29 @@ foreach partition $partitions {
 # slot check, and launch into the stage's own logic with time to spare. Each
 # is clocked later, a delay buffer at a time in front of its clock pin, while
 # its output slack exceeds its input slack by more than a buffer's delay and
-# its clock comes no later than the top registers' mean arrival plus
-# port_skew_late, within the skew limit for registers on port paths.
-set port_skew_cap [expr {[mean_arrival $top_clock_pins] + $port_skew_late}]
+# its clock comes no later than port_skew_late after the mean arrival at the
+# registers on port paths, the mean that the skew limit for those registers
+# counts from.
+set top_registers [dict create]
+foreach cell [all_registers -clock clk -cells] {
+  if {[get_property $cell ref_name] ne "bank_pair"} {
+    dict set top_registers [get_full_name $cell] 1
+  }
+}
+set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {scan|test_mode}]
+set port_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {scan}]
+set port_cells [concat \
+  [get_fanout -from [get_ports $port_inputs] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports $port_outputs] -startpoints_only -only_cells]]
+set port_clock_pins {}
+foreach cell [lsort -unique $port_cells] {
+  if {[dict exists $top_registers [get_full_name $cell]]} {
+    lappend port_clock_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+  }
+}
+set port_mean [mean_arrival $port_clock_pins]
+set port_skew_cap [expr {$port_mean + $port_skew_late}]
+puts [format "clock: %d registers on port paths at %.1f ps on average" [llength $port_clock_pins] $port_mean]
 set skewed_flops 0
 set skew_buffers 0
 foreach pattern $port_skew_flops {

@@ -80,8 +80,10 @@ set repair_area_per_period 20
 # CLOCK TREE
 set clock_corners {SS FF}
 set clock_trunk_layer M6
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# LVT buffers: every path between the top and a partition pays the 5% derate
+# on its own branch of the tree, so a shorter tree is worth their leakage.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 5
@@ -91,11 +93,14 @@ set clock_balance_tolerance 5
 set clock_balance_max_buffers 16
 
 # Port stage check flops clocked later for their input paths (clock.tcl):
-# at most port_skew_late after the top registers' mean arrival, against the
-# limit of 5% of the period (55.5 ps) for registers on port paths.
+# at most port_skew_late after the mean arrival at the registers on port
+# paths, against the limit of 5% of the period (55.5 ps) for those registers.
+# On global routes it came out 33 ps earlier than routed (scratchpad_signoff_3:
+# 40 ps on global routes, 73.3 ps routed), so 15 ps keeps the routed figure
+# inside the limit.
 set port_skew_flops {gen_port*.u_port_stage.new_good_q* gen_port*.u_port_stage.held_error*
   gen_port*.u_port_stage.ready_q* gen_port*.u_port_stage.send_q*}
-set port_skew_late 40.0
+set port_skew_late 15.0
 set port_skew_step 15.0
 set port_skew_max_buffers 8
 
@@ -113,3 +118,4 @@ set eco_setup_margin 20
 set eco_delay_cells $hold_delay_cells
 set eco_max_cells 3              ;# delay cells in series on one end
 set eco_rounds 12
+
