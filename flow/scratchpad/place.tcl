@@ -94,30 +94,96 @@ scan_stitch_top $scan_chains $scan_input $scan_output
 estimate_parasitics -placement
 buffer_ports
 
+# A branch across the die is repeated once, where the column channel nearest
+# its midpoint meets the channel between the partition rows, since no cell
+# stands over a partition. Left to repair, it became a chain of twenty small
+# buffers along the row channel.
+proc reset_repeater_location {x y loads} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far_x 0.0
+  foreach load $loads {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+    set far_x [expr {$far_x + $load_x / double($dbu) / [llength $loads]}]
+  }
+  set middle [expr {($x + $far_x) / 2.0}]
+  set boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "bank_pair" ? [$inst getBBox] : [continue]}
+  }]
+  set best_x $middle
+  foreach box $boxes {
+    set channel_x [expr {([$box xMin] / double($dbu)) - $::channel_limit / 2.0}]
+    if {abs($channel_x - $middle) < abs($best_x - $middle) || $best_x == $middle} {
+      set best_x $channel_x
+    }
+  }
+  set lower_top [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMax] / double($dbu)}}]]
+  set upper_bottom [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMin] / double($dbu)}}]]
+  list $best_x [expr {($lower_top + $upper_bottom) / 2.0}]
+}
+
 # The resets meet only the synchronizers' flops, which repair may not touch,
 # so the port buffering passes them by. Each gets its buffer here, beside its
 # pin, with its flops released for the insertion only, and the net behind
-# the buffer keeps the port net's layers.
+# the buffer keeps the port net's layers. Buffers that timing-driven
+# placement put on the way are taken out first, so that the flops beside the
+# pin hang on one short net, and a synchronizer across the die gets a branch
+# of its own.
 proc buffer_reset_port {port} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set loads [get_pins -of_objects [get_nets [[[$block findBTerm $port] getNet] getName]] -filter "direction == input"]
-  set flops [lmap load $loads {$block findInst [get_full_name [get_cells -of_objects $load]]}]
-  foreach flop $flops {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  set flops {}
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+    set flop [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$flop findITerm [get_property $pin lib_pin_name]]
     $flop setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $port_net
+    lappend loads $pin
+    lappend flops $flop
   }
+  eliminate_dead_logic
+
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {[$box xMin] == [[$block getDieArea] xMin] ? [$box xMax] / double($dbu) + 1.0 : [$box xMin] / double($dbu) - 1.0}]
-  insert_buffer -load_pins $loads -buffer_cell $::reset_port_buffer \
-    -location [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set near_loads {}
+  set far_loads {}
+  foreach load $loads flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    if {hypot($flop_x / double($dbu) - $x, $flop_y / double($dbu) - $y) > $::reset_branch_distance} {
+      lappend far_loads $load
+    } else {
+      lappend near_loads $load
+    }
+  }
+  foreach {buffer net_name branch_loads} [list ${port}_port_buffer ${port}_buffered $near_loads \
+                                              ${port}_far_buffer ${port}_far $far_loads] {
+    if {![llength $branch_loads]} continue
+    insert_buffer -load_pins $branch_loads -buffer_cell $::reset_port_buffer -location [list $x $y] \
+      -buffer_name $buffer -net_name $net_name
+    set load [lindex $branch_loads 0]
+    set net [[[$block findInst [get_full_name [get_cells -of_objects $load]]] \
+      findITerm [get_property $load lib_pin_name]] getNet]
+    layout_hook net_layers [get_nets [$net getName]] $::partition_net_layers
+    if {$branch_loads eq $far_loads} {
+      set repeater [reset_repeater_location $x $y $far_loads]
+      insert_buffer -load_pins $branch_loads -buffer_cell $::reset_port_buffer -location $repeater \
+        -buffer_name ${port}_far_repeater -net_name ${port}_far_end
+      set far_end [[[$block findInst [get_full_name [get_cells -of_objects $load]]] \
+        findITerm [get_property $load lib_pin_name]] getNet]
+      layout_hook net_layers [get_nets [$far_end getName]] $::partition_net_layers
+      set_dont_touch [get_nets [$far_end getName]]
+      puts [format "place: %s repeater at (%.1f, %.1f)" $port {*}$repeater]
+    }
+    set_dont_touch [get_nets [$net getName]]
+    puts "place: $port buffered for [llength $branch_loads] loads on [$net getName]"
+  }
   foreach flop $flops {
     $flop setDoNotTouch 1
   }
-  set load [lindex $loads 0]
-  set net [[[lindex $flops 0] findITerm [get_property $load lib_pin_name]] getNet]
-  layout_hook net_layers [get_nets [$net getName]] $::partition_net_layers
-  puts "place: $port buffered for [llength $loads] loads on [$net getName]"
 }
 buffer_reset_port rst_n
 buffer_reset_port ring_rst_n

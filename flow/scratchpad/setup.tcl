@@ -72,6 +72,7 @@ set place_density 0.45
 # REPAIR
 # The reset ports' own buffers.
 set reset_port_buffer BUFx12f_ASAP7_75t_R
+set reset_branch_distance 100.0
 
 # Area that setup repair may spend for 1% of the period, in percent. The core
 # has room: at the default of 1.2 the spine and merge repeaters stayed small.
