@@ -206,6 +206,55 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round stepped [llength $stepped] ends, took back $taken_back"
 }
 
+# SLEW ON THE SPINE ROW NETS
+# A row net runs about 300 um of M6 from its repeater in the strip to the
+# fourth partition, and its far pins read the worst slew of the layout.
+# Where the routed net's slew passes eco_slew_flag, the two far partitions'
+# pins get a repeater of their own in the channel west of the nearer one.
+# The flag sits below the partition pins' limit because the flow's
+# extraction reads these nets about 12% faster than sign-off's.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slew_cells {}
+set slew_nets {}
+set partition_west [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bank_pair"} {
+    dict set partition_west [$inst getName] [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  }
+}
+foreach net [get_nets spine_row_net_*] {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set worst 0.0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst < $eco_slew_flag || [llength $loads] < 4} {
+    continue
+  }
+  set by_x {}
+  foreach load $loads {
+    set partition [get_full_name [get_cells -of_objects $load]]
+    lappend by_x [list [dict get $partition_west $partition] $load]
+  }
+  set far [lrange [lsort -real -index 0 $by_x] end-1 end]
+  set far_loads [lmap item $far {lindex $item 1}]
+  set y 0.0
+  foreach load $far_loads {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set y [expr {$y + $pin_y / double($dbu) / 2.0}]
+  }
+  set x [expr {[lindex $far 0 0] - $channel_limit / 2.0}]
+  lappend slew_nets [get_full_name $net]
+  unset_dont_touch $net
+  set cell [insert_buffer -buffer_cell $spine_row_buffer -load_pins $far_loads -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew]
+  lappend slew_cells [get_full_name $cell]
+  lappend slew_nets [get_full_name [get_nets -of_objects [lindex $far_loads 0]]]
+}
+puts "eco: [llength $slew_cells] spine row nets split for slew at their far partitions"
+
 # CHANGED NETS
 # Every net on a touched end's chain, the first also where its cells were
 # all taken back, since the insertion took off its wires.
@@ -225,8 +274,9 @@ dict for {name state} $end_state {
     lappend changed_nets [get_full_name [get_nets -of_objects $input]]
   }
 }
-set changed_nets [lsort -unique $changed_nets]
 puts "eco: [llength $eco_cells] delay cells on [dict size $end_state] ends, $short short of the target, $skipped left for setup"
+set eco_cells [concat $eco_cells $slew_cells]
+set changed_nets [lsort -unique [concat $changed_nets $slew_nets]]
 scene_summary placed
 
 # LEGALIZE NEW CELLS

@@ -120,3 +120,7 @@ set eco_delay_cells $hold_delay_cells
 set eco_max_cells 3              ;# delay cells in series on one end
 set eco_rounds 12
 
+# Spine row nets whose routed slew passes eco_slew_flag get a second repeater
+# (eco.tcl). Sign-off read 0.4215 ns where this extraction read 0.3745 ns on
+# the worst of them, against the partition pins' limit of 0.3198 ns.
+set eco_slew_flag 260.0
