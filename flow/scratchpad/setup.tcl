@@ -96,12 +96,13 @@ set clock_balance_max_buffers 16
 # Port stage check flops clocked later for their input paths (clock.tcl):
 # at most port_skew_late after the mean arrival at the registers on port
 # paths, against the limit of 5% of the period (55.5 ps) for those registers.
-# On global routes it came out 33 ps earlier than routed (scratchpad_signoff_3:
-# 40 ps on global routes, 73.3 ps routed), so 15 ps keeps the routed figure
-# inside the limit.
+# On global routes a delayed flop comes out 33 to 40 ps earlier, relative to
+# that mean, than once routed (scratchpad_signoff_3, and a trial on the
+# registered credit returns that ended at 55.5 ps from a cap of 15 ps), so
+# no flop is clocked after the mean on global routes.
 set port_skew_flops {gen_port*.u_port_stage.new_good_q* gen_port*.u_port_stage.held_error*
   gen_port*.u_port_stage.ready_q* gen_port*.u_port_stage.send_q*}
-set port_skew_late 15.0
+set port_skew_late 0.0
 set port_skew_step 15.0
 set port_skew_max_buffers 8
 
