@@ -71,6 +71,42 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved port stage flops moved into the west strip"
 
+# SPINE VALID GATES
+# Each partition's request valid from a port is the port stage's spine valid
+# flop masked by its check flop, one gate after the flops. The placer pulled
+# some of these gates 130 um up the strip, and their wires to the far
+# partitions then ran 680 um. Each goes beside its port's check flop.
+set check_flops [dict create]
+foreach flop $port_flops {
+  if {[regexp {gen_port\\?\[([0-9]+)\\?\]\.u_port_stage\.new_good_q} [$flop getName] -> port]} {
+    dict set check_flops $port $flop
+  }
+}
+set valid_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bank_pair"} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^req_valid\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> port]} continue
+    if {![dict exists $check_flops $port] || [$iterm getNet] eq "NULL"} continue
+    set outputs [lmap term [[$iterm getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+    if {[llength $outputs] != 1} continue
+    set driver [get_cells [[lindex $outputs 0] getName]]
+
+    # Placement's own buffers are passed back to the gate.
+    while {[get_property $driver is_buffer]} {
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    set gate [$block findInst [get_full_name $driver]]
+    if {[[$gate getMaster] isSequential]} continue
+    lassign [[dict get $check_flops $port] getLocation] x y
+    $gate setLocation [expr {$x + round(1.0 * $dbu)}] $y
+    lappend port_flops $gate
+    incr valid_gates
+  }
+}
+puts "place: $valid_gates spine valid gates beside their check flops"
+
 foreach inst $port_flops {
   $inst setPlacementStatus LOCKED
 }
