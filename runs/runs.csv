@@ -62,3 +62,6 @@ scratchpad_route_4,scratchpad,dc86891,6_route,-92.8,-6345,3.1,,0,163739,58,,tria
 bank_pair_signoff_6,bank_pair,0386661,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone: SIGNOFF PASS
 scratchpad_signoff_3,scratchpad,0386661,signoff,-106.3,-6006,-24.4,,0,14014,58,104528,top part of make signoff from a clean clone: SIGNOFF FAIL (drc for its stale pending row; clocks port skew 67.4 ps; record); open slack electrical power ir
 scratchpad_eco_1,scratchpad,dc86891,6_eco,-92.8,-6300,5.7,,0,163751,58,,hold ECO on the routed top in func and shift at SS and FF: 165 delay cells; sign-off slack check alone after finish: hold +4.4 ps (func FF) and +4.6 ps (shift FF) against -4.7 and -24.4; setup -106.3 ps unchanged
+scratchpad_clock_5,scratchpad,0386661,6_route,-74.5,-6828,4.7,,0,163497,58,,clock structure read on the third sign-off's layout; LVT clock buffers (trial c2): latency 954 to 788 ps on global routes
+scratchpad_route_5,scratchpad,f80337c,6_route,-205.5,-4340,3.3,,0,163420,58,,registered credit returns (trial t1): credit class gone; placement of the new netlist worse; port skew 55.5 ps
+scratchpad_place_21,scratchpad,f80337c,3_place,-70.5,-371,,,,160975,57,,request valid gates beside their check flops and rst_n branches (trial p3); -74.4 ps at global route

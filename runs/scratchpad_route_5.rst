@@ -1,0 +1,127 @@
+Top trials after the third sign-off
+===================================
+
+These trials ran beside the main build at four threads a stage (six for
+``t1``'s clock and route), each from a stage of another build. Slacks are the
+flow's own figures at SS unless a line says otherwise. ``so3`` is the layout
+of ``scratchpad_signoff_3`` (commit 0386661).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Start and change
+     - Placed
+     - Global route
+     - Clock stage
+     - Routed
+   * - so3
+     - reference
+     - -15.5 ps
+     - -9.0 ps
+     - -122.4 ps
+     - -92.8 ps, hold +3.1 ps
+   * - c1
+     - so3's global route; skew cap from the port registers' mean
+     - -
+     - -
+     - -122.4 ps, the same tree (both means 953 to 954 ps)
+     - stopped
+   * - c2
+     - so3's global route; c1 with LVT clock buffers
+     - -
+     - -
+     - -147.9 ps, latency 788 ps, no partition delay buffers
+     - -74.5 ps (TNS -6,828), hold +4.7 ps
+   * - t1
+     - registered credit returns, synthesized again; c2's clock settings;
+       skew cap 15 ps
+     - -161.6 ps
+     - -134.1 ps
+     - -247.1 ps
+     - -205.5 ps (TNS -4,340), hold +3.3 ps
+   * - p1
+     - t1's scan netlist; reset pins hung on the port net again, dead
+       buffers removed, a branch of their own for the far synchronizers
+     - ``rst_n`` to ``sched_free_ready`` -160.0 ps
+     - stopped
+     -
+     -
+   * - p2
+     - p1 with one repeater on the far branch where the channels cross
+     - -162.3 ps, every ``rst_n`` output bound +90 ps or more
+     -
+     -
+     -
+   * - p3
+     - p2 with the request valid gates beside their check flops
+     - -70.5 ps (TNS -371)
+     - -74.4 ps (TNS -578)
+     -
+     -
+   * - e1
+     - so3's routed layout; the ECO stage with the far-pair repeaters
+     -
+     -
+     -
+     - -92.8 ps, hold +6.4 ps in func and shift at SS and FF
+       (165 ends padded), 232 row nets split, 0 router violations
+
+Credit returns
+--------------
+
+With the register in the port stage the credit class left the list of
+failing ends. ``t1`` still came out far worse than ``so3``, and its classes
+show why: the placement of the new netlist moved.
+
+.. code-block:: text
+
+   CLASS    1 tns    -203.9 wns  -203.9  dma_req_addr[*] -> gen_port[*].u_port_stage.new_good_q/D
+   CLASS    8 tns    -940.6 wns  -176.5  core_req_addr[*] -> gen_port[*].u_port_stage.new_good_q/D
+   CLASS    6 tns    -707.3 wns  -138.3  sched_free_slot[*] -> u_slot_allocator.offer_slot[*]/D
+   CLASS    5 tns    -273.9 wns  -117.0  gen_bank[*].u_landing_buffer.port_pending[*]/QN -> gen_merge[*].u_port_merge.rsp_tag[*]/D
+   CLASS    1 tns     -83.4 wns   -83.4  rst_n -> sched_alloc_valid
+
+Synthesis of the changed RTL gave 35,234 cells (35,391 before) and mapped
+the unchanged scheduler input path 67 ps slower. The worst placed path ran
+from port 1's check flop to ``u_part_7``'s request valid: placement had put
+the masking gate 130 um up the strip, and the wire went 680 um through 20
+repeaters. Placing the 72 valid gates beside their check flops (p3) took the
+placed worst slack from -161.6 to -70.5 ps. Port 8's address checks are now
+the worst placed paths: its stage lies 200 um north of its pins.
+
+Port register skew
+------------------
+
+``t1`` capped the delayed check flops 15 ps after the port registers' mean on
+global routes, and the routed layout put ``gen_port[1]`` ``held_error`` 55.5 ps
+after it, on the limit (the registers on port paths spread from -53.9 to
++55.5 ps). The cap is now the mean itself.
+
+Reset outputs
+-------------
+
+Timing-driven placement had put five buffers between ``rst_n`` and the west
+synchronizer, shared with the branch to the scheduler's synchronizer. The
+first split (p1) left the far branch to repair, which made it a chain of 22
+small buffers along the row channel (580 ps). With one BUFx12f repeater
+where the column channel meets the row channel, and both branches kept from
+repair (p2), every asynchronous ``rst_n`` output bound met by 90 ps or more
+at placement.
+
+Row net slew
+------------
+
+On ``so3``'s routed layout the ECO stage split the 232 row nets whose routed
+slew passed 260 ps, with a second BUFx12f in the channel west of their two
+far partitions. The worst row net then read 260 ps (374 ps before) and the
+new nets 56 ps, routed with no violation, and setup and hold stayed as they
+were. Sign-off reads these nets about 12% slower than the flow's extraction,
+so the flag sits below the 320 ps limit.
+
+Not checked
+-----------
+
+No trial here ran sign-off. ``t1`` was not taken further, and p3 stopped at
+global route. The whole chain (p3's placement, LVT tree, ECO) first runs
+together in the ``make signoff`` of commit 2f21300.
