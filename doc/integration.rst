@@ -327,34 +327,55 @@ uncertainty 10 ps on both. Every crossing between the clocks goes through a
 two-flop synchronizer or a held handshake, bounded to one ``clk`` period, so
 the cluster needs no relation between them.
 
-.. list-table:: Insertion delay and skew (OPEN: figures to come from the clock figures target)
-   :header-rows: 1
-   :widths: 34 22 22 22
+The insertion delays below are late arrivals with the 5% derate, read by
+``make clock-insertion`` on the layout of ``scratchpad_signoff_3``, each
+corner in a session of its own. "Registers" are edge-triggered flops, so
+the top's clock gates are left out and the SRAMs stand apart. The partition
+alone is timed from its own clock pin, the rest flat from the top's ``clk``
+or ``ring_clk`` port.
 
-   * - Figure
+.. list-table:: Insertion delay, min / mean / max in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
      - SS
      - TT
      - FF
-   * - ``clk`` insertion delay, top registers, min / mean / max
-     - to come
-     - to come
-     - to come
-   * - ``clk`` insertion delay, partition registers, min / mean / max
-     - to come
-     - to come
-     - to come
-   * - ``clk`` skew, top registers against partition registers
-     - to come
-     - to come
-     - to come
-   * - ``ring_clk`` insertion delay, min / mean / max
-     - to come
-     - to come
-     - to come
-   * - ``ring_clk`` skew, top ring node against partition ring nodes
-     - to come
-     - to come
-     - to come
+   * - partition alone, ``clk`` registers (13,113)
+     - 327.7 / 347.5 / 369.1
+     - 231.4 / 244.7 / 266.4
+     - 176.5 / 187.8 / 210.0
+   * - partition alone, SRAM clock pins (4)
+     - 405.9 / 414.7 / 428.2
+     - 284.2 / 290.2 / 297.8
+     - 216.3 / 221.1 / 225.7
+   * - top ``clk`` registers (8,250)
+     - 792.6 / 837.3 / 909.4
+     - 576.2 / 600.5 / 649.6
+     - 450.4 / 465.2 / 508.3
+   * - partitions' ``clk`` registers, flat (104,904)
+     - 803.5 / 836.4 / 874.5
+     - 574.1 / 596.5 / 629.9
+     - 440.3 / 459.7 / 490.6
+   * - partitions' SRAM clock pins, flat (32)
+     - 881.7 / 903.7 / 933.7
+     - 626.8 / 642.0 / 661.3
+     - 480.2 / 493.0 / 506.3
+   * - partitions minus top, min / mean / max
+     - +11.0 / -0.9 / -34.9
+     - -2.1 / -3.9 / -19.7
+     - -10.0 / -5.4 / -17.7
+   * - top ``ring_clk`` registers (154)
+     - 594.6 / 613.1 / 617.9
+     - 421.7 / 435.2 / 439.1
+     - 322.0 / 332.7 / 336.1
+
+The two levels are balanced on average at every corner: the partitions'
+registers come within 6 ps of the top's mean. The layout of the next
+sign-off builds the top's tree from LVT buffers, which took its latency on
+global routes from 954 to 788 ps in a trial (run ``scratchpad_clock_5``);
+these figures will move with it.
 
 The clock tree paths in the Liberty view are given in `Liberty against the
 timer`_, and they are the figures the cluster's tree builder reads.
@@ -519,13 +540,15 @@ partition and 2.0% at the top, since the drops of the two levels add.
      - 0.26%
      - ``bank_pair_signoff_6``, 1.83 mV at 40.3 mW
    * - top
-     - open
-     - open
-     - in progress
+     - 3.69%
+     - 3.57%
+     - power and IR alone on the layout of ``scratchpad_signoff_3``
+       (run ``scratchpad_ir_1``), 25.8 and 25.0 mV at 380.6 mW, over the
+       top's 2.0%
    * - sum
-     - open
-     - open
-     - needs the top's figure
+     - 3.95%
+     - 3.83%
+     - over 3%, so the IR sum check fails
 
 
 Vt report
@@ -640,8 +663,9 @@ Open items
 * Four port stage flops are clocked 67.4 ps after the mean, against the
   55.5 ps limit on port registers.
 * 94 pins exceed the slew limit at SS, all far partitions' spine pins.
-* The top's IR drop has not been run, so the sum of both levels is open.
-* The clocks' insertion delay and skew at each corner are to come from the
-  clock figures target.
+* The top's IR drop is 3.69% on VDD and 3.57% on VSS against its 2.0%, so
+  the sum of both levels (3.95% and 3.83%) is over 3%. Each partition's
+  current reaches the top's M8 through one four-row via stack a strap at its
+  mid-height (run ``scratchpad_ir_1``).
 * ``check-pins`` is not in the landing test.
 * The SRAM's layout, and every corner but typical of its timing.

@@ -677,6 +677,14 @@ synthesized netlist to (at most 1.5 times). With eight partitions the block
 holds about 255,000 synthesized cells and 32 SRAMs, against the estimate of
 217,000.
 
+The registered credit returns (RTL f80337c) brought the top to 35,234 cells,
+8,548 flops and 5,554.7 um2, with the partition unchanged. The top's flops
+came within 3% of the table above, but its logic is three times what the
+estimate allowed: the response merge selects each port's response from the
+48 landing entries, and the port stages check every request against a copy
+of the slot table. We therefore take 35,000 cells as the top's estimate,
+and 8 x 27,700 + 35,000 = 256,600 synthesized cells for the block.
+
 Pins
 ~~~~
 
