@@ -286,3 +286,14 @@ test-check-flat-timing: $(BAD)/clock_net.spef $(BAD)/net_removed.spef $(BAD)/por
 	if $(call bad_flat_routed,$(BAD)/port_net_removed.spef) FLAT_REPORT=$(BAD)/flat_port_net_removed.rpt $(CHECK_TIMER) \
 	  scripts/flat_timing.tcl > $(BAD)/flat_port_net_removed.log 2>&1; \
 	  $(call expect_failure,$(BAD)/flat_port_net_removed.log,FAIL flat timing at SS: 8 loads on partition pin nets without parasitics)
+
+# CELLS BY CLASS
+# Each level's placed instances by the layout step that added them. No limit
+# is judged here.
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in bank_pair scratchpad; do \
+	  python3 scripts/cell_classes.py --def $(BUILD)/$$level/6_final.def > $(CHECKS_DIR)/cell_classes_$$level.txt || exit 1; \
+	  echo "=== $$level"; cat $(CHECKS_DIR)/cell_classes_$$level.txt; \
+	done
