@@ -1883,10 +1883,13 @@ module tb_scratchpad;
     traffic_percent = 60;
     traffic_on = 1'b1;
     step(100);
+    // Each process gets its own copy of the hop, since the loop variable has
+    // moved on by the time a join_none process starts.
     for (int hop = 1; hop < 9; hop++) begin
       ring_frame frame = ring_send(1'b1, 4'(hop), 4'd0, 32'd3);
+      int node = hop;
       fork
-        clear_base(frame, hop);
+        clear_base(frame, node);
       join_none
     end
     ring_step(40);
