@@ -54,6 +54,7 @@ module tb_scratchpad;
     logic [3:0]  addr;
     logic [31:0] data;
     longint      sent = -1;
+    realtime     sent_at;            // time of the edge at which node 0 took it
     longint      returned = -1;
     bit          dropped;
     bit          taken_seen;
@@ -321,6 +322,7 @@ module tb_scratchpad;
         automatic port_request r = presented[p];
         r.accepted = cycle;
         model.accept(r);
+        count_for_age(r, 1'b0);
         in_flight[p].add(r);
         if (r.error)
           error_order[p].push(r);
@@ -410,6 +412,7 @@ module tb_scratchpad;
       fail($sformatf("port %0d: error response %0d edges after acceptance", p, cycle - r.accepted));
     if (rsp_error[p] === 1'b1 && model.top_count_enable)
       error_responses++;
+    count_for_age(r, 1'b1);
     responses_total++;
   endfunction
 
@@ -596,6 +599,7 @@ module tb_scratchpad;
           $display("ring %0d: sent write %b hop %0d addr %0d data %08h", ring_cycle, ring_on_wire.write,
                    ring_on_wire.hop, ring_on_wire.addr, ring_on_wire.data);
         ring_on_wire.sent = ring_cycle;
+        ring_on_wire.sent_at = $realtime;
         ring_in_transit.push_back(ring_on_wire);
       end
       else begin
@@ -1781,6 +1785,139 @@ module tb_scratchpad;
     return model.bank_count[bank] - clear_count_base[bank];
   endfunction
 
+  // SNAPSHOT AGE
+  // A read must return a count that its node held between 2 and 20 ring
+  // cycles before the read reached it. The lower bound comes from the
+  // crossing: the clk side captures the snapshot as it raises its request,
+  // and the ring side sees the request only through a two-flop synchronizer.
+  // The count held at an instant lies between the number of its requests
+  // answered a cycle earlier and the number accepted by then.
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real SNAPSHOT_MIN_AGE_NS = 2.0 * RING_PERIOD_NS;
+  localparam real SNAPSHOT_MAX_AGE_NS = 20.0 * RING_PERIOD_NS;
+  localparam int  AGE_EDGES = 512;  // clk edges traced, well over 20 ring cycles
+
+  bit          age_watch;
+  longint      age_first_edge;
+  int unsigned age_base [9];
+  int unsigned age_accepted [9];    // requests each node counts, since age_first_edge
+  int unsigned age_answered [9];
+  realtime     age_edge_at [AGE_EDGES];
+  int unsigned age_accepted_at [AGE_EDGES][9];
+  int unsigned age_answered_at [AGE_EDGES][9];
+  realtime     snapshot_least_age_ns;  // least time from the newest counted acceptance to its read
+  int          snapshot_reads;
+
+  // ERROR_COUNT counts at hop 0, and BANK0_COUNT of partition k at hop k+1
+  function automatic void count_for_age(port_request r, bit answered);
+    int node;
+    if (!age_watch)
+      return;
+    if (r.error)
+      node = 0;
+    else if (!r.addr[12] && !r.addr[0])
+      node = int'(r.addr[3:1]) + 1;
+    else
+      return;
+    if (answered)
+      age_answered[node]++;
+    else
+      age_accepted[node]++;
+  endfunction
+
+  always @(edge_done) begin
+    if (age_watch) begin
+      age_edge_at[cycle % AGE_EDGES] = $realtime;
+      for (int node = 0; node < 9; node++) begin
+        age_accepted_at[cycle % AGE_EDGES][node] = age_accepted[node];
+        age_answered_at[cycle % AGE_EDGES][node] = age_answered[node];
+      end
+    end
+  end
+
+  // Count traced at the last edge at or before the time given
+  function automatic int traced_count(int node, realtime at, bit answered);
+    for (longint k = cycle; k >= age_first_edge && k > cycle - AGE_EDGES; k--)
+      if (age_edge_at[k % AGE_EDGES] <= at)
+        return int'(answered ? age_answered_at[k % AGE_EDGES][node] : age_accepted_at[k % AGE_EDGES][node]);
+    return 0;
+  endfunction
+
+  // Edge at which the node's accepted requests first reached the count
+  function automatic realtime accepted_when(int node, int count);
+    realtime at = $realtime;
+    for (longint k = cycle; k >= age_first_edge && k > cycle - AGE_EDGES; k--) begin
+      if (int'(age_accepted_at[k % AGE_EDGES][node]) < count)
+        break;
+      at = age_edge_at[k % AGE_EDGES];
+    end
+    return at;
+  endfunction
+
+  // Core p loads from bank 2p and the DMA port sends unused op codes
+  always @(mid_cycle_done) begin
+    if (age_watch)
+      for (int p = 0; p < NUM_PORTS; p++)
+        while (stimulus_queue[p].items.size() < 2) begin
+          if (p == NUM_CORES)
+            void'(push(p, 4'(12 + random_below(4)), 13'(random64()), 8'hFF, random64(), random64()));
+          else
+            void'(push(p, OP_LOAD, {1'b0, 8'(random64()), 4'(2 * p)}, 8'hFF, '0, '0));
+        end
+  end
+
+  function automatic void check_snapshot_age(ring_frame f);
+    int hop = int'(f.hop);
+    realtime reached = f.sent_at + RING_PERIOD_NS * real'(hop);
+    int count = int'(f.data_seen - age_base[hop]);
+    int newest = traced_count(hop, reached - SNAPSHOT_MIN_AGE_NS, 1'b0);
+    int oldest = traced_count(hop, reached - SNAPSHOT_MAX_AGE_NS - period_ns, 1'b1);
+    if (!f.taken_seen) begin
+      fail($sformatf("snapshot read of hop %0d not taken", hop));
+      return;
+    end
+    snapshot_reads++;
+    if (count > newest)
+      fail($sformatf("hop %0d shows %0d new counts at %0.3f ns, only %0d accepted 2 ring cycles before",
+                     hop, count, reached, newest));
+    if (count < oldest)
+      fail($sformatf("hop %0d shows %0d new counts at %0.3f ns, %0d answered 20 ring cycles before",
+                     hop, count, reached, oldest));
+    if (count > 0 && reached - accepted_when(hop, count) < snapshot_least_age_ns)
+      snapshot_least_age_ns = reached - accepted_when(hop, count);
+  endfunction
+
+  // Rounds start 19 ring cycles apart, so that over six rounds each node is
+  // read in every ring cycle of its six-cycle refresh.
+  task automatic snapshot_age(int rounds);
+    ring_frame frames [9];
+    drain();
+    for (int hop = 0; hop < 9; hop++) begin
+      age_base[hop] = expected_register(hop, (hop == 0) ? 3 : 1);
+      age_accepted[hop] = 0;
+      age_answered[hop] = 0;
+    end
+    snapshot_least_age_ns = 1.0e9;
+    age_first_edge = cycle + 1;
+    age_watch = 1'b1;
+    step(200);
+    for (int round = 0; round < rounds; round++) begin
+      for (int hop = 0; hop < 9; hop++)
+        frames[hop] = ring_send(1'b0, 4'(hop), (hop == 0) ? 4'd3 : 4'd1, 32'h3C3C_0000);
+      for (int hop = 0; hop < 9; hop++) begin
+        ring_wait(frames[hop]);
+        check_snapshot_age(frames[hop]);
+      end
+      ring_step();
+    end
+    age_watch = 1'b0;
+    drain();
+    // Printed without the FIGURE mark, so that sign-off records no new figure
+    $display("snapshot reads %0d, least age %0.1f ns", snapshot_reads, snapshot_least_age_ns);
+    if (snapshot_reads == 0)
+      fail("no snapshot read was checked");
+  endtask
+
   // CONTROL RING
   task automatic test_ring();
     logic [31:0] value;
@@ -1950,6 +2087,10 @@ module tb_scratchpad;
     traffic_on = 1'b0;
     drain();
     check_ring_registers("after the reset");
+
+    // snapshot age under counters that move every cycle
+    snapshot_age(30);
+    check_ring_registers("after the age reads");
   endtask
 
   // RESETS IN MID-TRAFFIC
