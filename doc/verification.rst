@@ -48,9 +48,10 @@ this machine, against the 40 s that sign-off allows.
      - 0.2
    * - ``test=ring``
      - registers of every node, writes at gaps of 1 to 6 ring cycles, clears
-       under traffic, frames during ``rst_n`` alone and reads streaming
-       across fifteen ``rst_n`` pulses
-     - 2.7
+       under traffic, frames during ``rst_n`` alone, reads streaming
+       across fifteen ``rst_n`` pulses, and the snapshot age of every node
+       while its counter moves in every cycle
+     - 2.9
    * - ``test=resets``
      - each reset alone and both together in mid-traffic, a long
        ``ring_rst_n`` with the first read after it
@@ -86,6 +87,67 @@ The runs print these figures.
    * - ``same_word_atomics_per_cycle`` (hot)
      - 1.00
      - one per cycle
+
+``test=ring`` also prints the least snapshot age that it saw (41.1 ns,
+against at least 20 ns, see below). It is not marked as a figure, so
+sign-off does not record it.
+
+The bench runs in the simulator as well as in Verilator, with the design
+started from random two-state values as in sign-off's gate runs. All eleven
+runs pass there on commit 165a449. Before commit 964c90a, ``test=ring``
+failed there in the clear check of every bank, because the forked clears
+read the loop's hop only after the loop had moved on. From unknown values the runs we tried
+fail at the first ``clk`` edge on the port stages' copy assertions, whose
+``disable iff`` then sees an unknown reset. Verilator's random start does
+the same for some seeds (3, 4 and 7 of those we tried with
+``+verilator+rand+reset+2``), while the start that sign-off uses passes.
+
+Snapshot age
+~~~~~~~~~~~~
+
+The ``clk`` side of a ring node captures its snapshot when it raises the
+status request, and the ring side copies it only after the request has
+passed a two-flop synchronizer (*Scratchpad specification*, sections
+"Clocks" and "Control ring"). A read therefore returns a count that the
+node held at least two ring cycles (20 ns) before the read reached the
+node. *Scratchpad interface*, section "Registers", bounds the age at 20
+ring cycles the other way. The last part of ``test=ring`` checks both
+bounds at every node.
+
+* Core port p loads from bank 2p and the DMA port sends unused op codes,
+  each as fast as its port takes them. Every BANK0_COUNT then moves in
+  almost every cycle and ERROR_COUNT in about every third.
+* The bench traces at every ``clk`` edge how many of the requests that each
+  node counts have been accepted and answered. A count held at an instant
+  lies between the number answered a cycle earlier and the number accepted
+  by then.
+* Thirty rounds read every node once, with rounds 19 ring cycles apart.
+  The snapshot is refreshed every six ring cycles, so each node is read
+  five times in each ring cycle after a copy.
+* A frame sent at ring edge j reaches hop h at edge j + h (*Scratchpad
+  interface*, section "Control ring").
+
+The age printed is the least time from a read back to the acceptance of
+the newest request that its count holds, which bounds that read's age from
+above.
+
+We ran the check on two copies of ``ring_node.sv`` with a fault put in,
+each in every node. The first ran in Verilator and in the simulator with
+the same outcome, the second in the simulator only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - ``test=ring``
+   * - hold register loaded in every cycle (sign-off's mutant 106)
+     - fails: 45 of 270 reads too young, five at each node, least age
+       14.5 ns
+   * - snapshot copied only once after each reset
+     - fails: all 270 reads older than 20 ring cycles
+   * - the RTL as it is
+     - passes, least age 41.1 ns
 
 
 Tests from the model check
@@ -215,7 +277,7 @@ the sign-off's mutant netlist, in their own instance.
    * - top 105
      - ``u_part_0`` reloads the status hold register while its handshake is
        in flight
-     - not observable in simulation, see below
+     - caught by the snapshot age reads (``test=ring``), see "Latest draw"
    * - top 108
      - ``u_part_5`` never clears the ``clk`` side of its crossings
      - survives, see below
@@ -235,13 +297,11 @@ the sign-off's mutant netlist, in their own instance.
      - caught by reads of every node during ``rst_n`` and the first read
        after it (``test=ring``)
 
-Three survivors remain.
+Two survivors of these runs remain. Top 105 was first taken as one that no
+test could show, since a zero-delay copy still takes one whole value. That
+value is younger than the synchronizer allows, though, and the snapshot age
+reads now catch it.
 
-* Top 105. The hold register then changes while the ring side may copy it.
-  In a zero-delay simulation the copy still takes one whole value, only a
-  fresher one, which the snapshot age rule allows. In silicon it can tear
-  a snapshot. That is a crossing fault, for the crossings check, and no
-  test at the ports can show it.
 * Top 108. The ``clk`` side then keeps its status request through a reset.
   A stale snapshot shows only when the reset catches the request high, and
   then for about four ring cycles after the node leaves reset. Reads that
@@ -258,41 +318,59 @@ Three survivors remain.
 Latest draw
 ~~~~~~~~~~~
 
-Sign-off's coverage and mutants of the top were run again on the RTL of
-commit dc86891, which forms the response merge as two partial ORs. The draw
-is the default one, and numbers moved by one since the runs above.
+Sign-off's mutants of the top were run again on the RTL of commit dc86891,
+with the default draw, once the snapshot age reads were in the bench
+(commit 165a449). The run was ``signoff run signoff/scratchpad.toml -j 3
+--only lock,design,bench,mutants --out build/so_mut``, and its lock, design
+and bench checks passed too. Before is the draw recorded earlier on the same
+RTL. An earlier run of the same command, on a version of the bench that
+marked the least age as a figure, gave the same counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 20 20 30
 
    * - Check
-     - Result
+     - Before
+     - After
      - Note
-   * - Coverage
-     - 100% of lines and branches
-     - all eleven runs pass
    * - Mutants, all
+     - 30 of 30
      - 30 of 30
      -
    * - Mutants, control
      - 19 of 20
-     - survivor 106 is top 105 above, the status hold register of
-       ``u_part_0`` loaded in every cycle
-   * - Top 108 above (109 now)
-     - caught by ``test=ring``
-     - ``u_part_5`` never clears the ``clk`` side of its crossings
+     - 20 of 20
+     - 106 caught by ``test=ring``
+   * - Coverage
+     - 100% of lines and branches
+     - 100% of lines (471 of 471) and branches (140 of 140)
+     - run as ``--only lock,design,bench,coverage --out build/so_cov``
 
-Survivor 106 has no better test. The hold register then follows the status
-while the ring side may copy it, and in a zero-delay simulation the copy
-still takes one whole value, only a fresher one, which the snapshot age rule
-allows. Only a check of the crossing itself can see it, and the mutants run
-without assertions. This is a reasoned case, not a proof.
+Mutant 106 is top 105 above: ``rtl/ring_node.sv:213``, the condition
+``!status_req && !status_ack_clk`` of ``status_hold`` stuck at 1 in
+``u_part_0``. The hold register then follows the status in every cycle. A
+zero-delay copy still takes one whole value, but one taken in the ``clk``
+cycle before the copy rather than when the request was raised, so a read
+one ring cycle after a copy returns a count about 11 ns old. The snapshot
+age reads need at least 20 ns and fail on it. Sign-off's run of the mutant
+stops at its first miss:
+
+.. code-block:: text
+
+   cycle 41388: hop 1 shows 726 new counts at 45948.370 ns, only 721
+   accepted 2 ring cycles before
+
+Top 108 above (109 now) stays caught by ``test=ring``.
+
+A torn snapshot, whose fields come from different cycles, is still not
+shown by any test. It needs path delays across the crossing, which a
+zero-delay simulation does not have, and is left to the crossings check.
 
 What was not run
 ----------------
 
-We ran the bench, coverage and mutants on the RTL only. Gate-level runs of
-the new tests (``gatesim``) and the whole sign-off were not run here, and
-coverage was last judged by sign-off on the bench before its last two
-changes, which only add tests.
+We ran the bench, coverage and mutants on the RTL only. Gate-level runs
+(``gatesim``) of the bench with the snapshot age reads, and the whole
+sign-off, were not run. The partition's sign-off was not run on the new
+bench either.
