@@ -324,7 +324,11 @@ with the default draw, once the snapshot age reads were in the bench
 --only lock,design,bench,mutants --out build/so_mut``, and its lock, design
 and bench checks passed too. Before is the draw recorded earlier on the same
 RTL. An earlier run of the same command, on a version of the bench that
-marked the least age as a figure, gave the same counts.
+marked the least age as a figure, gave the same counts. So did the same
+mutants run (lock aside) on this bench merged with the RTL of commit
+74b87a4, which registers the credit returns in the port stages. All eleven
+runs also pass in the simulator on that merge, and the hand-made copy with
+mutant 106 in every node still fails 45 of 270 reads there.
 
 .. list-table::
    :header-rows: 1
