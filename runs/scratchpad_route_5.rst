@@ -119,6 +119,47 @@ new nets 56 ps, routed with no violation, and setup and hold stayed as they
 were. Sign-off reads these nets about 12% slower than the flow's extraction,
 so the flag sits below the 320 ps limit.
 
+Hold repair of the port inputs
+------------------------------
+
+The layout of the ``make signoff`` of commit b264755 came out at -118.2 ps
+routed. Its worst input class (``core_req_data`` to ``held_data``, 124 ends,
+-96.4 ps) was a plain input into a register: the clock stage's hold repair
+had put five delay cells (510 ps at SS) on it, and a timing session of that
+layout at FF alone read the end's hold at +160.4 ps. The clock stage times
+SS and FF in one session, and there the inputs' hold read up to 155 ps short.
+
+Trial ``t3`` took the inputs out of the flow's hold repair (a hold false path
+from the inputs in the clock and route sessions only) and left them to the
+ECO stage, with the ECO's ends widened to the port stages, slot allocator,
+ring node, merges and landing buffers. The clock stage put in 2,903 hold
+cells instead of 6,861, and the input class into ``held_data`` left the
+failing list, but the trial did not gain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO stage, routed)
+     - ``make signoff`` b264755
+     - t3
+   * - func SS setup
+     - -123.0 ps
+     - -135.1 ps
+   * - func FF hold
+     - +6.2 ps
+     - -12.9 ps
+   * - shift FF hold
+     - +4.4 ps
+     - -15.5 ps
+   * - ECO delay cells
+     - 508 on 508 ends
+     - 2,053 on 1,428 ends, 4 ends left without setup room
+
+The four ends left unpadded are port stage check flops (``new_good_q``,
+``held_error``) and ``offer_slot`` whose input paths miss setup at SS and hold
+at FF at once: the address check logic spans the whole window between the
+inputs' 0 ps and 445 ps budgets. The change was not kept.
+
 Not checked
 -----------
 
