@@ -255,6 +255,33 @@ foreach net [get_nets spine_row_net_*] {
 }
 puts "eco: [llength $slew_cells] spine row nets split for slew at their far partitions"
 
+# PORT BUFFERS
+# Setup repair may take out the buffer between an input port and its logic
+# (core_req_valid[2] lost its own at the clock stage of commit b264755), and
+# every port that switches keeps one, so such a port gets a buffer again.
+set port_cells {}
+set port_nets {}
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set bare 0
+  foreach load $loads {
+    if {![get_property [get_cells -of_objects $load] is_buffer]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set x [expr {[$box xMin] == [[$block getDieArea] xMin] ? [$box xMax] / double($dbu) + 1.0 : [$box xMin] / double($dbu) - 1.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend port_nets [get_full_name $net]
+  set cell [insert_buffer -buffer_cell $eco_port_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_port -net_name eco_port]
+  lappend port_cells [get_full_name $cell]
+  lappend port_nets [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+}
+puts "eco: [llength $port_cells] input ports given their buffer again"
+
 # CHANGED NETS
 # Every net on a touched end's chain, the first also where its cells were
 # all taken back, since the insertion took off its wires.
@@ -275,8 +302,8 @@ dict for {name state} $end_state {
   }
 }
 puts "eco: [llength $eco_cells] delay cells on [dict size $end_state] ends, $short short of the target, $skipped left for setup"
-set eco_cells [concat $eco_cells $slew_cells]
-set changed_nets [lsort -unique [concat $changed_nets $slew_nets]]
+set eco_cells [concat $eco_cells $slew_cells $port_cells]
+set changed_nets [lsort -unique [concat $changed_nets $slew_nets $port_nets]]
 scene_summary placed
 
 # LEGALIZE NEW CELLS

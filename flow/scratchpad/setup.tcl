@@ -125,3 +125,4 @@ set eco_rounds 12
 # (eco.tcl). Sign-off read 0.4215 ns where this extraction read 0.3745 ns on
 # the worst of them, against the partition pins' limit of 0.3198 ns.
 set eco_slew_flag 260.0
+set eco_port_buffer BUFx4f_ASAP7_75t_L
