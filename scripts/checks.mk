@@ -156,7 +156,8 @@ check-vt:
 # WHOLE SIGN-OFF
 # A fresh clone of the committed tree is built to GDS at both levels, each
 # level then gets one whole sign-off run of its own, and the checks above
-# follow. Every step runs even after a failure, and the target fails unless
+# follow. Each run renews the sign-off record of its figures, which the
+# clone leaves beside the logs for the repository's runs/signoff.csv. Every step runs even after a failure, and the target fails unless
 # both levels give SIGNOFF PASS and every check passes.
 SIGNOFF_TREE := $(BUILD)/signoff_tree
 SIGNOFF_FINALS ?= $(BANK_PAIR)/6_final.gds $(SCRATCHPAD)/6_final.gds
@@ -174,10 +175,12 @@ signoff-levels:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_FINALS) views || status=1; \
 	for level in bank_pair scratchpad; do \
 	  echo "=== signoff $$level"; \
-	  signoff run signoff/$$level.toml -j 4 --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j 4 --record --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
+	cp runs/signoff.csv $(SIGNOFF_OUT)/signoff.csv; \
+	echo "renewed sign-off record in $(SIGNOFF_OUT)/signoff.csv"; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
 	exit $$status
 
