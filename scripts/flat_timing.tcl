@@ -37,15 +37,25 @@ foreach kind {unannotated partially} {
 proc driver_net {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
-    set pin [get_ports $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
-  return [get_nets -of_objects $pin]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 0} {
+    error "flat timing: driver $name of the annotation report not found"
+  }
+  return [get_nets -quiet -of_objects $pin]
 }
 
 set loaded {}
 set dangling {}
 foreach pin_name [dict get $drivers unannotated] {
   set net [driver_net $pin_name]
+  if {$net eq ""} {
+    lappend dangling "$pin_name (on no net)"
+    continue
+  }
   set iterator [$net connected_pin_iterator]
   set pin_count 0
   while {[$iterator has_next]} {

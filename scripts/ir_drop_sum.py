@@ -20,7 +20,9 @@ def drops(path):
         report = json.load(handle)
     check = report.get("checks", {}).get("ir", {})
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    for key, value in check.get("figures", {}).items():
+        if isinstance(value, (int, float)):
+            figures[key] = value
     per_net = {}
     for key, value in figures.items():
         match = re.fullmatch(r"ir_drop_pct_(\w+)", key)
@@ -28,7 +30,7 @@ def drops(path):
             per_net[match.group(1)] = float(value)
     for item in check.get("items", []):
         match = re.search(r"(-?\d+(?:\.\d+)?)\s*%", item.get("text", ""))
-        name = item.get("name", "")
+        name = item.get("name", "").split("/")[-1]
         if match and name and name not in per_net and re.fullmatch(r"[A-Za-z]\w*", name):
             per_net[name] = float(match.group(1))
     worst = figures.get("ir_drop_pct")
