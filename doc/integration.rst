@@ -9,14 +9,18 @@ the chip, one per cluster. It contains eight copies of the hardened partition
 cells only. The behaviour at its ports is specified in *Scratchpad
 interface*, and its structure in *Scratchpad specification*.
 
-The views and figures below come from one layout, the one that ``make
-signoff`` built from a fresh clone of commit 0386661. Its sign-off runs are
+The views and most figures below come from the layout that ``make signoff``
+built from a fresh clone of commit 0386661, whose sign-off runs are
 ``bank_pair_signoff_6`` (SIGNOFF PASS) and ``scratchpad_signoff_3`` (SIGNOFF
 FAIL). We call the hand-off run the ``make views``, ``check-liberty``,
 ``check-vt`` and ``check-pins`` targets of commit d9519b3 on that layout,
-with the layout copied in and not rebuilt. The top fails its sign-off, so the
-block is not signed off, and the views describe a top that misses setup at
-SS (see `Open items`_).
+with the layout copied in and not rebuilt. The next ``make signoff``, of
+commit b264755, built the views again (``bank_pair_signoff_7``, SIGNOFF PASS,
+and ``scratchpad_signoff_4``, SIGNOFF FAIL). On that layout the Liberty check
+passed again (338 arcs within 10 ps of the timer), the pins check and the
+Vt report passed, and the clock table below was read again. The top fails
+its sign-off, so the block is not signed off, and the views describe a top
+that misses setup at SS (see `Open items`_).
 
 
 Outline and pins
@@ -328,11 +332,11 @@ two-flop synchronizer or a held handshake, bounded to one ``clk`` period, so
 the cluster needs no relation between them.
 
 The insertion delays below are late arrivals with the 5% derate, read by
-``make clock-insertion`` on the layout of ``scratchpad_signoff_3``, each
-corner in a session of its own. "Registers" are edge-triggered flops, so
-the top's clock gates are left out and the SRAMs stand apart. The partition
-alone is timed from its own clock pin, the rest flat from the top's ``clk``
-or ``ring_clk`` port.
+``make clock-insertion`` on the layout of ``scratchpad_signoff_4`` (commit
+b264755), each corner in a session of its own. "Registers" are
+edge-triggered flops, so the top's clock gates are left out and the SRAMs
+stand apart. The partition alone is timed from its own clock pin, the rest
+flat from the top's ``clk`` or ``ring_clk`` port.
 
 .. list-table:: Insertion delay, min / mean / max in ps
    :header-rows: 1
@@ -350,32 +354,32 @@ or ``ring_clk`` port.
      - 405.9 / 414.7 / 428.2
      - 284.2 / 290.2 / 297.8
      - 216.3 / 221.1 / 225.7
-   * - top ``clk`` registers (8,250)
-     - 792.6 / 837.3 / 909.4
-     - 576.2 / 600.5 / 649.6
-     - 450.4 / 465.2 / 508.3
+   * - top ``clk`` registers (8,394)
+     - 674.6 / 701.1 / 740.5
+     - 510.2 / 530.8 / 560.2
+     - 415.3 / 434.4 / 456.2
    * - partitions' ``clk`` registers, flat (104,904)
-     - 803.5 / 836.4 / 874.5
-     - 574.1 / 596.5 / 629.9
-     - 440.3 / 459.7 / 490.6
+     - 669.0 / 700.0 / 730.2
+     - 495.5 / 514.0 / 542.2
+     - 392.4 / 408.5 / 436.0
    * - partitions' SRAM clock pins, flat (32)
-     - 881.7 / 903.7 / 933.7
-     - 626.8 / 642.0 / 661.3
-     - 480.2 / 493.0 / 506.3
+     - 747.2 / 767.2 / 789.4
+     - 548.3 / 559.4 / 573.6
+     - 432.3 / 441.7 / 451.7
    * - partitions minus top, min / mean / max
-     - +11.0 / -0.9 / -34.9
-     - -2.1 / -3.9 / -19.7
-     - -10.0 / -5.4 / -17.7
+     - -5.6 / -1.1 / -10.3
+     - -14.7 / -16.8 / -17.9
+     - -22.9 / -25.9 / -20.3
    * - top ``ring_clk`` registers (154)
-     - 594.6 / 613.1 / 617.9
-     - 421.7 / 435.2 / 439.1
-     - 322.0 / 332.7 / 336.1
+     - 522.6 / 530.0 / 534.5
+     - 400.9 / 405.9 / 409.3
+     - 330.4 / 334.0 / 336.8
 
-The two levels are balanced on average at every corner: the partitions'
-registers come within 6 ps of the top's mean. The layout of the next
-sign-off builds the top's tree from LVT buffers, which took its latency on
-global routes from 954 to 788 ps in a trial (run ``scratchpad_clock_5``);
-these figures will move with it.
+The top's tree is built from LVT buffers and the partition's from RVT, so
+the two levels meet on average at SS and the partitions' registers come
+17 ps before the top's at TT and 26 ps before at FF. On the layout of
+``scratchpad_signoff_3``, with an RVT tree at the top, the top registers
+came at 837.3 ps on average at SS (run ``scratchpad_clock_5``).
 
 The clock tree paths in the Liberty view are given in `Liberty against the
 timer`_, and they are the figures the cluster's tree builder reads.
@@ -536,19 +540,20 @@ partition and 2.0% at the top, since the drops of the two levels add.
      - VSS
      - Run
    * - partition
-     - 0.26%
-     - 0.26%
-     - ``bank_pair_signoff_6``, 1.83 mV at 40.3 mW
+     - 0.230%
+     - 0.262%
+     - ``bank_pair_signoff_7``, 1.83 mV worst at 40.3 mW
    * - top
      - 3.69%
      - 3.57%
-     - power and IR alone on the layout of ``scratchpad_signoff_3``
-       (run ``scratchpad_ir_1``), 25.8 and 25.0 mV at 380.6 mW, over the
-       top's 2.0%
+     - ``scratchpad_signoff_4``, 25.8 and 25.0 mV at 382.5 mW, over the
+       top's 2.0% (the layout of ``scratchpad_signoff_3`` gave the same,
+       run ``scratchpad_ir_1``)
    * - sum
-     - 3.95%
-     - 3.83%
-     - over 3%, so the IR sum check fails
+     - 3.919%
+     - 3.837%
+     - over 3%, so the IR sum check fails (partition 0.230% on VDD and
+       0.262% on VSS in ``bank_pair_signoff_7``)
 
 
 Vt report
@@ -655,16 +660,15 @@ Estimates
 Open items
 ----------
 
-* The top is not signed off (``scratchpad_signoff_3``, SIGNOFF FAIL). Setup
-  misses by 106.3 ps at SS in func (160 ends), ``rst_n`` to
-  ``dma_req_ready`` by 15.7 ps, hold by 4.7 ps on 17 port inputs in func at
-  FF and by 24.4 ps in shift at the ring node. The views describe that
-  layout, so their minimum period at SS is 1,203.9 ps against 1,111 ps.
-* Four port stage flops are clocked 67.4 ps after the mean, against the
-  55.5 ps limit on port registers.
-* 94 pins exceed the slew limit at SS, all far partitions' spine pins.
+* The top is not signed off (``scratchpad_signoff_4``, SIGNOFF FAIL). Setup
+  misses by 117.2 ps at SS in func (349 ends), and one output bound by
+  54.7 ps (``dma_rsp_error``). Hold, slew and port register skew meet. The
+  views of that layout carry the same setup miss.
+* One input port (``core_req_valid[2]``) reaches logic with no buffer in
+  that layout. The ECO stage gives such ports their buffer again from commit
+  75c22a1, which was not signed off.
 * The top's IR drop is 3.69% on VDD and 3.57% on VSS against its 2.0%, so
-  the sum of both levels (3.95% and 3.83%) is over 3%. Each partition's
+  the sum of both levels (3.919% and 3.837%) is over 3%. Each partition's
   current reaches the top's M8 through one four-row via stack a strap at its
   mid-height (run ``scratchpad_ir_1``).
 * ``check-pins`` is not in the landing test.
