@@ -125,7 +125,46 @@ Bad inputs
 Results
 -------
 
-Run by ``make signoff`` on a fresh clone of commit 0386661, after the
+The latest run is the ``make signoff`` of commit b264755, after the whole
+sign-off of each level (``runs/bank_pair_signoff_7.rst`` and
+``runs/scratchpad_signoff_4.rst``). Flat timing stopped there on two full
+adder carry outputs that the annotation report lists but that sit on no
+net, and the IR sum read no top figure, because the ir check now names its
+items ``drop/VDD``. Both readers were mended (commit 3daf577), and the two
+checks were run again by hand on the same layout and reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - scan shift
+     - ``bank_pair`` 4 chains, ``scratchpad`` 40 chains, all bits correct
+   * - reset
+     - 4 and 11 control outputs defined, RTL and netlist
+   * - channels
+     - 11.988 um between columns
+   * - clock slew
+     - no SDC sets a clock-path slew limit, so there is none to measure
+   * - Vt
+     - no SLVT instance at either level
+   * - flat timing
+     - fails on slack: setup -116.8 ps and hold +0.7 ps at SS, setup
+       +117.0 ps and hold -21.6 ps at FF (``sched_alloc_ready`` into the slot
+       allocator); every loaded net annotated, 362 drivers without a load,
+       13,753 partition pin loads joined
+   * - IR drop sum
+     - fails: 3.919% on VDD and 3.837% on VSS against 3% (top 3.689% and
+       3.575%, partition 0.230% and 0.262%)
+
+The flat run's port budgets count from the mean arrival of the registers
+that the constraints' helper sees, which in the flat netlist include the
+partitions' 104,904 registers. The top's own sign-off meets hold at the
+scheduler inputs, and we have not checked whether that reference alone
+explains the flat miss there.
+
+The run before, by ``make signoff`` on a fresh clone of commit 0386661, after the
 whole sign-off of each level (``runs/bank_pair_signoff_6.rst`` and
 ``runs/scratchpad_signoff_3.rst``), on those layouts and the parasitics of
 those runs.
