@@ -36,7 +36,7 @@ another run; the runs are recorded in `runs/`.
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_7` |
 | | | top: setup -117.2 ps at SS in func (349 ends, -13.8 ns in all), output setup -54.7 ps (`dma_rsp_error`), met at TT (+53.0 ps) and FF (+144.4 ps); hold met in both modes at every corner (worst +1.1 ps, func FF) | `scratchpad_signoff_4` |
-| | | flat across both levels: setup -116.8 ps and hold +0.7 ps at SS, setup +117.0 ps and hold -21.6 ps at FF (the flat run takes the port budgets from the mean of both levels' registers), every loaded net annotated | `make checks` of the same run |
+| | | flat across both levels: setup -116.8 ps and hold +0.7 ps at SS, setup +117.0 ps and hold -21.6 ps at FF, every loaded net annotated (the hold miss is at the scheduler inputs, which the top's own sign-off meets; see *Project checks*) | `make checks` of the same run |
 | No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | `make check-vt` of the same run |
 | Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_7` |
 | Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,226 synthesized (without the eight partition instances), 104,450 placed without fill, decap and tap cells | `scratchpad_signoff_4` |
