@@ -159,7 +159,7 @@ checks were run again by hand on the same layout and reports.
        3.575%, partition 0.230% and 0.262%)
 
 The flat run's port budgets count from the mean arrival of the registers
-that the constraints' helper sees, which in the flat netlist include the
+that the constraints' mean-arrival procedure sees, which in the flat netlist include the
 partitions' 104,904 registers. The top's own sign-off meets hold at the
 scheduler inputs, and we have not checked whether that reference alone
 explains the flat miss there.
