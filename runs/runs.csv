@@ -67,3 +67,4 @@ scratchpad_route_5,scratchpad,f80337c,6_route,-205.5,-4340,3.3,,0,163420,58,,reg
 scratchpad_place_21,scratchpad,f80337c,3_place,-70.5,-371,,,,160975,57,,request valid gates beside their check flops and rst_n branches (trial p3); -74.4 ps at global route
 bank_pair_signoff_7,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone with the renewed limits (outline goal met): SIGNOFF PASS
 scratchpad_signoff_4,scratchpad,b264755,signoff,-117.2,-13820,1.1,,0,14205,58,104450,top part of make signoff from a clean clone: SIGNOFF FAIL (electrical one port buffer; record); open slack ir; hold slew clocks drc routing lvs pass
+bank_pair_release_1,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,release run (--release) on the layout of make signoff b264755: SIGNOFF PASS

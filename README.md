@@ -24,7 +24,7 @@ equivalence, crossings, clocks, power, gatesim, bench, coverage and mutants
 pass, and hold now meets in both modes at every corner. Setup at SS misses
 by 117.2 ps, one input port lacks its buffer, the IR drop is over the top's
 share, and the record failed on three figures that moved. Release 1.0 has
-not been cut. Each open item is listed below with its figure, and the flow,
+not been cut: the partition's release run passes, the top's was not run. Each open item is listed below with its figure, and the flow,
 tools and their versions are in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
@@ -91,8 +91,11 @@ Open (figures in `signoff/pending` and `runs/`):
   yet.
 - **Clock structure**: a shorter partition tree and an own trunk were
   weighed but not tried (`runs/scratchpad_clock_5.rst`).
-- **Release 1.0** is not cut: the top fails, and `signoff run --release`
-  was not run on either level. The views of commit b264755 are built by
+- **Release 1.0** is not cut. Its candidate is commit b264755: its
+  `make signoff` is the one above, and `signoff run --release` on the
+  partition then ended in SIGNOFF PASS (`runs/bank_pair_release_1.rst`).
+  The top's release run was not started, since the top fails its whole
+  sign-off. The design is not signed off. The views of b264755 are built by
   `make views` (part of `make signoff`) under `build/views/`.
 
 ## Building and testing
