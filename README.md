@@ -91,6 +91,12 @@ Open (figures in `signoff/pending` and `runs/`):
   yet.
 - **Clock structure**: a shorter partition tree and an own trunk were
   weighed but not tried (`runs/scratchpad_clock_5.rst`).
+- **Weaknesses seen and not mended**: the port stage's slot table copy
+  assertions fail at the first `clk` edge when the design starts unknown
+  (the four-state simulator, and Verilator's random start at seeds 3, 4 and
+  7), since their `disable iff` sees an unknown reset; the credit register's
+  bound assertion fails on a reset shorter than the specification allows;
+  `check-liberty` and `check-pins` are not in the landing test.
 - **Release 1.0** is not cut. Its candidate is commit b264755: its
   `make signoff` is the one above, and `signoff run --release` on the
   partition then ended in SIGNOFF PASS (`runs/bank_pair_release_1.rst`).
