@@ -68,3 +68,4 @@ scratchpad_place_21,scratchpad,f80337c,3_place,-70.5,-371,,,,160975,57,,request 
 bank_pair_signoff_7,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone with the renewed limits (outline goal met): SIGNOFF PASS
 scratchpad_signoff_4,scratchpad,b264755,signoff,-117.2,-13820,1.1,,0,14205,58,104450,top part of make signoff from a clean clone: SIGNOFF FAIL (electrical one port buffer; record); open slack ir; hold slew clocks drc routing lvs pass
 bank_pair_release_1,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,release run (--release) on the layout of make signoff b264755: SIGNOFF PASS
+scratchpad_release_1,scratchpad,b264755,signoff,-117.2,-13820,1.1,,0,14205,58,104450,release run (--release) on the layout of make signoff b264755: SIGNOFF FAIL on electrical slack ir record; 25 pass

@@ -23,9 +23,11 @@ clean clone of commit b264755. The partition ended in SIGNOFF PASS
 equivalence, crossings, clocks, power, gatesim, bench, coverage and mutants
 pass, and hold now meets in both modes at every corner. Setup at SS misses
 by 117.2 ps, one input port lacks its buffer, the IR drop is over the top's
-share, and the record failed on three figures that moved. Release 1.0 has
-not been cut: the partition's release run passes, the top's was not run. Each open item is listed below with its figure, and the flow,
-tools and their versions are in [tools/README.rst](tools/README.rst).
+share, and the record failed on three figures that moved. Release 1.0 is commit
+b264755 and is not signed off: the partition's release run passes, the top's
+fails on the same four checks (below). Each open item is listed below with
+its figure, and the flow, tools and their versions are in
+[tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
@@ -97,12 +99,33 @@ Open (figures in `signoff/pending` and `runs/`):
   7), since their `disable iff` sees an unknown reset; the credit register's
   bound assertion fails on a reset shorter than the specification allows;
   `check-liberty` and `check-pins` are not in the landing test.
-- **Release 1.0** is not cut. Its candidate is commit b264755: its
-  `make signoff` is the one above, and `signoff run --release` on the
-  partition then ended in SIGNOFF PASS (`runs/bank_pair_release_1.rst`).
-  The top's release run was not started, since the top fails its whole
-  sign-off. The design is not signed off. The views of b264755 are built by
-  `make views` (part of `make signoff`) under `build/views/`.
+
+## Release 1.0
+
+Release 1.0 is commit b264755. It was made by one `make signoff` from a
+clean clone of that commit, then `signoff run --release` on each level in
+the same clone:
+
+| Run | Result |
+|---|---|
+| `bank_pair_signoff_7` (whole sign-off) | SIGNOFF PASS |
+| `scratchpad_signoff_4` (whole sign-off) | SIGNOFF FAIL: electrical, slack, ir, record |
+| `bank_pair_release_1` (`--release`) | SIGNOFF PASS (`runs/bank_pair_release_1.rst`) |
+| `scratchpad_release_1` (`--release`) | SIGNOFF FAIL on the same four checks, 25 pass (`runs/scratchpad_release_1.rst`) |
+
+**The design is not signed off.** Open in the release, with the figures of
+`scratchpad_release_1`:
+
+- setup at SS in func, -117.25 ps on 349 of 28,888 ends (-13.82 ns in all),
+  and the output `dma_rsp_error`, -54.7 ps;
+- one input port without a buffer, `core_req_valid[2]`;
+- the top's static IR drop, 3.69% on VDD and 3.57% on VSS against 2%, so the
+  sum of both levels (3.919% and 3.837%) is over 3%;
+- three figures out of date in the record (hold slack, excepted ends, power).
+
+The views of the release are built by `make views` (part of `make signoff`)
+under `build/views/` of the clone that `make signoff` makes
+(`build/signoff_tree`).
 
 ## Building and testing
 
