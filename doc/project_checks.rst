@@ -161,8 +161,16 @@ checks were run again by hand on the same layout and reports.
 The flat run's port budgets count from the mean arrival of the registers
 that the constraints' mean-arrival procedure sees, which in the flat netlist include the
 partitions' 104,904 registers. The top's own sign-off meets hold at the
-scheduler inputs, and we have not checked whether that reference alone
-explains the flat miss there.
+scheduler inputs. A flat session at FF on the top's layout and parasitics of
+``scratchpad_release_1`` (the layout of ``scratchpad_signoff_4``), with the
+partition's netlist and parasitics from its flow's own final stage instead of
+its sign-off run, read the mean clock arrival over all 113,330 registers as
+384.6 ps and over the top's 8,394 as 407.6 ps, and hold at -19.9 ps as the
+check constrains it. With the core, DMA and scheduler inputs' hold delays
+counted from a top register at the top's mean instead, the same session read
+hold at +1.0 ps (the same end, ``last_alloc_valid``). The flat hold miss
+therefore comes from the reference alone; the check still counts from the
+mean over every register, and still fails on it.
 
 The run before, by ``make signoff`` on a fresh clone of commit 0386661, after the
 whole sign-off of each level (``runs/bank_pair_signoff_6.rst`` and
