@@ -69,3 +69,7 @@ bank_pair_signoff_7,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,partiti
 scratchpad_signoff_4,scratchpad,b264755,signoff,-117.2,-13820,1.1,,0,14205,58,104450,top part of make signoff from a clean clone: SIGNOFF FAIL (electrical one port buffer; record); open slack ir; hold slew clocks drc routing lvs pass
 bank_pair_release_1,bank_pair,b264755,signoff,37.3,0.0,3.9,0,0,,58,36512,release run (--release) on the layout of make signoff b264755: SIGNOFF PASS
 scratchpad_release_1,scratchpad,b264755,signoff,-117.2,-13820,1.1,,0,14205,58,104450,release run (--release) on the layout of make signoff b264755: SIGNOFF FAIL on electrical slack ir record; 25 pass
+scratchpad_ir_2_i1,scratchpad,c6d95db,6_route,-342.4,,-48.8,,,,,,M8 pairs and mid-height stacks with the partition's straps at 2.7 um: global route setup; detailed route stalled at 440 to 900 violations and was stopped
+scratchpad_ir_2_i2,scratchpad,c6d95db,6_route,-331.9,,0.5,,,,,,M8 pairs and mid-height stacks: detailed route stalled at 310 to 430 violations; 704 Rect Only marks on M6 at the copies (no fill rectangle)
+scratchpad_ir_2_i3,scratchpad,c6d95db,6_route,-318.3,,-12.2,,,,,,as i2 with the fill rectangles: clock stage -330.3 ps (merge); detailed route stalled at 640 to 800 violations in the west strip and was stopped
+scratchpad_ir_2_i4,scratchpad,c6d95db,6_eco,-181.2,,3.5,,0,,,,partition straps at 2.7 um only: routed clean; setup 58 ps worse than b264755 at the ECO stage; IR not judged (partitions counted no power)

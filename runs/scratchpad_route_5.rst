@@ -166,3 +166,20 @@ Not checked
 No trial here ran sign-off. ``t1`` was not taken further, and p3 stopped at
 global route. The whole chain (p3's placement, LVT tree, ECO) first runs
 together in the ``make signoff`` of commit 2f21300.
+
+Later check: one session or two
+-------------------------------
+
+The text above put the input padding down to the clock stage timing SS and
+FF in one session. A later test on the clock stage database of the same
+``make signoff`` (b264755), with placement estimates, does not bear that
+out. The reference pin of the port budgets read the same FF arrival with
+both corners loaded (400.5 ps early, 454.6 ps late) as with FF alone (399.0
+and 456.0 ps), and the hold of ``core_req_data[397]`` into
+``gen_port[3].u_port_stage.held_data[13]`` read +170.0 and +154.6 ps (with
+the delay cells in place). Before the clock stage's hold repair, on global
+route estimates, the same class read as much as 234.8 ps short
+(``held_data[26]``), where the routed layout at FF needs about 50 ps of
+delay. The padding therefore follows the global-route estimate of those
+ends' hold, not the number of corners; which of the clock and data estimates
+is off was not traced.

@@ -71,8 +71,10 @@ Open (figures in `signoff/pending` and `runs/`):
   address check, the other ports' address checks and plain data inputs into
   `held_data`, the spine into the far partition `u_part_7` and the response
   merge. The data inputs carry up to 510 ps of delay cells from the clock
-  stage's hold repair, which times SS and FF in one session and reads those
-  ends' hold up to 155 ps short at FF; leaving them to the ECO stage instead
+  stage's hold repair, which reads those ends' hold up to 235 ps short on
+  global-route estimates where the routed layout needs about 50 ps at FF
+  (not the two corners in one session, as first thought: a later test in
+  `runs/scratchpad_route_5.rst`); leaving them to the ECO stage instead
   (trial `t3`) did not gain, because the address check flops then miss hold
   at FF (`runs/scratchpad_route_5.rst`). The credit returns, the worst class
   of the third sign-off, are fixed in the RTL.
@@ -86,7 +88,11 @@ Open (figures in `signoff/pending` and `runs/`):
 - **Record**: three figures moved (hold slack, excepted ends, and power,
   which had no entry). `make signoff` now runs each level with `--record`.
 - **Flat timing** fails with the top's setup at SS and on hold at FF
-  (-21.6 ps, `sched_alloc_ready` into the slot allocator).
+  (-21.6 ps, `sched_alloc_ready` into the slot allocator). The hold miss
+  comes from the port reference: the flat session's mean clock arrival
+  counts the partitions' registers too, 23 ps ahead of the top's own mean at
+  FF, and with the top's mean the same end meets by 1.0 ps (*Project
+  checks*, section "Results").
 - **Size**: the top places 104,450 cells for 35,226 synthesized. About 58,500
   are repair buffers (33,560 from setup repair, 19,034 for slew and load,
   4,160 for wire length) and 7,670 hold delay cells. None were recovered
