@@ -180,6 +180,14 @@ and 456.0 ps), and the hold of ``core_req_data[397]`` into
 the delay cells in place). Before the clock stage's hold repair, on global
 route estimates, the same class read as much as 234.8 ps short
 (``held_data[26]``), where the routed layout at FF needs about 50 ps of
-delay. The padding therefore follows the global-route estimate of those
-ends' hold, not the number of corners; which of the clock and data estimates
-is off was not traced.
+delay. On the saved clock stage database, with global-route estimates at
+FF alone, the same end reads +153.7 ps with its 216 ps of delay cells, so
+it needed about 62 ps there too: the reference pin and the capture flop
+arrive together (450.2 and 449.6 ps early, 510.4 and 511.5 ps late). The
+235 ps short was read inside the clock stage, whose port budgets count from
+a reference pin chosen when the SDC is read just after the tree is built,
+before the tree is evened, the partitions' clock delay buffers and the port
+flops' skew buffers go in, and repair starts; later stages read the SDC
+again and choose anew. Neither the two corners nor the estimates explain
+the padding, and a stale reference is the likely cause; it was not traced
+inside the stage.

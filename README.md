@@ -71,10 +71,11 @@ Open (figures in `signoff/pending` and `runs/`):
   address check, the other ports' address checks and plain data inputs into
   `held_data`, the spine into the far partition `u_part_7` and the response
   merge. The data inputs carry up to 510 ps of delay cells from the clock
-  stage's hold repair, which reads those ends' hold up to 235 ps short on
-  global-route estimates where the routed layout needs about 50 ps at FF
-  (not the two corners in one session, as first thought: a later test in
-  `runs/scratchpad_route_5.rst`); leaving them to the ECO stage instead
+  stage's hold repair, which read those ends' hold up to 235 ps short where
+  the saved database, on the same estimates, needs about 62 ps at FF; the
+  likely cause is the port budgets' reference pin, chosen before the stage
+  changes the tree, and not the two corners in one session, as first
+  thought (`runs/scratchpad_route_5.rst`); leaving them to the ECO stage instead
   (trial `t3`) did not gain, because the address check flops then miss hold
   at FF (`runs/scratchpad_route_5.rst`). The credit returns, the worst class
   of the third sign-off, are fixed in the RTL.
