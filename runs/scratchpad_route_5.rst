@@ -184,10 +184,15 @@ delay. On the saved clock stage database, with global-route estimates at
 FF alone, the same end reads +153.7 ps with its 216 ps of delay cells, so
 it needed about 62 ps there too: the reference pin and the capture flop
 arrive together (450.2 and 449.6 ps early, 510.4 and 511.5 ps late). The
-235 ps short was read inside the clock stage, whose port budgets count from
-a reference pin chosen when the SDC is read just after the tree is built,
-before the tree is evened, the partitions' clock delay buffers and the port
-flops' skew buffers go in, and repair starts; later stages read the SDC
-again and choose anew. Neither the two corners nor the estimates explain
-the padding, and a stale reference is the likely cause; it was not traced
-inside the stage.
+235 ps short was read inside the clock stage. A trial (``tsdc``) read the
+SDC again just before the stage's hold repair, so that the port budgets'
+reference pin was chosen on the tree as it then stood
+(``gen_bank[14].u_landing_buffer.gen_entry[1].data_q[46]``): the repair
+still read -237.6 ps at ``held_data[26]`` and put in 6,129 delay cells
+(b264755: -234.8 ps, 6,867), so a stale reference is not the cause. On the
+saved database, with both corners loaded and fresh global routes, the same
+repair finds three ends short by 0.1 ps at most. The phantom miss therefore
+comes from the timer's state at that point of the stage, where the nets
+that setup repair has just changed are still inside an incremental global
+route; that was not traced further. The trial was stopped after its clock
+stage.

@@ -72,10 +72,10 @@ Open (figures in `signoff/pending` and `runs/`):
   `held_data`, the spine into the far partition `u_part_7` and the response
   merge. The data inputs carry up to 510 ps of delay cells from the clock
   stage's hold repair, which read those ends' hold up to 235 ps short where
-  the saved database, on the same estimates, needs about 62 ps at FF; the
-  likely cause is the port budgets' reference pin, chosen before the stage
-  changes the tree, and not the two corners in one session, as first
-  thought (`runs/scratchpad_route_5.rst`); leaving them to the ECO stage instead
+  the saved database, on the same estimates and both corners, meets hold
+  everywhere; neither the two corners in one session, as first thought, nor
+  the port reference explains it (`runs/scratchpad_route_5.rst`), and the
+  stage's state at that point was not traced; leaving them to the ECO stage instead
   (trial `t3`) did not gain, because the address check flops then miss hold
   at FF (`runs/scratchpad_route_5.rst`). The credit returns, the worst class
   of the third sign-off, are fixed in the RTL.
