@@ -196,3 +196,43 @@ comes from the timer's state at that point of the stage, where the nets
 that setup repair has just changed are still inside an incremental global
 route; that was not traced further. The trial was stopped after its clock
 stage.
+
+Trial ``tfresh`` then routed the whole design globally again just before
+the clock stage's hold repair, from the same global-route database as
+b264755. Before the repair, setup read -201.0 ps and hold -76.3 ps
+(``gen_port[5].u_port_stage.held_data[75]``) instead of -234.8 ps, and the
+repair put in 6,009 delay cells instead of 6,867. The rest of the flow was
+unchanged (route, ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b264755 (``make signoff``)
+     - ``tfresh``
+   * - global route setup, hold (route stage)
+     - -247.7 ps, -0.1 ps
+     - -188.9 ps, +7.2 ps
+   * - routed after repair, setup and hold
+     - -118.3 ps, +5.3 ps
+     - -144.2 ps, -3.7 ps
+   * - ECO stage, routed: func SS setup, func FF hold, shift FF hold
+     - -123.0 ps, +6.2 ps, +4.4 ps
+     - -149.7 ps, +6.4 ps, +4.6 ps
+   * - failing ends at SS, their total (our timing of the ECO stage's
+       database and parasitics, ``6_eco``)
+     - 453 ends, -15.4 ns
+     - 367 ends, -8.0 ns
+   * - ``core_req_data`` into ``held_data``
+     - 124 ends, worst -96.4 ps
+     - no failing end
+   * - ``dma_req_addr[8]`` into port 8's ``new_good_q``
+     - -111.0 ps
+     - -143.5 ps
+
+The input class that the padding made left the failing list and the total
+miss halved, but the single worst end, port 8's address check, came out
+32.5 ps worse on its new placement, so the worst slack is worse. The change
+is kept in the clock stage for what it removes; it
+has not been through sign-off.
+

@@ -170,14 +170,22 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # HOLD CELLS
-# Port inputs are held against the mean arrival at the registers, which is
-# 540 ps at FF, so their 5% clock derate alone asks for about 30 ps of delay
-# on each of 1,440 input bits. The kit's delay cells, which the flow bars
-# with every xp cell, give that with one or two cells where buffers took
-# eight.
+# Port inputs are held against the mean arrival at the registers, about
+# 450 ps at FF on global routes, so their 5% clock derate alone asks for about
+# 30 ps of delay on each of 1,440 input bits. The kit's delay cells, which the
+# flow bars with every xp cell, give that with one or two cells where buffers
+# took eight.
 unset_dont_use [get_lib_cells $hold_delay_cells]
 
+# Hold is judged on a fresh global route of the whole design. Straight after
+# the incremental routes of setup repair, the timer read the port inputs'
+# hold up to 235 ps short where fresh routes of the same placement read 60 to
+# 80 ps, and the repair padded the inputs to match (runs scratchpad_route_5,
+# trial tfresh).
+global_route -allow_congestion
 estimate_parasitics -global_routing
+puts [format "clock: before hold repair on fresh global routes: setup %.1f ps, hold %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
