@@ -78,7 +78,10 @@ What moved
   response merge. The input class into ``held_data`` carries up to five
   delay cells from the clock stage's hold repair, which times SS and FF in
   one session and read those ends' hold up to 155 ps short at FF (trial
-  ``t3`` in ``scratchpad_route_5``).
+  ``t3`` in ``scratchpad_route_5``). A later check there found that the two
+  corners do not cause it: the stage read that hold on the incremental
+  global routes of setup repair, and fresh global routes read it 60 to
+  80 ps short (trial ``tfresh``).
 - Hold now meets in both modes and at every corner, from the ECO stage.
 - The slew ECO cleared every slew pin, and the rst_n branches every output
   bound.
