@@ -107,11 +107,23 @@ noted.
        the change: the partition had only a ``--only power`` run, not a whole
        sign-off, so its instances counted no power of their own, and the
        worst nodes were the top's clock buffers, not a partition.
+   * - ``i5``
+     - As ``i3``, on the clock stage of trial ``tfresh`` (hold repaired on
+       fresh global routes), after that change landed
+     - Clock stage setup -324.7 ps (``tfresh`` on the unchanged grid:
+       -201.0 ps), global route setup -306.6 ps; the
+       detailed route stood at 760 to 860 violations from the 8th pass to
+       the 12th and was stopped.
+
+Three runs with the pairs and copies (``i2``, ``i3``, ``i5``) read the clock
+stage 65 to 125 ps worse than the same flow on the unchanged grid, and none
+routed, so the grid change itself, not the placement's spread, is what to
+look into.
 
 Where this leaves the top
 -------------------------
 
-Neither change landed. The two top grid trials did not route, and the
+Neither change landed. The three top grid trials did not route, and the
 partition's denser straps cost 58 ps of top setup and were not judged with
 the partitions' power, which needs the partition's whole sign-off first. The
 ``make signoff`` that followed (commit c6d95db) ran on the unchanged grid.
