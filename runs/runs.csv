@@ -76,3 +76,4 @@ scratchpad_ir_2_i4,scratchpad,c6d95db,6_eco,-181.2,,3.5,,0,,,,partition straps a
 scratchpad_clock_tsdc,scratchpad,c6d95db,5_clock,,,,,,,,,SDC read again before the clock stage's hold repair (trial tsdc): input hold still read -237.6 ps and 6129 delay cells went in; stopped in route
 scratchpad_clock_tfresh,scratchpad,c6d95db,6_eco,-149.7,-7976,6.4,,0,,,,fresh global route before the clock stage's hold repair (trial tfresh): input padding class gone and failing total halved; port 8 address check 32.5 ps worse
 scratchpad_ir_2_i5,scratchpad,70b1ee0,6_route,-306.6,,-2.2,,,,,,pairs and mid-height stacks on the clock stage of tfresh: clock stage -324.7 ps; detailed route stalled at 760 to 860 violations and was stopped
+scratchpad_route_tp8,scratchpad,70b1ee0,6_route,-204.7,,6.0,,0,,,,each port's slot table copies held beside its address pins (trial tp8): slot allocator pulled west; port 8 address check -186.1 ps; not kept

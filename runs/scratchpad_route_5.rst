@@ -236,3 +236,23 @@ miss halved, but the single worst end, port 8's address check, came out
 is kept in the clock stage for what it removes; it
 has not been through sign-off.
 
+
+Trial ``tp8``: the slot table copies beside their pins
+------------------------------------------------------
+
+On ``tfresh``'s layout the worst end, port 8's address check, runs from
+``dma_req_addr[8]`` at y = 75 um north through five buffers to its check
+gates at y = 350 um, and back south to ``new_good_q`` at y = 279 um. Those
+gates read the port's 64 slot table copy flops (``slot_copy``), which the
+placer had put at y = 384 to 411 um, next to the other ports' copies, and
+the slot allocator's bypass registers (``last_alloc_slot``,
+``last_free_slot``) at x = 303 um. Trial ``tp8`` held each port's copy flops
+in a region of 24 x 40 um beside the middle of its address pins (x = 13 to
+37 um), from the same scan database, with the rest of the flow as in
+``tfresh``. The placement took it (64 cells a region), but the clock stage
+read -224.9 ps (``tfresh``: -201.0 ps) with the top's registers' mean
+arrival at 900.2 ps (813.3 ps), and routed setup came out at -204.7 ps:
+the slot allocator, which feeds all nine regions, moved away from its
+scheduler pins (``sched_free_slot`` to ``offer_slot``, -204.7 ps), and port
+8's address check still read -186.1 ps. The trial was stopped before its
+ECO stage and nothing of it was kept.
