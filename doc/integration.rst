@@ -666,10 +666,12 @@ Open items
   views of that layout carry the same setup miss.
 * One input port (``core_req_valid[2]``) reaches logic with no buffer in
   that layout. The ECO stage gives such ports their buffer again from commit
-  75c22a1, which was not signed off.
+  75c22a1; the sign-off of c6d95db (``scratchpad_signoff_5``) finds every
+  input port buffered, with the other figures above unchanged.
 * The top's IR drop is 3.69% on VDD and 3.57% on VSS against its 2.0%, so
   the sum of both levels (3.919% and 3.837%) is over 3%. Each partition's
   current reaches the top's M8 through one four-row via stack a strap at its
-  mid-height (run ``scratchpad_ir_1``).
+  mid-height (run ``scratchpad_ir_1``); the grid changes tried since did not
+  land (run ``scratchpad_ir_2``).
 * ``check-pins`` is not in the landing test.
 * The SRAM's layout, and every corner but typical of its timing.

@@ -77,3 +77,5 @@ scratchpad_clock_tsdc,scratchpad,c6d95db,5_clock,,,,,,,,,SDC read again before t
 scratchpad_clock_tfresh,scratchpad,c6d95db,6_eco,-149.7,-7976,6.4,,0,,,,fresh global route before the clock stage's hold repair (trial tfresh): input padding class gone and failing total halved; port 8 address check 32.5 ps worse
 scratchpad_ir_2_i5,scratchpad,70b1ee0,6_route,-306.6,,-2.2,,,,,,pairs and mid-height stacks on the clock stage of tfresh: clock stage -324.7 ps; detailed route stalled at 760 to 860 violations and was stopped
 scratchpad_route_tp8,scratchpad,70b1ee0,6_route,-204.7,,6.0,,0,,,,each port's slot table copies held beside its address pins (trial tp8): slot allocator pulled west; port 8 address check -186.1 ps; not kept
+bank_pair_signoff_8,bank_pair,c6d95db,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone of c6d95db with --record: SIGNOFF PASS (record written; not compared)
+scratchpad_signoff_5,scratchpad,c6d95db,signoff,-117.2,-13820,1.1,,0,14205,58,104451,top part of make signoff from a clean clone of c6d95db with --record: SIGNOFF FAIL (electrical and record only on stale pending rows); open slack ir; port buffer restored; mutants 20 of 20

@@ -1,5 +1,5 @@
 name,figure,value
-bank_pair,bench_accesses_per_cycle,8.09
+bank_pair,bench_accesses_per_cycle,8.12
 bank_pair,bench_held_load_cycles,7
 bank_pair,bench_hot_bank_load_cycles,9
 bank_pair,bench_load_latency_cycles,6
@@ -13,26 +13,27 @@ bank_pair,exceptions,6
 bank_pair,hold_slack_ns,0.00387
 bank_pair,max_delays_ns,1.111
 bank_pair,period_ns,1.111
-bank_pair,power_mw,40.2974
+bank_pair,power_mw,40.3324
 bank_pair,setup_slack_ns,0.037288
 bank_pair,synth_cells,27682
 bank_pair,timed_endpoints,54522
 bank_pair,wire_length_um,530026
-scratchpad,bench_accesses_per_cycle,8.09
+scratchpad,bench_accesses_per_cycle,8.12
 scratchpad,bench_held_load_cycles,7
 scratchpad,bench_hot_bank_load_cycles,9
 scratchpad,bench_load_latency_cycles,6
 scratchpad,bench_same_word_atomics_per_cycle,1
 scratchpad,bench_shared_word_atomics_per_cycle,1
-scratchpad,cell_area_um2,14265.3
+scratchpad,cell_area_um2,14205.1
 scratchpad,core_area_um2,283323
 scratchpad,die_area_um2,285768
-scratchpad,excepted_endpoints,600
+scratchpad,excepted_endpoints,584
 scratchpad,exceptions,17
-scratchpad,hold_slack_ns,-0.024448
+scratchpad,hold_slack_ns,0.001084
 scratchpad,max_delays_ns,16.111
 scratchpad,period_ns,1.111
-scratchpad,setup_slack_ns,-0.106327
-scratchpad,synth_cells,35383
-scratchpad,timed_endpoints,58708
-scratchpad,wire_length_um,2.80309e+06
+scratchpad,power_mw,382.486
+scratchpad,setup_slack_ns,-0.117249
+scratchpad,synth_cells,35226
+scratchpad,timed_endpoints,59284
+scratchpad,wire_length_um,2.77175e+06

@@ -17,40 +17,44 @@ The routed top of commit b264755, built by `make signoff` (run
 port stages, landing buffers and merge fill the west strip.
 
 **Status: not signed off.** The last `make signoff` ran end to end from a
-clean clone of commit b264755. The partition ended in SIGNOFF PASS
-(`bank_pair_signoff_7`). The top ended in SIGNOFF FAIL
-(`scratchpad_signoff_4`). Routing (0 router violations), DRC, LVS,
-equivalence, crossings, clocks, power, gatesim, bench, coverage and mutants
-pass, and hold now meets in both modes at every corner. Setup at SS misses
-by 117.2 ps, one input port lacks its buffer, the IR drop is over the top's
-share, and the record failed on three figures that moved. Release 1.0 is commit
-b264755 and is not signed off: the partition's release run passes, the top's
-fails on the same four checks (below). Each open item is listed below with
-its figure, and the flow, tools and their versions are in
+clean clone of commit c6d95db. The partition ended in SIGNOFF PASS
+(`bank_pair_signoff_8`). The top ended in SIGNOFF FAIL
+(`scratchpad_signoff_5`): 25 checks pass, among them routing (0 router violations), DRC, LVS, equivalence, crossings, clocks, power, gatesim, bench, coverage and mutants (30 of 30, 20 of 20), and hold meets in both modes at every corner. Setup at SS misses by 117.25 ps and
+the IR drop is over the top's share. Electrical failed only on its pending
+row, which the port buffer restored in the ECO stage left with nothing
+under it; the row was taken out after the clone. Record failed the same way: with `--record` it wrote its figures instead of comparing them, so its row had nothing under it either; the renewed record is `runs/signoff.csv`. Release 1.0 is
+commit b264755 and is not signed off: the partition's release run passes,
+the top's fails (below). The flow changed after c6d95db: the top's clock
+stage now repairs hold on fresh global routes (commit 70b1ee0, trial
+`tfresh`), which has not been through sign-off. Each open item is listed
+below with its figure, and the flow, tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Figures come from `make signoff` of commit b264755 unless the row names
-another run; the runs are recorded in `runs/`.
+Figures come from `make signoff` of commit c6d95db (`bank_pair_signoff_8`,
+`scratchpad_signoff_5`) unless the row names another run; that run rebuilt
+the layout of b264755 (`scratchpad_signoff_4`) with one more port buffer and
+read the same figures where both were read. The runs are recorded in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_7` |
-| | | top: setup -117.2 ps at SS in func (349 ends, -13.8 ns in all), output setup -54.7 ps (`dma_rsp_error`), met at TT (+53.0 ps) and FF (+144.4 ps); hold met in both modes at every corner (worst +1.1 ps, func FF) | `scratchpad_signoff_4` |
+| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_8` |
+| | | top: setup -117.2 ps at SS in func (349 ends, -13.8 ns in all), output setup -54.7 ps (`dma_rsp_error`), met at TT (+53.0 ps) and FF (+144.4 ps); hold met in both modes at every corner (worst +1.1 ps, func FF) | `scratchpad_signoff_5` |
 | | | flat across both levels: setup -116.8 ps and hold +0.7 ps at SS, setup +117.0 ps and hold -21.6 ps at FF, every loaded net annotated (the hold miss is at the scheduler inputs, which the top's own sign-off meets; see *Project checks*) | `make checks` of the same run |
 | No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | `make check-vt` of the same run |
-| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_7` |
-| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,226 synthesized (without the eight partition instances), 104,450 placed without fill, decap and tap cells | `scratchpad_signoff_4` |
-| Whole block | | 8 x 27,682 + 35,226 = 256,682 synthesized (sign-off counts 256,632 logic cells); 8 x 36,512 + 104,450 = 396,546 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
+| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_8` |
+| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,226 synthesized (without the eight partition instances), 104,451 placed without fill, decap and tap cells | `scratchpad_signoff_5` |
+| Whole block | | 8 x 27,682 + 35,226 = 256,682 synthesized (sign-off counts 256,632 logic cells); 8 x 36,512 + 104,451 = 396,547 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
 | Outline | partition at most 18,700 um2, top at most 286,000 um2 | 18,657 um2 (59.724 x 312.39 um), 285,768 um2 (378.0 x 756.0 um) | both runs |
 | Partition starting utilization | 52% | 52.0% | `bank_pair_place_5` |
 | Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make checks` of the same run |
 | Load latency | at most 6 cycles | 6 | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.12 | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 3.69% and 3.57% at 382.5 mW, over its 2.0%; sum 3.919% and 3.837%, failing | `bank_pair_signoff_7`, `scratchpad_signoff_4` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 3.69% and 3.57% at 382.5 mW, over its 2.0%; sum 3.919% and 3.837%, failing | `bank_pair_signoff_8`, `scratchpad_signoff_5` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 with the snapshot age check in `test=ring`, which catches survivor 106 (*Verification notes*); `scratchpad_signoff_4` ran the bench of b264755, before that check, and kept 106 alive (19 of 20, passing) | sign-off `--only mutants` on the bench change, `scratchpad_signoff_4` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*) | `scratchpad_signoff_5` |
 | Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 39.8 ps, passing | both runs |
 
 ## What is closed and what is open
@@ -77,24 +81,33 @@ Open (figures in `signoff/pending` and `runs/`):
   the port reference explains it (`runs/scratchpad_route_5.rst`), and the
   stage's state at that point was not traced; leaving them to the ECO stage instead
   (trial `t3`) did not gain, because the address check flops then miss hold
-  at FF (`runs/scratchpad_route_5.rst`). The credit returns, the worst class
-  of the third sign-off, are fixed in the RTL.
-- **One input port without its buffer** (`core_req_valid[2]`): setup repair
-  at the clock stage took it out. The ECO stage gives it back from commit
-  75c22a1, checked on the layout but not signed off.
+  at FF (`runs/scratchpad_route_5.rst`). Repairing that hold on fresh
+  global routes instead (trial `tfresh`, in the flow from commit 70b1ee0,
+  not signed off) took the `held_data` class off the failing list and
+  halved the failing total at the ECO stage (-8.0 ns on 367 ends against
+  -15.4 ns on 453), but port 8's address check came out at -143.5 ps.
+  That check's gates sit beside the port's slot table copies, 275 um north
+  of its pins; holding the copies beside the pins (trial `tp8`) pulled the
+  slot allocator away from its own pins and was not kept. The credit
+  returns, the worst class of the third sign-off, are fixed in the RTL.
 - **Top IR drop**, 3.69% and 3.57% against 2%: each partition's current
   enters at its straps' mid-height in sign-off and reaches the top's M8
   through one four-row via stack a strap (`runs/scratchpad_ir_1.rst`). The
-  sum of both levels therefore fails too.
-- **Record**: three figures moved (hold slack, excepted ends, and power,
-  which had no entry). `make signoff` now runs each level with `--record`.
+  sum of both levels therefore fails too. Five trials
+  (`runs/scratchpad_ir_2.rst`) put the M8 straps in pairs centred on the
+  partitions' mid-height with two more stacks at each such crossing (four
+  runs, none routed; the three on the signed-off partition read their clock
+  stage 65 to 125 ps worse), or gave
+  the partition straps at half the pitch (routed, 58 ps of top setup lost,
+  IR not judged with the partitions' power). None landed.
 - **Flat timing** fails with the top's setup at SS and on hold at FF
   (-21.6 ps, `sched_alloc_ready` into the slot allocator). The hold miss
   comes from the port reference: the flat session's mean clock arrival
   counts the partitions' registers too, 23 ps ahead of the top's own mean at
   FF, and with the top's mean the same end meets by 1.0 ps (*Project
   checks*, section "Results").
-- **Size**: the top places 104,450 cells for 35,226 synthesized. About 58,500
+- **Size**: the top places 104,450 cells for 35,226 synthesized
+  (`make cell-classes` of `scratchpad_signoff_4`; 104,451 in `scratchpad_signoff_5`). About 58,500
   are repair buffers (33,560 from setup repair, 19,034 for slew and load,
   4,160 for wire length) and 7,670 hold delay cells. None were recovered
   yet.
@@ -119,6 +132,7 @@ the same clone:
 | `scratchpad_signoff_4` (whole sign-off) | SIGNOFF FAIL: electrical, slack, ir, record |
 | `bank_pair_release_1` (`--release`) | SIGNOFF PASS (`runs/bank_pair_release_1.rst`) |
 | `scratchpad_release_1` (`--release`) | SIGNOFF FAIL on the same four checks, 25 pass (`runs/scratchpad_release_1.rst`) |
+| landing test (`bash .ci/run`) on a clean clone of b264755 | 10 passed, 0 failed |
 
 **The design is not signed off.** Open in the release, with the figures of
 `scratchpad_release_1`:
@@ -130,9 +144,10 @@ the same clone:
   sum of both levels (3.919% and 3.837%) is over 3%;
 - three figures out of date in the record (hold slack, excepted ends, power).
 
-The views of the release are built by `make views` (part of `make signoff`)
-under `build/views/` of the clone that `make signoff` makes
-(`build/signoff_tree`).
+The views of the release are built by `make views` on a checkout of
+b264755 under `build/views/` (`make signoff` builds them in its clone,
+`build/signoff_tree/build/views/`; the clone there now is that of the later
+`make signoff` of c6d95db, whose views differ by the one port buffer).
 
 ## Building and testing
 
