@@ -7,8 +7,9 @@ with a failing case. A second round went through the port stage, the ring
 host and the scheduler port. Every finding was fixed in *Scratchpad
 specification* and *Scratchpad interface*. The table keeps the failing case, its severity, the fix, and the test or run
 that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
-later by the pipeline model. R-17 is the review of the credit return register
-that the port stage gained after the RTL freeze.
+later by the pipeline model. R-17 and R-18 are the reviews of the credit
+return register and of the port stages' own handshake registers, which the
+port stage gained after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -202,5 +203,32 @@ that the port stage gained after the RTL freeze.
      - ``test=hot`` at one atomic per cycle from one port at depth 4,
        ``test=workload`` at 8.12, and ``test=resets``, whose six resets were
        each seen to put five to eight credit pulses into the return registers at
-       their first edge, with the credit checks on. The timing of the new
-       stage waits for the top's next sign-off, which has not been run.
+       their first edge, with the credit checks on. In the top's fourth and
+       fifth sign-offs no credit path failed setup.
+   * - R-18
+     - The last edge's handshake registers move from the slot allocator into
+       every port stage, which registers the allocator's allocation and free
+       at each edge itself (``edge_alloc_valid``, ``edge_alloc_slot``,
+       ``edge_free_valid``, ``edge_free_slot``). Each new flop has the same
+       clock and data as the old one and neither has a reset, so no case
+       behaves differently. A lockstep simulation of the old and new top,
+       360,000 cycles a seed with about 240 resets of 2 to 5 cycles and of
+       40 ns at any phase, same-edge allocations and frees, frees of the
+       offered slot and of free slots, gave equal outputs and equal checks at
+       every port. The specification still placed the registers in the
+       allocator (section "Top units") and counted 14 of them (section "Area
+       and flops"), and its timing budget had no stage for the new path from
+       the scheduler pins on the east edge to the port stages in the west
+       strip, about 650 um after a 500 ps input delay.
+     - none for the function, low for the specification, medium for the
+       path
+     - Both sections are corrected, and the budget gains the handshake copy
+       stage (880 ps). The change is called for by the top's worst path in
+       ``scratchpad_signoff_5``, ``dma_req_addr[8]`` into port 8's
+       ``new_good_q``, whose check gates were pulled between the port's pins
+       and the allocator's registers.
+     - The lockstep simulation, four seeds (three from random flop states)
+       with the copy checks on, which is not kept in the project. Sign-off's
+       bench (15 of 15 items, 8.12 accesses per cycle, load latency 6),
+       coverage and mutants (30 of 30, 20 of 20) on the changed RTL. The new
+       path's timing is in the top's run records.

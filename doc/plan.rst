@@ -106,8 +106,10 @@ and slot against the slot table, and at E0 it registers the result with the
 request. The table register stands by the scheduler port, far from the west
 ports, so every port stage holds its own copy of the table, registered one
 cycle later and corrected by the allocation and the free handshaken at the
-last edge. The check therefore sees exactly the table register, and only the
-select of the copy and two 6-bit slot compares are on the input path. At the
+last edge, which the port stage registers itself from the allocator's
+handshakes at that edge. The check therefore sees exactly the table register,
+reads only its own stage's flops and its port's address, and only the select
+of the copy and two 6-bit slot compares are on the input path. At the
 same edge it registers one spine valid per partition for the request that it
 will hold, set when that request is for the partition and has a credit left
 after the edge. The check result is too late for these flops, so a new
@@ -154,8 +156,8 @@ Top units
   per entry (``rsp_credit``) in the next cycle.
 * Slot allocator. A 64-bit table of allocated slots, offered lowest free slot
   first on the scheduler port and freed by slot number. Besides the table it
-  registers the allocation and the free of each edge (valid and slot) for the
-  port stages' copies. The port stage checks an incoming request against the
+  gives the port stages the allocation and the free of the coming edge (valid
+  and slot), which each port stage registers beside its copy of the table. The port stage checks an incoming request against the
   table as it stands in its acceptance cycle, which gives the visibility rule
   of *Scratchpad interface*, section "Slot allocation". The offered slot is
   chosen when the offer starts and held until the handshake.
@@ -627,8 +629,8 @@ requirements' figures, to be corrected at the first synthesis.
      - 1,000
      -
    * - slot table copies
-     - 590
-     - 9 x 64, and 14 flops of the last edge's handshakes
+     - 700
+     - 9 x 78, each 64 copy bits and 14 flops of the last edge's handshakes
    * - top
      - 8,760
      - 17,000 cells estimated, 20,000 for the listed units before repeaters
@@ -683,7 +685,9 @@ came within 3% of the table above, but its logic is three times what the
 estimate allowed: the response merge selects each port's response from the
 48 landing entries, and the port stages check every request against a copy
 of the slot table. We therefore take 35,000 cells as the top's estimate,
-and 8 x 27,700 + 35,000 = 256,600 synthesized cells for the block.
+and 8 x 27,700 + 35,000 = 256,600 synthesized cells for the block. The last
+edge's handshake flops, registered in each port stage since R-18, added 112
+flops (35,433 cells and 8,660 flops).
 
 Pins
 ~~~~
@@ -786,6 +790,11 @@ estimate 650 um of repeated M6 and M7 wire at about 350 ps at SS.
      - ``rsp_credit`` to the bank's send decision and counter
      - wire 400, send decision and add 80
      - 480
+   * - handshake copy
+     - scheduler pins to the last edge's handshake flops of every port stage,
+       up to 650 um
+     - input delay 500, handshake gate 30, wire 350
+     - 880
 
 Each total counts from the launching flop's output, or from the pin's
 external delay, and must stay under about 900 ps. The DMA and scheduler ports

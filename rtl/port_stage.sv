@@ -16,10 +16,10 @@ module port_stage
   input  logic [TAG_W-1:0]      req_tag,
 
   input  logic [NUM_SLOTS-1:0]  slot_table,     // allocation table register
-  input  logic                  last_alloc_valid,
-  input  logic [SLOT_W-1:0]     last_alloc_slot,
-  input  logic                  last_free_valid,
-  input  logic [SLOT_W-1:0]     last_free_slot,
+  input  logic                  edge_alloc_valid,   // allocator's handshakes at the coming edge
+  input  logic [SLOT_W-1:0]     edge_alloc_slot,
+  input  logic                  edge_free_valid,
+  input  logic [SLOT_W-1:0]     edge_free_slot,
   input  logic [NUM_BANKS-1:0]  credit_return,
 
   output logic [NUM_PARTS-1:0]  spine_valid,    // from flops
@@ -59,13 +59,25 @@ module port_stage
   // copy registered one cycle later and corrects the selected bit with the
   // allocation and the free handshaken at the last edge. That gives exactly
   // the table register, and a free of a slot that is not allocated still
-  // changes nothing. The copy has no reset. It can hold the old table in the
-  // cycle after the first edge of a reset, but ready is low then, and from
-  // the second edge on it holds the table in reset.
+  // changes nothing. The last edge's handshakes are registered here too, from
+  // the allocator's handshakes at that edge, so that the check reads only
+  // this stage's flops and its own port's address. The copy and these flops
+  // have no reset. The copy can hold the old table in the cycle after the
+  // first edge of a reset, but ready is low then, and from the second edge on
+  // it holds the table in reset; both handshakes are low from the second
+  // edge of a reset on, and the check is not read before that.
   logic [NUM_SLOTS-1:0] slot_copy;
+  logic                 last_alloc_valid;
+  logic [SLOT_W-1:0]    last_alloc_slot;
+  logic                 last_free_valid;
+  logic [SLOT_W-1:0]    last_free_slot;
 
   always_ff @(posedge clk) begin
-    slot_copy <= slot_table;
+    slot_copy        <= slot_table;
+    last_alloc_valid <= edge_alloc_valid;
+    last_alloc_slot  <= edge_alloc_slot;
+    last_free_valid  <= edge_free_valid;
+    last_free_slot   <= edge_free_slot;
   end
 
   // OP AND SLOT CHECK

@@ -141,10 +141,10 @@ module scratchpad
 
   // SLOT ALLOCATOR
   logic [NUM_SLOTS-1:0] slot_table;
-  logic                 last_alloc_valid;
-  logic [SLOT_W-1:0]    last_alloc_slot;
-  logic                 last_free_valid;
-  logic [SLOT_W-1:0]    last_free_slot;
+  logic                 edge_alloc_valid;
+  logic [SLOT_W-1:0]    edge_alloc_slot;
+  logic                 edge_free_valid;
+  logic [SLOT_W-1:0]    edge_free_slot;
 
   slot_allocator u_slot_allocator (
     .clk               (clk),
@@ -157,10 +157,10 @@ module scratchpad
     .sched_free_ready  (sched_free_ready),
     .sched_free_slot   (sched_free_slot),
     .slot_table        (slot_table),
-    .last_alloc_valid  (last_alloc_valid),
-    .last_alloc_slot   (last_alloc_slot),
-    .last_free_valid   (last_free_valid),
-    .last_free_slot    (last_free_slot)
+    .edge_alloc_valid  (edge_alloc_valid),
+    .edge_alloc_slot   (edge_alloc_slot),
+    .edge_free_valid   (edge_free_valid),
+    .edge_free_slot    (edge_free_slot)
   );
 
   // PORT STAGES
@@ -190,10 +190,10 @@ module scratchpad
       .req_data         (port_req_data[p]),
       .req_tag          (port_req_tag[p]),
       .slot_table       (slot_table),
-      .last_alloc_valid (last_alloc_valid),
-      .last_alloc_slot  (last_alloc_slot),
-      .last_free_valid  (last_free_valid),
-      .last_free_slot   (last_free_slot),
+      .edge_alloc_valid (edge_alloc_valid),
+      .edge_alloc_slot  (edge_alloc_slot),
+      .edge_free_valid  (edge_free_valid),
+      .edge_free_slot   (edge_free_slot),
       .credit_return    (credit_return[p]),
       .spine_valid      (spine_valid[p]),
       .spine_op         (spine_op[p]),

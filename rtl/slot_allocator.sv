@@ -14,10 +14,10 @@ module slot_allocator
   input  logic [SLOT_W-1:0]    sched_free_slot,
 
   output logic [NUM_SLOTS-1:0] slot_table,
-  output logic                 last_alloc_valid,   // handshakes of the last edge
-  output logic [SLOT_W-1:0]    last_alloc_slot,
-  output logic                 last_free_valid,
-  output logic [SLOT_W-1:0]    last_free_slot
+  output logic                 edge_alloc_valid,   // handshakes at the coming edge
+  output logic [SLOT_W-1:0]    edge_alloc_slot,
+  output logic                 edge_free_valid,
+  output logic [SLOT_W-1:0]    edge_free_slot
 );
 
   logic                offer_valid;
@@ -62,16 +62,14 @@ module slot_allocator
     end
   end
 
-  // LAST HANDSHAKES
-  // The port stages rebuild the table from a copy one cycle old and these
-  // flops. They have no reset. Both handshakes are low from the second edge
-  // of a reset on, and the port stages do not read them before that.
-  always_ff @(posedge clk) begin
-    last_alloc_valid <= alloc_done;
-    last_alloc_slot  <= offer_slot;
-    last_free_valid  <= free_done;
-    last_free_slot   <= sched_free_slot;
-  end
+  // HANDSHAKES AT THE COMING EDGE
+  // The port stages rebuild the table from a copy one cycle old and their
+  // own registers of these handshakes, so that each port's check reads flops
+  // beside its own pins.
+  assign edge_alloc_valid = alloc_done;
+  assign edge_alloc_slot  = offer_slot;
+  assign edge_free_valid  = free_done;
+  assign edge_free_slot   = sched_free_slot;
 
   // NEXT OFFER
   // The lowest free slot is searched over registered state only, the table
