@@ -231,6 +231,21 @@ The kit's technology gives M8 and M9 no resistance, so the flow's own drop
 analysis needs ``set_layer_rc`` on them (8.4e-3 and 8.9e-3); that step is not
 written yet.
 
+Sign-off's drop analysis feeds a hardened block's current into the top at the
+centre of each of its supply pin shapes. With each partition strap given as
+one shape, all of a strap's current (about 3.2 mA) entered at its mid-height
+and reached M8 through the one stack nearest it, which read 3.69% on VDD in
+the top's fourth sign-off, although the partition's rails feed the strap
+along its whole height. The partition's abstract therefore gives each strap
+as pieces of eight rows (2.16 um), which cover the same metal. The cuts lie
+0.92 um (VDD) and 1.94 um (VSS) above each 2.16 um grid line of the
+partition, off the top's M8 straps of the same net, so that the grid
+generator makes the same stack at every crossing as on a whole strap. The
+top's grid script checks that every stack on a partition strap is as tall as
+the M8 strap, but at the partition's edges, and stops otherwise; pieces cut
+on the 2.16 um grid lines themselves gave 2,552 stacks of 0.96 um out of
+5,104 and stopped it.
+
 Clock tree
 ----------
 

@@ -40,5 +40,47 @@ puts [format "views: %s setup %.1f ps, hold %.1f ps" $view_corner [worst_slack -
 # Written from the slow session. M1 to M5 are closed over the outline, so the
 # top crosses a partition on M6 and M7 alone.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir bank_pair.lef]
+  set abstract [file join $view_dir bank_pair.lef]
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # SUPPLY PIN PIECES
+  # Sign-off feeds a hardened block's current at the centre of each supply
+  # pin shape, so a whole strap would take all of its current at mid-height.
+  # Each strap is written as pieces of eight rows instead, as its rails feed
+  # it. The cuts lie off the top's M8 straps of the same net, so that the top
+  # makes the same vias as on a whole strap; its grid checks that.
+  set supply_piece 2.16
+  set supply_cuts [dict create VDD 0.92 VSS 1.94]
+  set source [open $abstract r]
+  set lines [split [read $source] "\n"]
+  close $source
+  set pieces {}
+  set pin ""
+  set straps 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+    if {[dict exists $supply_cuts $pin]
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $y1 - $y0 > 2 * $supply_piece} {
+      set cut [dict get $supply_cuts $pin]
+      set bottom $y0
+      while {$bottom < $y1} {
+        set top [expr {$cut + $supply_piece * (floor(($bottom - $cut) / $supply_piece + 1e-6) + 1)}]
+        set top [expr {min($top, $y1)}]
+        lappend pieces [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $bottom $x1 $top]
+        set bottom $top
+      }
+      incr straps
+      continue
+    }
+    lappend pieces $line
+  }
+  set target [open $abstract w]
+  puts -nonewline $target [join $pieces "\n"]
+  close $target
+  puts "views: $straps supply straps written as pieces of $supply_piece um"
 }

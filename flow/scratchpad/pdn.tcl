@@ -35,3 +35,44 @@ define_pdn_grid -name partition -macro -cells {bank_pair} -grid_over_boundary
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
+
+# PARTITION STACKS
+# Every stack on a partition strap must be as tall as the M8 strap, but where
+# the strap runs past the partition's edge. A shorter one means the
+# partition's supply pin pieces are cut under a strap of their own net, and
+# the grid then differs from the one on whole straps.
+set m8_strap_height 1.6
+set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+set partition_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bank_pair"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set partition_stacks 0
+set short_stacks 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M7"} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach box $partition_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          incr partition_stacks
+          set at_edge [expr {[$sbox yMin] <= [$box yMin] || [$sbox yMax] >= [$box yMax]}]
+          if {!$at_edge && [$sbox yMax] - [$sbox yMin] < round($m8_strap_height * $dbu_per_um)} {
+            incr short_stacks
+          }
+          break
+        }
+      }
+    }
+  }
+}
+if {$short_stacks > 0 || $partition_stacks == 0} {
+  error "pdn: $short_stacks of $partition_stacks partition stacks are shorter than the M8 strap"
+}
+puts "pdn: $partition_stacks partition stacks, each as tall as the M8 strap or the partition's edge"
