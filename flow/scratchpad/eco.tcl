@@ -206,6 +206,77 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round stepped [llength $stepped] ends, took back $taken_back"
 }
 
+# DELAY UPSTREAM
+# An end that its own pin cannot pad without losing the setup margin takes
+# its cells further up its shortest path instead, one at a time, each at the
+# last pin of the path whose every path keeps the margin. The shortest path
+# to such an end usually leaves the longest one before the end's own gates
+# (an op bit beside the slot check, say), so the cell costs that path
+# nothing.
+proc through_slack {pin min_max scenes} {
+  set worst 1e9
+  foreach scene $scenes {
+    foreach {name slack} [report_slacks -path_delay $min_max -through $pin -scenes $scene] {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set upstream_cells {}
+set upstream_nets {}
+set open_ends {}
+foreach name [dict keys $ends] {
+  set pin [pin_object $name]
+  if {[pin_slack $pin min $eco_scenes] < $eco_hold_target} {
+    lappend open_ends $name
+  }
+}
+foreach name $open_ends {
+  set pin [pin_object $name]
+  set placed 0
+  while {$placed < 2 * $eco_max_cells && [pin_slack $pin min $eco_scenes] < $eco_hold_target} {
+    set worst_scene ""
+    set worst 1e9
+    foreach scene $eco_scenes {
+      set slack [pin_slack $pin min [list $scene]]
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_scene $scene
+      }
+    }
+    set path [lindex [find_timing_paths -path_delay min -to $pin -scenes $worst_scene] 0]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $point_pin] -filter "direction == output"]
+      if {![llength $driver]} continue
+      lappend candidates $point_pin
+    }
+    set target ""
+    foreach candidate [lreverse [lrange $candidates 0 end-1]] {
+      if {[through_slack $candidate max $setup_scenes] >= $eco_setup_margin + 30.0} {
+        set target $candidate
+        break
+      }
+    }
+    if {$target eq ""} break
+    set net [get_full_name [get_nets -of_objects $target]]
+    set cell [insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins $target \
+      -buffer_name eco_upstream -net_name eco_upstream]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[through_slack $output max $setup_scenes] < $eco_setup_margin} {
+      remove_buffers [list [get_full_name $cell]]
+      break
+    }
+    lappend upstream_cells [get_full_name $cell]
+    lappend upstream_nets $net [get_full_name [get_nets -of_objects $output]]
+    incr placed
+  }
+  puts [format "eco: %s given %d cells up its paths, hold %.1f ps" $name $placed [pin_slack $pin min $eco_scenes]]
+}
+
 # SLEW ON THE SPINE ROW NETS
 # A row net runs about 300 um of M6 from its repeater in the strip to the
 # fourth partition, and its far pins read the worst slew of the layout.
@@ -302,8 +373,8 @@ dict for {name state} $end_state {
   }
 }
 puts "eco: [llength $eco_cells] delay cells on [dict size $end_state] ends, $short short of the target, $skipped left for setup"
-set eco_cells [concat $eco_cells $slew_cells $port_cells]
-set changed_nets [lsort -unique [concat $changed_nets $slew_nets $port_nets]]
+set eco_cells [concat $eco_cells $upstream_cells $slew_cells $port_cells]
+set changed_nets [lsort -unique [concat $changed_nets $upstream_nets $slew_nets $port_nets]]
 scene_summary placed
 
 # LEGALIZE NEW CELLS

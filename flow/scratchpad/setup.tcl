@@ -114,7 +114,7 @@ set port_skew_max_buffers 8
 # SS in both modes, or it is left as it was.
 set eco_modes {func shift}
 set eco_corners {SS FF}
-set eco_hold_endpoints {gen_port*.u_port_stage.held_* u_ring_node.*}
+set eco_hold_endpoints {gen_port*.u_port_stage.* u_ring_node.*}
 set eco_hold_target 15
 set eco_setup_margin 20
 set eco_delay_cells $hold_delay_cells
