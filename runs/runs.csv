@@ -79,3 +79,5 @@ scratchpad_ir_2_i5,scratchpad,70b1ee0,6_route,-306.6,,-2.2,,,,,,pairs and mid-he
 scratchpad_route_tp8,scratchpad,70b1ee0,6_route,-204.7,,6.0,,0,,,,each port's slot table copies held beside its address pins (trial tp8): slot allocator pulled west; port 8 address check -186.1 ps; not kept
 bank_pair_signoff_8,bank_pair,c6d95db,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone of c6d95db with --record: SIGNOFF PASS (record written; not compared)
 scratchpad_signoff_5,scratchpad,c6d95db,signoff,-117.2,-13820,1.1,,0,14205,58,104451,top part of make signoff from a clean clone of c6d95db with --record: SIGNOFF FAIL (electrical and record only on stale pending rows); open slack ir; port buffer restored; mutants 20 of 20
+scratchpad_route_t18,scratchpad,6d328d3,6_eco,-120.9,-6790,5.2,,0,,,,port stages register the last edge's slot handshakes (R-18) with the ECO padding every port stage register up its path (trial t18): port 8 address check -143.5 to -107.0 ps; merge now worst
+scratchpad_ir_3_pieces,scratchpad,c6d95db,signoff-ir,,,,,,,,,partition supply straps as 2.16 um pieces in the abstract on the layout of scratchpad_signoff_5: IR 3.69/3.57% to 1.15/1.30%; worst nodes the top's own cells
