@@ -81,3 +81,5 @@ bank_pair_signoff_8,bank_pair,c6d95db,signoff,37.3,0.0,3.9,0,0,,58,36512,partiti
 scratchpad_signoff_5,scratchpad,c6d95db,signoff,-117.2,-13820,1.1,,0,14205,58,104451,top part of make signoff from a clean clone of c6d95db with --record: SIGNOFF FAIL (electrical and record only on stale pending rows); open slack ir; port buffer restored; mutants 20 of 20
 scratchpad_route_t18,scratchpad,6d328d3,6_eco,-120.9,-6790,5.2,,0,,,,port stages register the last edge's slot handshakes (R-18) with the ECO padding every port stage register up its path (trial t18): port 8 address check -143.5 to -107.0 ps; merge now worst
 scratchpad_ir_3_pieces,scratchpad,c6d95db,signoff-ir,,,,,,,,,partition supply straps as 2.16 um pieces in the abstract on the layout of scratchpad_signoff_5: IR 3.69/3.57% to 1.15/1.30%; worst nodes the top's own cells
+scratchpad_route_t20,scratchpad,6d328d3,6_eco,-112.7,-4100,5.9,,0,,,,clock stage takes out runs of four or more buffers within 100 um on failing paths and repairs again (trial t20): merge worst -120.9 to -49.0 ps; scheduler input into the offer search -30.0 to -85.8 ps; landed in the clock stage after sign-off 6
+scratchpad_route_t21,scratchpad,6d328d3,5_clock,-245.7,,-13.3,,,,,,clock stage takes out whole buffer trees four or more deep within 100 um (trial t21): clock stage 83 ps worse than t20; stopped

@@ -118,3 +118,71 @@ through a chain of eight or nine buffers that the setup repair built along
 the net's Steiner tree, where two levels would do. The spine into the far
 partitions (``held_data`` into ``u_part_*/req_data``, -105.1 ps on 11 ends)
 is unchanged. None of these was tried here.
+
+Trials ``t20`` and ``t21``: buffer chains over a small area
+-----------------------------------------------------------
+
+Both ran the clock stage, route and ECO from ``t18``'s global route, with
+one step more in the clock stage after its setup repair: on a fresh global
+route, buffers on failing paths are taken out, and ``repair_design`` and
+``repair_timing -setup`` run again before the hold repair.
+
+- ``t20`` takes out every run of four or more buffers in a row on a failing
+  path whose cells stand within 100 x 100 um (518 buffers).
+- ``t21`` takes out every buffer tree four or more deep on a failing path
+  whose driver and sinks all stand within 100 x 100 um (898 buffers in 88
+  trees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (our timing at SS, func)
+     - ``t18``
+     - ``t20``
+     - ``t21``
+   * - clock stage, before its hold repair: setup, hold
+     - -162.8 ps, -67.1 ps
+     - -166.7 ps, -17.9 ps
+     - -245.7 ps, -13.3 ps (stopped)
+   * - routed after repair
+     - -120.3 ps
+     - -110.8 ps
+     -
+   * - routed ECO stage: worst, ends, total
+     - -120.9 ps, 221, -6.8 ns
+     - -112.7 ps, 166, -4.1 ns
+     -
+   * - ``priority_mask`` into ``rsp_data``
+     - -120.9 ps (28 ends)
+     - -49.0 ps (16)
+     -
+   * - ``port_pending`` into ``rsp_data``
+     - -80.5 ps (121 ends)
+     - -61.1 ps (103)
+     -
+   * - ``held_data`` into ``u_part_*/req_data``
+     - -105.1 ps (11 ends)
+     - met
+     -
+   * - ``dma_req_addr`` into port 8's ``new_good_q``
+     - -107.0 ps
+     - -112.7 ps
+     -
+   * - ``sched_free_slot`` into ``offer_slot``
+     - -30.0 ps
+     - -85.8 ps
+     -
+   * - ECO hold cells; func and shift FF hold
+     - 1,320; +5.2 ps
+     - 697; +5.9 ps
+     -
+
+Taking out whole trees lost 83 ps at the clock stage, and ``t21`` was
+stopped there. ``t20`` took the merge's worst class from -120.9 to -49.0 ps
+and the failing total down by two fifths, but the scheduler input into the
+offer search, 13 gates behind a 500 ps input delay and now also loading the
+nine port stages' handshake registers, came out 56 ps worse on its new
+buffering, and port 8's check stayed where it was. ``t20``'s step is in the
+clock stage from the commit after the top's sixth sign-off, which ran
+without it; the landed script gave the same clock stage database, byte for
+byte, as the trial's. Neither trial went through sign-off.

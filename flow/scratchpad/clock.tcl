@@ -169,6 +169,67 @@ repair_timing -setup
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# BUFFER CHAINS OVER A SMALL AREA
+# Setup repair buffers a wide net along its Steiner tree, so the grant of a
+# landing buffer reached its 71 select gates, all within 64 x 48 um, through
+# eight or nine buffers in a row. Runs of four or more buffers on a failing
+# path that stand within chain_box_um of each other are taken out, and those
+# nets are buffered and repaired again (runs scratchpad_route_6, trial t20).
+set chain_box_um 100.0
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set chain_buffers [dict create]
+set dbu_um [[ord::get_db_tech] getDbUnitsPerMicron]
+proc chain_keep {run} {
+  global chain_buffers chain_box_um dbu_um
+  if {[llength $run] < 4} return
+  set xs {}
+  set ys {}
+  foreach cell $run {
+    lassign [[sta::sta_to_db_inst [get_cells $cell]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu_um)}]
+  set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu_um)}]
+  if {$dx <= $chain_box_um && $dy <= $chain_box_um} {
+    foreach cell $run {
+      dict set chain_buffers $cell 1
+    }
+  }
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+  set run {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set db_cell [sta::sta_to_db_inst $cell]
+    set touchable [expr {![$db_cell isDoNotTouch]}]
+    foreach iterm [$db_cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        set touchable 0
+      }
+    }
+    if {[get_property $cell is_buffer] && $touchable} {
+      lappend run [get_full_name $cell]
+    } else {
+      chain_keep $run
+      set run {}
+    }
+  }
+  chain_keep $run
+}
+puts [format "clock: %d buffers in short chains on failing paths, setup %.1f ps" \
+  [dict size $chain_buffers] [worst_slack -max]]
+global_route -start_incremental
+remove_buffers [dict keys $chain_buffers]
+repair_design
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # HOLD CELLS
 # Port inputs are held against the mean arrival at the registers, about
 # 450 ps at FF on global routes, so their 5% clock derate alone asks for about
