@@ -125,13 +125,10 @@ Bad inputs
 Results
 -------
 
-The latest run is the ``make signoff`` of commit b264755, after the whole
-sign-off of each level (``runs/bank_pair_signoff_7.rst`` and
-``runs/scratchpad_signoff_4.rst``). Flat timing stopped there on two full
-adder carry outputs that the annotation report lists but that sit on no
-net, and the IR sum read no top figure, because the ir check now names its
-items ``drop/VDD``. Both readers were mended (commit 3daf577), and the two
-checks were run again by hand on the same layout and reports.
+The latest run is the ``make signoff`` of commit 9b1d4ad, after the whole
+sign-off of each level (``runs/bank_pair_signoff_9.rst`` and
+``runs/scratchpad_signoff_6.rst``), on those layouts and the parasitics of
+those runs.
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +147,32 @@ checks were run again by hand on the same layout and reports.
    * - Vt
      - no SLVT instance at either level
    * - flat timing
-     - fails on slack: setup -116.8 ps and hold +0.7 ps at SS, setup
-       +117.0 ps and hold -21.6 ps at FF (``sched_alloc_ready`` into the slot
-       allocator); every loaded net annotated, 362 drivers without a load,
-       13,753 partition pin loads joined
+     - fails on slack: setup -105.5 ps (-7.0 ns in all) and hold +17.5 ps at
+       SS, setup +173.4 ps and hold -14.3 ps (-8.6 ns in all,
+       ``core_req_op[22]`` into port 5's ``held_error``) at FF; every loaded
+       net annotated, 341 drivers without a load, 13,766 partition pin loads
+       joined
    * - IR drop sum
-     - fails: 3.919% on VDD and 3.837% on VSS against 3% (top 3.689% and
-       3.575%, partition 0.230% and 0.262%)
+     - passes: 1.431% on VDD and 1.425% on VSS against 3% (top 1.201% and
+       1.163%, partition 0.230% and 0.262%)
+
+A flat session at FF on the same layouts and parasitics read the mean clock
+arrival over all 113,442 registers as 402.7 ps and over the top's 8,506 as
+430.2 ps, and hold at -14.3 ps as the check constrains it. With the core,
+DMA and scheduler inputs' hold delays counted from a top register at the
+top's mean instead, the same session read hold at +4.1 ps, the top's own
+sign-off figure. The flat hold miss therefore comes from the reference
+alone; the check still counts from the mean over every register, and still
+fails on it.
+
+The run before, by ``make signoff`` on commit b264755 (``runs/bank_pair_signoff_7.rst``
+and ``runs/scratchpad_signoff_4.rst``), stopped flat timing on two full
+adder carry outputs that the annotation report lists but that sit on no
+net, and the IR sum read no top figure, because the ir check now names its
+items ``drop/VDD``. Both readers were mended (commit 3daf577) and the two
+checks run again by hand: flat timing failed on slack (setup -116.8 ps at
+SS, hold -21.6 ps at FF, ``sched_alloc_ready`` into the slot allocator), and
+the IR sum on 3.919% and 3.837% (top 3.689% and 3.575%).
 
 The flat run's port budgets count from the mean arrival of the registers
 that the constraints' mean-arrival procedure sees, which in the flat netlist include the
@@ -172,7 +188,7 @@ hold at +1.0 ps (the same end, ``last_alloc_valid``). The flat hold miss
 therefore comes from the reference alone; the check still counts from the
 mean over every register, and still fails on it.
 
-The run before, by ``make signoff`` on a fresh clone of commit 0386661, after the
+An earlier run, by ``make signoff`` on a fresh clone of commit 0386661, after the
 whole sign-off of each level (``runs/bank_pair_signoff_6.rst`` and
 ``runs/scratchpad_signoff_3.rst``), on those layouts and the parasitics of
 those runs.

@@ -83,3 +83,6 @@ scratchpad_route_t18,scratchpad,6d328d3,6_eco,-120.9,-6790,5.2,,0,,,,port stages
 scratchpad_ir_3_pieces,scratchpad,c6d95db,signoff-ir,,,,,,,,,partition supply straps as 2.16 um pieces in the abstract on the layout of scratchpad_signoff_5: IR 3.69/3.57% to 1.15/1.30%; worst nodes the top's own cells
 scratchpad_route_t20,scratchpad,6d328d3,6_eco,-112.7,-4100,5.9,,0,,,,clock stage takes out runs of four or more buffers within 100 um on failing paths and repairs again (trial t20): merge worst -120.9 to -49.0 ps; scheduler input into the offer search -30.0 to -85.8 ps; landed in the clock stage after sign-off 6
 scratchpad_route_t21,scratchpad,6d328d3,5_clock,-245.7,,-13.3,,,,,,clock stage takes out whole buffer trees four or more deep within 100 um (trial t21): clock stage 83 ps worse than t20; stopped
+bank_pair_signoff_9,bank_pair,9b1d4ad,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone of 9b1d4ad with --record: SIGNOFF PASS; abstract supply straps in pieces
+scratchpad_signoff_6,scratchpad,9b1d4ad,signoff,-115.6,-4850,4.2,,0,13825,58,102449,top part of make signoff from a clean clone of 9b1d4ad with --record: SIGNOFF OPEN (slack only); IR 1.201/1.163%; output bounds met; IR sum 1.431% passes; flat timing fails
+scratchpad_clock_t19,scratchpad,6d328d3,5_clock,-215.1,,-111.7,,,,,,each port's slot copies and handshake flops held beside its address pins and the allocator by the scheduler port (trial t19): clock tree mean 826 to 881 ps; stopped at the clock stage

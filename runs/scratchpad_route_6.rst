@@ -52,9 +52,13 @@ y = 238 to 344 um, 240 um north of its pins, where the table's nets from the
 allocator pull them, and the check's gates stand with the copies, since the
 select takes six address bits to 64 copy bits. Holding port 8's copies at its
 pins (``tp8``) moved the allocator away from its own pins when the handshake
-registers were still in it; with them in the port stage, a region for the
-copies with the allocator held by the scheduler port is the next trial. It
-was not run.
+registers were still in it. Trial ``t19`` then held each port's 78 copy and
+handshake flops in a region of 24 x 40 um beside the middle of its address
+pins, and the allocator's 72 cells in a region by the scheduler port, from
+``t18``'s scan database. The clock stage read -215.1 ps before its hold
+repair (``t18``: -162.8 ps), hold -111.7 ps, with the top's registers'
+mean arrival at 880.8 ps (826.2 ps): the tree had to reach nine more groups
+of flops at the west edge. The trial was stopped there.
 
 Hold at the ECO stage
 ---------------------

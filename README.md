@@ -12,113 +12,115 @@ head of the control ring.
 
 <img src="doc/img/scratchpad_route.png" width="180" alt="scratchpad top routed">
 
-The routed top of commit b264755, built by `make signoff` (run
-`scratchpad_signoff_4`). The eight partitions stand in two rows of four; the
+The routed top of commit 9b1d4ad, built by `make signoff` (run
+`scratchpad_signoff_6`). The eight partitions stand in two rows of four; the
 port stages, landing buffers and merge fill the west strip.
 
 **Status: not signed off.** The last `make signoff` ran end to end from a
-clean clone of commit c6d95db. The partition ended in SIGNOFF PASS
-(`bank_pair_signoff_8`). The top ended in SIGNOFF FAIL
-(`scratchpad_signoff_5`): 25 checks pass, among them routing (0 router violations), DRC, LVS, equivalence, crossings, clocks, power, gatesim, bench, coverage and mutants (30 of 30, 20 of 20), and hold meets in both modes at every corner. Setup at SS misses by 117.25 ps and
-the IR drop is over the top's share. Electrical failed only on its pending
-row, which the port buffer restored in the ECO stage left with nothing
-under it; the row was taken out after the clone. Record failed the same way: with `--record` it wrote its figures instead of comparing them, so its row had nothing under it either; the renewed record is `runs/signoff.csv`. Release 1.0 is
-commit b264755 and is not signed off: the partition's release run passes,
-the top's fails (below). The flow changed after c6d95db: the top's clock
-stage now repairs hold on fresh global routes (commit 70b1ee0, trial
-`tfresh`), which has not been through sign-off. Each open item is listed
+clean clone of commit 9b1d4ad. The partition ended in SIGNOFF PASS
+(`bank_pair_signoff_9`). The top ended in SIGNOFF OPEN
+(`scratchpad_signoff_6`): 27 checks pass, among them routing (0 router
+violations), DRC, LVS, equivalence, crossings, clocks, electrical, power, IR
+(1.201% and 1.163% against the top's 2%), gatesim, bench, coverage and
+mutants (30 of 30, 20 of 20), and hold and every output bound meet in both
+modes at every corner. Setup at SS in func misses by 115.55 ps on 174 ends,
+the one check left, which stays on the pending list. Of the project's own
+checks only flat timing fails. Release 1.0 is commit b264755 and is not
+signed off: the partition's release run passes, the top's fails (below).
+The flow changed after 9b1d4ad: the top's clock stage now takes out short
+buffer chains on failing paths and repairs them again (commit 1d049a9,
+trial `t20`), which has not been through sign-off. Each open item is listed
 below with its figure, and the flow, tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Figures come from `make signoff` of commit c6d95db (`bank_pair_signoff_8`,
-`scratchpad_signoff_5`) unless the row names another run; that run rebuilt
-the layout of b264755 (`scratchpad_signoff_4`) with one more port buffer and
-read the same figures where both were read. The runs are recorded in
-`runs/`.
+Figures come from `make signoff` of commit 9b1d4ad (`bank_pair_signoff_9`,
+`scratchpad_signoff_6`) unless the row names another run. The runs are
+recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_8` |
-| | | top: setup -117.2 ps at SS in func (349 ends, -13.8 ns in all), output setup -54.7 ps (`dma_rsp_error`), met at TT (+53.0 ps) and FF (+144.4 ps); hold met in both modes at every corner (worst +1.1 ps, func FF) | `scratchpad_signoff_5` |
-| | | flat across both levels: setup -116.8 ps and hold +0.7 ps at SS, setup +117.0 ps and hold -21.6 ps at FF, every loaded net annotated (the hold miss is at the scheduler inputs, which the top's own sign-off meets; see *Project checks*) | `make checks` of the same run |
+| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_9` |
+| | | top: setup -115.55 ps at SS in func (174 of 29,112 ends, -4.85 ns in all), met at TT (+56.7 ps) and FF (+144.0 ps); every output bound met (worst +26.5 ps); hold met in both modes at every corner (worst +4.2 ps, FF) | `scratchpad_signoff_6` |
+| | | flat across both levels: setup -105.5 ps and hold +17.5 ps at SS, setup +173.4 ps and hold -14.3 ps at FF, every loaded net annotated (the hold miss comes from the flat session's port reference: +4.1 ps with the top's registers' mean; see *Project checks*) | `make checks` of the same run |
 | No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | `make check-vt` of the same run |
-| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_8` |
-| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,226 synthesized (without the eight partition instances), 104,451 placed without fill, decap and tap cells | `scratchpad_signoff_5` |
-| Whole block | | 8 x 27,682 + 35,226 = 256,682 synthesized (sign-off counts 256,632 logic cells); 8 x 36,512 + 104,451 = 396,547 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
+| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_9` |
+| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,425 synthesized (without the eight partition instances), 102,449 placed without fill, decap and tap cells | `scratchpad_signoff_6` |
+| Whole block | | 8 x 27,682 + 35,425 = 256,881 synthesized (sign-off counts 256,831 logic cells); 8 x 36,512 + 102,449 = 394,545 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
 | Outline | partition at most 18,700 um2, top at most 286,000 um2 | 18,657 um2 (59.724 x 312.39 um), 285,768 um2 (378.0 x 756.0 um) | both runs |
 | Partition starting utilization | 52% | 52.0% | `bank_pair_place_5` |
 | Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make checks` of the same run |
 | Load latency | at most 6 cycles | 6 | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.12 | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 3.69% and 3.57% at 382.5 mW, over its 2.0%; sum 3.919% and 3.837%, failing | `bank_pair_signoff_8`, `scratchpad_signoff_5` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 1.201% and 1.163% at 381.3 mW; sum 1.431% and 1.425%, passing | `bank_pair_signoff_9`, `scratchpad_signoff_6`, `make checks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*) | `scratchpad_signoff_5` |
-| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 39.8 ps, passing | both runs |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*) | `scratchpad_signoff_6` |
+| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 53.7 ps, passing (the slot allocator's `slot_table[1]` early) | both runs |
 
 ## What is closed and what is open
 
 Closed: the partition's sign-off, the specification and its review table
-(the credit return register after the freeze is row R-17), the two protocol
+(the changes after the RTL freeze are rows R-17, the credit return register,
+and R-18, the port stages' own handshake registers), the two protocol
 models, the RTL of both levels, the bench with its reference model (eleven
 runs, passing on RTL and netlists), coverage and mutants, the technology
 set-up without SLVT, both levels' floorplans, scan, placement, clock trees,
 routing with no router violation, the top's hold ECO in both modes and the
-spine slew repeaters, the merged GDS, the hand-off views (`make views`), the
-pin file, the Vt report and the integration notes.
+spine slew repeaters, the top's IR drop and the IR sum of both levels, every
+check of the top's sign-off but setup, the merged GDS, the hand-off views
+(`make views`), the pin file, the Vt report and the integration notes.
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- **Top setup at SS**, -117.2 ps on 349 ends (-13.8 ns in all), and one
-  output bound, -54.7 ps (`dma_rsp_error`). The worst classes are port 8's
-  address check, the other ports' address checks and plain data inputs into
-  `held_data`, the spine into the far partition `u_part_7` and the response
-  merge. The data inputs carry up to 510 ps of delay cells from the clock
-  stage's hold repair, which read those ends' hold up to 235 ps short where
-  the saved database, on the same estimates and both corners, meets hold
-  everywhere; neither the two corners in one session, as first thought, nor
-  the port reference explains it (`runs/scratchpad_route_5.rst`), and the
-  stage's state at that point was not traced; leaving them to the ECO stage instead
-  (trial `t3`) did not gain, because the address check flops then miss hold
-  at FF (`runs/scratchpad_route_5.rst`). Repairing that hold on fresh
-  global routes instead (trial `tfresh`, in the flow from commit 70b1ee0,
-  not signed off) took the `held_data` class off the failing list and
-  halved the failing total at the ECO stage (-8.0 ns on 367 ends against
-  -15.4 ns on 453), but port 8's address check came out at -143.5 ps.
-  That check's gates sit beside the port's slot table copies, 275 um north
-  of its pins; holding the copies beside the pins (trial `tp8`) pulled the
-  slot allocator away from its own pins and was not kept. The credit
-  returns, the worst class of the third sign-off, are fixed in the RTL.
-- **Top IR drop**, 3.69% and 3.57% against 2%: each partition's current
-  enters at its straps' mid-height in sign-off and reaches the top's M8
-  through one four-row via stack a strap (`runs/scratchpad_ir_1.rst`). The
-  sum of both levels therefore fails too. Five trials
-  (`runs/scratchpad_ir_2.rst`) put the M8 straps in pairs centred on the
-  partitions' mid-height with two more stacks at each such crossing (four
-  runs, none routed; the three on the signed-off partition read their clock
-  stage 65 to 125 ps worse), or gave
-  the partition straps at half the pitch (routed, 58 ps of top setup lost,
-  IR not judged with the partitions' power). None landed.
+- **Top setup at SS in func**, -115.55 ps on 174 ends (-4.85 ns in all), a
+  third of the failing total of the sign-off before. Sign-off's worst end is
+  port 8's spine into `u_part_0`; our timing of the same layout reads the
+  response merge worst (-123.0 ps), then port 8's address check (-107.1 ps)
+  and the spine into the partitions (-105.2 ps). What has moved and what
+  is left (`runs/scratchpad_route_6.rst`):
+  - The address checks read the last edge's slot handshakes from the port
+    stage's own registers since RTL 6d328d3 (review row R-18): the core
+    ports' worst check went from -101 to -47 ps. Port 8's stays, because
+    its slot table copies are placed 240 um north of its pins; holding the
+    copies and handshake registers beside the pins with the allocator by its
+    own pins (trial `t19`) lengthened the clock tree (mean arrival 826 to
+    881 ps) and lost 52 ps at the clock stage, and was stopped.
+  - The merge's grant nets reach their 71 select gates through chains of
+    eight or nine buffers that setup repair built along their Steiner trees.
+    The clock stage now takes out such chains and repairs them again
+    (commit 1d049a9, after this sign-off): in trial `t20` the merge's worst
+    class went from -120.9 to -49.0 ps and the failing total from -6.8 to
+    -4.1 ns, but the scheduler input into the offer search lost 56 ps. The
+    merge's stage also runs about 1,070 ps where the specification budgets
+    470 ps, since one port's 16 landing buffers spread over 550 um of the
+    west strip.
+  - Inputs into `held_data` no longer carry the clock stage's padding
+    (70b1ee0, signed off here); the output bound `dma_rsp_error` now meets.
 - **Flat timing** fails with the top's setup at SS and on hold at FF
-  (-21.6 ps, `sched_alloc_ready` into the slot allocator). The hold miss
+  (-14.3 ps, `core_req_op[22]` into port 5's `held_error`). The hold miss
   comes from the port reference: the flat session's mean clock arrival
-  counts the partitions' registers too, 23 ps ahead of the top's own mean at
-  FF, and with the top's mean the same end meets by 1.0 ps (*Project
-  checks*, section "Results").
-- **Size**: the top places 104,450 cells for 35,226 synthesized
-  (`make cell-classes` of `scratchpad_signoff_4`; 104,451 in `scratchpad_signoff_5`). About 58,500
-  are repair buffers (33,560 from setup repair, 19,034 for slew and load,
-  4,160 for wire length) and 7,670 hold delay cells. None were recovered
-  yet.
+  counts the partitions' registers too, 27.5 ps ahead of the top's own mean
+  at FF, and with the top's mean the same session meets hold by 4.1 ps
+  (*Project checks*, section "Results").
+- **Size**: the top places 102,449 cells for 35,425 synthesized
+  (`scratchpad_signoff_6`); in `make cell-classes` of the fourth sign-off
+  about 58,500 were repair buffers and 7,670 hold delay cells. None were
+  recovered yet.
 - **Clock structure**: a shorter partition tree and an own trunk were
-  weighed but not tried (`runs/scratchpad_clock_5.rst`).
+  weighed but not tried (`runs/scratchpad_clock_5.rst`). The top's port
+  register skew passes with 1.8 ps in hand.
 - **Weaknesses seen and not mended**: the port stage's slot table copy
   assertions fail at the first `clk` edge when the design starts unknown
   (the four-state simulator, and Verilator's random start at seeds 3, 4 and
   7), since their `disable iff` sees an unknown reset; the credit register's
   bound assertion fails on a reset shorter than the specification allows;
-  `check-liberty` and `check-pins` are not in the landing test.
+  `check-liberty` and `check-pins` are not in the landing test. The top's IR
+  figure rests on the partition's abstract giving its supply straps in
+  pieces, so that sign-off feeds the partition's current along each strap
+  as its rails do; with whole straps it read 3.69% (`runs/scratchpad_ir_3.rst`,
+  which also gives the strap's own drop that neither level counts, about
+  0.13%).
 
 ## Release 1.0
 
