@@ -18,9 +18,14 @@ with the layout copied in and not rebuilt. The next ``make signoff``, of
 commit b264755, built the views again (``bank_pair_signoff_7``, SIGNOFF PASS,
 and ``scratchpad_signoff_4``, SIGNOFF FAIL). On that layout the Liberty check
 passed again (338 arcs within 10 ps of the timer), the pins check and the
-Vt report passed, and the clock table below was read again. The top fails
-its sign-off, so the block is not signed off, and the views describe a top
-that misses setup at SS (see `Open items`_).
+Vt report passed, and the clock table below was read again. The
+``make signoff`` of commit 9b1d4ad (``bank_pair_signoff_9``, SIGNOFF PASS,
+and ``scratchpad_signoff_6``, SIGNOFF OPEN) built the views once more, with
+the partition's supply straps in pieces in its abstract. The IR figures and
+open items below are from that run, and its Vt report passed; the Liberty
+and pins checks and the clock table were not run on its layout. The top
+fails its sign-off, so the block is not signed off, and the views describe
+a top that misses setup at SS (see `Open items`_).
 
 
 Outline and pins
@@ -542,18 +547,23 @@ partition and 2.0% at the top, since the drops of the two levels add.
    * - partition
      - 0.230%
      - 0.262%
-     - ``bank_pair_signoff_7``, 1.83 mV worst at 40.3 mW
+     - ``bank_pair_signoff_9``, 1.83 mV worst at 40.3 mW
    * - top
-     - 3.69%
-     - 3.57%
-     - ``scratchpad_signoff_4``, 25.8 and 25.0 mV at 382.5 mW, over the
-       top's 2.0% (the layout of ``scratchpad_signoff_3`` gave the same,
-       run ``scratchpad_ir_1``)
+     - 1.201%
+     - 1.163%
+     - ``scratchpad_signoff_6``, 8.41 and 8.14 mV at 381.3 mW, worst at
+       the top's own cells in the west strip
    * - sum
-     - 3.919%
-     - 3.837%
-     - over 3%, so the IR sum check fails (partition 0.230% on VDD and
-       0.262% on VSS in ``bank_pair_signoff_7``)
+     - 1.431%
+     - 1.425%
+     - within 3%, so the IR sum check passes
+
+The partition's abstract gives each supply strap as pieces of eight rows, so
+that the top's drop analysis feeds the partition's current along the strap.
+An integrator who builds a grid over the partition must keep every crossing
+of a strap by an M8 strap of the same net inside one piece, as the top's
+grid script checks. Release 1.0 (commit b264755) has whole straps, and its
+top read 3.69% and 3.57% (``scratchpad_signoff_4``).
 
 
 Vt report
@@ -660,18 +670,13 @@ Estimates
 Open items
 ----------
 
-* The top is not signed off (``scratchpad_signoff_4``, SIGNOFF FAIL). Setup
-  misses by 117.2 ps at SS in func (349 ends), and one output bound by
-  54.7 ps (``dma_rsp_error``). Hold, slew and port register skew meet. The
-  views of that layout carry the same setup miss.
-* One input port (``core_req_valid[2]``) reaches logic with no buffer in
-  that layout. The ECO stage gives such ports their buffer again from commit
-  75c22a1; the sign-off of c6d95db (``scratchpad_signoff_5``) finds every
-  input port buffered, with the other figures above unchanged.
-* The top's IR drop is 3.69% on VDD and 3.57% on VSS against its 2.0%, so
-  the sum of both levels (3.919% and 3.837%) is over 3%. Each partition's
-  current reaches the top's M8 through one four-row via stack a strap at its
-  mid-height (run ``scratchpad_ir_1``); the grid changes tried since did not
-  land (run ``scratchpad_ir_2``).
+* The top is not signed off (``scratchpad_signoff_6``, SIGNOFF OPEN on
+  slack alone). Setup misses by 115.55 ps at SS in func (174 ends). Hold,
+  slew, every output bound, port register skew and IR meet. The views of
+  that layout carry the same setup miss.
+* Release 1.0 (commit b264755, ``scratchpad_signoff_4``) misses setup by
+  117.2 ps and one output bound by 54.7 ps (``dma_rsp_error``), leaves one
+  input port (``core_req_valid[2]``) without a buffer and reads 3.69% and
+  3.57% of IR drop; all three are mended in the later sign-off above.
 * ``check-pins`` is not in the landing test.
 * The SRAM's layout, and every corner but typical of its timing.

@@ -149,7 +149,7 @@ the same clone:
 The views of the release are built by `make views` on a checkout of
 b264755 under `build/views/` (`make signoff` builds them in its clone,
 `build/signoff_tree/build/views/`; the clone there now is that of the later
-`make signoff` of c6d95db, whose views differ by the one port buffer).
+`make signoff` of 9b1d4ad, whose views are of its own layout).
 
 ## Building and testing
 
