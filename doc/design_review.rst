@@ -9,7 +9,8 @@ specification* and *Scratchpad interface*. The table keeps the failing case, its
 that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
 later by the pipeline model. R-17 and R-18 are the reviews of the credit
 return register and of the port stages' own handshake registers, which the
-port stage gained after the RTL freeze.
+port stage gained after the RTL freeze, and R-19 the review of the
+restructured slot selects.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,34 @@ port stage gained after the RTL freeze.
        bench (15 of 15 items, 8.12 accesses per cycle, load latency 6),
        coverage and mutants (30 of 30, 20 of 20) on the changed RTL. The new
        path's timing is in the top's run records.
+   * - R-19
+     - The port stages' slot check and the allocator's next offer are
+       restructured for the SS input paths ``core_req_addr`` and
+       ``dma_req_addr`` into ``new_good_q`` and ``held_error`` and
+       ``sched_free_slot`` into ``offer_slot``. Each port stage corrects all
+       64 bits of its copy from its own handshake flops (``copy_corrected``),
+       and the address selects one bit through one-hot decoded fields and two
+       AND-OR levels on kept nets. The allocator selects ``lower_if_freed``
+       the same way. The registers are unchanged and no case behaves
+       differently, reset, a free of the offered slot and an allocation and
+       free of one slot at one edge included. In four states the select is
+       unknown only where the address is, and the old indexed select read an
+       unknown slot number as 0. The specification still placed the two 6-bit
+       slot compares on the input path, and the correction adds about 170
+       cells to each port stage.
+     - none for the function, low for the specification
+     - The sentence on the input path (section "Pipeline and load
+       latency"), the copy comment in the port stage and the top's cell count
+       (section "Synthesized size") are corrected. The change is called for by the paths of the
+       routed trial ``t20`` of the flow after ``scratchpad_signoff_6``: port
+       8's check at -112.7 ps, the core ports' at -85.8 ps and the offer at
+       -85.8 ps, each a select that synthesis had built as a chain with the
+       late input at its head.
+     - Equivalence of the old and new ``port_stage`` and ``slot_allocator``
+       over matched registers (equiv_simple) and, after synthesis, register
+       by register and against each RTL, with a swapped decode line seen to
+       fail in each tool. This check is not kept in the project. Sign-off's
+       bench (15 of 15 items, 8.12 accesses per cycle, load latency 6) with
+       the copy checks on, coverage (3 of 3) and mutants (30 of 30, 20 of 20)
+       on the changed RTL. The four-state reset check. The paths' timing is
+       in the top's run records.

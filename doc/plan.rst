@@ -107,9 +107,10 @@ request. The table register stands by the scheduler port, far from the west
 ports, so every port stage holds its own copy of the table, registered one
 cycle later and corrected by the allocation and the free handshaken at the
 last edge, which the port stage registers itself from the allocator's
-handshakes at that edge. The check therefore sees exactly the table register,
-reads only its own stage's flops and its port's address, and only the select
-of the copy and two 6-bit slot compares are on the input path. At the
+handshakes at that edge. The check therefore sees exactly the table register
+and reads only its own stage's flops and its port's address. The corrected
+copy is formed from those flops early in the cycle, so only its select by the
+decoded slot number is on the input path. At the
 same edge it registers one spine valid per partition for the request that it
 will hold, set when that request is for the partition and has a credit left
 after the edge. The check result is too late for these flops, so a new
@@ -687,7 +688,9 @@ estimate allowed: the response merge selects each port's response from the
 of the slot table. We therefore take 35,000 cells as the top's estimate,
 and 8 x 27,700 + 35,000 = 256,600 synthesized cells for the block. The last
 edge's handshake flops, registered in each port stage since R-18, added 112
-flops (35,433 cells and 8,660 flops).
+flops (35,433 cells and 8,660 flops). Correcting every bit of each port
+stage's copy ahead of the select (R-19) added 1,700 cells with no flop
+(37,133 cells and 5,745.1 um2).
 
 Pins
 ~~~~

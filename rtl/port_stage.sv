@@ -56,7 +56,7 @@ module port_stage
 
   // SLOT TABLE COPY
   // The allocator's table is far away, so the check selects from a local
-  // copy registered one cycle later and corrects the selected bit with the
+  // copy registered one cycle later and corrected in every bit with the
   // allocation and the free handshaken at the last edge. That gives exactly
   // the table register, and a free of a slot that is not allocated still
   // changes nothing. The last edge's handshakes are registered here too, from
@@ -82,28 +82,40 @@ module port_stage
 
   // OP AND SLOT CHECK
   // The check is made in the acceptance cycle, so a request accepted at an
-  // edge sees exactly the handshakes before it. The copy bits are settled at
-  // the start of the cycle, and only the select by the incoming slot number
-  // is on the input path, as two 8:1 levels. The compares against the last
-  // handshakes run beside it.
-  logic [7:0] slot_group;
-  logic       copy_allocated;
-  logic       freed_last_edge;
-  logic       allocated_last_edge;
+  // edge sees exactly the handshakes before it. The copy is corrected by the
+  // last edge's allocation and free from this stage's flops alone, so the
+  // corrected bits are settled early in the cycle. Only their select by the
+  // incoming slot number is on the input path, decoded first and then two
+  // AND-OR levels, on kept nets so that synthesis keeps that order.
+  (* keep *) logic [NUM_SLOTS-1:0] copy_corrected;  // the table as it stood after the last edge
+  (* keep *) logic [7:0] slot_low;     // one-hot address bits 8:6
+  (* keep *) logic [7:0] slot_high;    // one-hot address bits 11:9
+  (* keep *) logic [7:0] slot_group;
   logic       slot_allocated;
   logic       op_unused;
   logic       request_error;
 
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      slot_group[g] = slot_copy[g * 8 + int'(req_addr[8:6])];
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      copy_corrected[s] = (slot_copy[s] && !(last_free_valid && (last_free_slot == SLOT_W'(s))))
+                       || (last_alloc_valid && (last_alloc_slot == SLOT_W'(s)));
     end
   end
 
-  assign copy_allocated      = slot_group[req_addr[11:9]];
-  assign freed_last_edge     = last_free_valid && (last_free_slot == req_addr[11:6]);
-  assign allocated_last_edge = last_alloc_valid && (last_alloc_slot == req_addr[11:6]);
-  assign slot_allocated      = (copy_allocated && !freed_last_edge) || allocated_last_edge;
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      slot_low[i]  = req_addr[8:6] == 3'(i);
+      slot_high[i] = req_addr[11:9] == 3'(i);
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      slot_group[g] = |(copy_corrected[g * 8 +: 8] & slot_low);
+    end
+  end
+
+  assign slot_allocated      = |(slot_group & slot_high);
   assign op_unused           = req_op > OP_XOR;
   assign request_error       = op_unused || (req_addr[ADDR_W-1] && !slot_allocated);
 
@@ -280,15 +292,6 @@ module port_stage
   // COPY CHECK
   // Out of reset the corrected copy must equal the allocator's table for
   // every slot, and the check must select the bit of the address applied.
-  logic [NUM_SLOTS-1:0] copy_corrected;
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      copy_corrected[s] = (slot_copy[s] && !(last_free_valid && (last_free_slot == SLOT_W'(s))))
-                       || (last_alloc_valid && (last_alloc_slot == SLOT_W'(s)));
-    end
-  end
-
   copy_equals_table: assert property (@(posedge clk) disable iff (!rst_n) copy_corrected == slot_table);
   select_equals_table: assert property (@(posedge clk) disable iff (!rst_n)
     slot_allocated == slot_table[req_addr[11:6]]);

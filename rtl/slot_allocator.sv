@@ -84,7 +84,9 @@ module slot_allocator
   logic [NUM_SLOTS-1:0] search_first;
   logic [SLOT_W-1:0]    search_slot;
   logic                 search_found;
-  logic [7:0]           freed_group;
+  (* keep *) logic [7:0] free_slot_low;   // one-hot slot number, bits 2:0
+  (* keep *) logic [7:0] free_slot_high;  // one-hot slot number, bits 5:3
+  (* keep *) logic [7:0] freed_group;
   logic                 freed_is_lower;
   logic                 offer_load;
 
@@ -107,13 +109,23 @@ module slot_allocator
     end
   end
 
+  // The scheduler's slot number is decoded first and selects by AND-OR, on
+  // kept nets, so that synthesis keeps the late input at the end of the
+  // select rather than at the head of a chain.
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      freed_group[g] = lower_if_freed[g * 8 + int'(sched_free_slot[2:0])];
+    for (int i = 0; i < 8; i++) begin
+      free_slot_low[i]  = sched_free_slot[2:0] == 3'(i);
+      free_slot_high[i] = sched_free_slot[5:3] == 3'(i);
     end
   end
 
-  assign freed_is_lower = free_done && freed_group[sched_free_slot[5:3]];
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      freed_group[g] = |(lower_if_freed[g * 8 +: 8] & free_slot_low);
+    end
+  end
+
+  assign freed_is_lower = free_done && |(freed_group & free_slot_high);
   assign offer_load     = !offer_valid || alloc_done;
 
   always_ff @(posedge clk) begin
