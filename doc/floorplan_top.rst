@@ -111,6 +111,12 @@ to the edge itself, they crowded the row repeaters, and no such placement
 routed below 200,000 violations (trials m10 and m11 in
 ``runs/scratchpad_route_3.rst``).
 
+Each port stage's 64 slot table copy flops are locked in the same step, in
+a block 10 to 31 um inside the west edge at the middle of its port's address
+pins. Left free, the table's wires held them at mid-height, up to 270 um from
+the pins, and the check gates went with them (trial ``t23`` in
+``runs/scratchpad_route_7.rst``).
+
 Each spine field reaches the same pin of all eight partitions.
 ``flow/scratchpad/spine.tcl`` gives it one repeater a row, at that pin's
 height in the strip's east part, which drives the row's four pins over one

@@ -107,6 +107,40 @@ foreach inst [$block getInsts] {
 }
 puts "place: $valid_gates spine valid gates beside their check flops"
 
+# SLOT TABLE COPIES
+# Each port stage's copy of the slot table feeds its address check, whose
+# other inputs are the port's address pins. The placer held the copies by the
+# table's wires at mid-height, up to 270 um from the pins, so each copy goes
+# to a block in the strip at the centre of its port's address pins.
+set copy_flops 0
+for {set port 0} {$port < 9} {incr port} {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$port == 8} {
+      set hit [regexp {^dma_req_addr\[} $name]
+    } else {
+      set hit [expr {[regexp {^core_req_addr\[([0-9]+)\]$} $name -> bit] && $bit / 13 == $port}]
+    }
+    if {!$hit} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match "gen_port\\\[$port\\\].u_port_stage.slot_copy*" [string map {\\ ""} [$inst getName]]]} continue
+    set x [expr {round((10.0 + 3.0 * ($index % 8)) * $dbu)}]
+    set y [expr {$centre + round((1.08 * ($index / 8) - 4.32) * $dbu)}]
+    $inst setLocation $x $y
+    incr index
+    incr copy_flops
+  }
+}
+puts "place: $copy_flops slot table copy flops beside their address pins"
+
 foreach inst $port_flops {
   $inst setPlacementStatus LOCKED
 }
