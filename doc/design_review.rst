@@ -9,8 +9,8 @@ specification* and *Scratchpad interface*. The table keeps the failing case, its
 that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
 later by the pipeline model. R-17 and R-18 are the reviews of the credit
 return register and of the port stages' own handshake registers, which the
-port stage gained after the RTL freeze, and R-19 the review of the
-restructured slot selects.
+port stage gained after the RTL freeze, and R-19 and R-20 the reviews of
+the restructured slot selects.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +264,28 @@ restructured slot selects.
        the copy checks on, coverage (3 of 3) and mutants (30 of 30, 20 of 20)
        on the changed RTL. The four-state reset check. The paths' timing is
        in the top's run records.
+   * - R-20
+     - The allocator's select of ``lower_if_freed`` is split into kept
+       AND-OR trees of two terms and then four (``freed_pair``,
+       ``group_pair``) for the SS path ``sched_free_slot`` into
+       ``offer_slot``, which synthesis had built as a chain of four gates.
+       The change only regroups the OR of each select, and the registers
+       are unchanged. No case behaves differently, reset, an unknown slot
+       number, a free of the offered slot and an allocation and free of one
+       slot at one edge included. In a synthesis of the allocator alone the
+       register path through ``lower_if_freed`` into ``offer_slot`` lost
+       about 23 ps, since synthesis folds that logic into the new trees.
+     - none for the function, low for the register path
+     - The top's cell count (section "Synthesized size") is corrected. The
+       routed trial of R-19's RTL (``t22``) read the offer at -70.6 ps and
+       that of this change (``t24``) at -51.2 ps, so the path stays open.
+       The register path is read in the top's runs and did not miss in
+       either.
+     - Equivalence of the old and new ``slot_allocator`` over matched
+       registers (equiv_simple, equiv_induct), as a miter in two and four
+       states, and after synthesis against the old RTL and register by
+       register, with swapped decode lines seen to fail in each tool. This
+       check is not kept in the project. Sign-off's bench (15 of 15 items,
+       8.12 accesses per cycle, load latency 6), coverage (3 of 3) and
+       mutants (30 of 30, 20 of 20) on the changed RTL. The four-state
+       reset check.

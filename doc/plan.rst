@@ -690,7 +690,8 @@ and 8 x 27,700 + 35,000 = 256,600 synthesized cells for the block. The last
 edge's handshake flops, registered in each port stage since R-18, added 112
 flops (35,433 cells and 8,660 flops). Correcting every bit of each port
 stage's copy ahead of the select (R-19) added 1,700 cells with no flop
-(37,133 cells and 5,745.1 um2).
+(37,133 cells and 5,745.1 um2), and the allocator's select trees (R-20)
+took it to 37,176 cells and 5,752.5 um2.
 
 Pins
 ~~~~

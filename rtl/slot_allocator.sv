@@ -86,7 +86,9 @@ module slot_allocator
   logic                 search_found;
   (* keep *) logic [7:0] free_slot_low;   // one-hot slot number, bits 2:0
   (* keep *) logic [7:0] free_slot_high;  // one-hot slot number, bits 5:3
+  (* keep *) logic [7:0][3:0] freed_pair;
   (* keep *) logic [7:0] freed_group;
+  (* keep *) logic [3:0] group_pair;
   logic                 freed_is_lower;
   logic                 offer_load;
 
@@ -109,9 +111,9 @@ module slot_allocator
     end
   end
 
-  // The scheduler's slot number is decoded first and selects by AND-OR, on
-  // kept nets, so that synthesis keeps the late input at the end of the
-  // select rather than at the head of a chain.
+  // The scheduler's slot number is decoded first and selects by AND-OR
+  // trees of two terms and then four, on kept nets, so that each select is
+  // two gates deep where synthesis had built a chain of four.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       free_slot_low[i]  = sched_free_slot[2:0] == 3'(i);
@@ -121,11 +123,17 @@ module slot_allocator
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      freed_group[g] = |(lower_if_freed[g * 8 +: 8] & free_slot_low);
+      for (int j = 0; j < 4; j++) begin
+        freed_pair[g][j] = |(lower_if_freed[g * 8 + 2 * j +: 2] & free_slot_low[2 * j +: 2]);
+      end
+      freed_group[g] = |freed_pair[g];
+    end
+    for (int j = 0; j < 4; j++) begin
+      group_pair[j] = |(freed_group[2 * j +: 2] & free_slot_high[2 * j +: 2]);
     end
   end
 
-  assign freed_is_lower = free_done && |(freed_group & free_slot_high);
+  assign freed_is_lower = free_done && |group_pair;
   assign offer_load     = !offer_valid || alloc_done;
 
   always_ff @(posedge clk) begin
