@@ -179,6 +179,85 @@ proc step_back {name} {
 
 global_route -start_incremental
 
+# STACKED BUFFERS
+# Setup repair can string buffers on one spot of a long net, each adding
+# about 18 ps and no drive (part_scan_in[15] ran through 40, in stacks of up
+# to ten, in trial t28). On a path that misses setup, runs of three or more
+# buffers that stand within eco_stack_um of the one before are cut to their
+# last, which drives the wire on, run by run until the setup miss and
+# eco_setup_margin are covered. The delay that goes, read at SS, must leave
+# the end's hold in every scene at the target.
+set eco_stack_um 3.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stack_removed [dict create]
+set stack_kept [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max 0.0] {
+  set groups {}
+  set group {}
+  set last_xy {}
+  set input_arrival 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      set input_arrival $arrival
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set db_cell [sta::sta_to_db_inst $cell]
+    set xy [$db_cell getLocation]
+    set buffer [expr {[get_property $cell is_buffer] && ![$db_cell isDoNotTouch]}]
+    set near [expr {$last_xy ne {}
+                    && abs([lindex $xy 0] - [lindex $last_xy 0]) <= $eco_stack_um * $dbu
+                    && abs([lindex $xy 1] - [lindex $last_xy 1]) <= $eco_stack_um * $dbu}]
+    if {$buffer && $near && $group ne {}} {
+      lappend group [list [get_full_name $cell] $arrival]
+    } else {
+      if {[llength $group] >= 4} {
+        lappend groups $group
+      }
+      # A group starts with the arrival at its first buffer's input.
+      set group [expr {$buffer ? [list [list {} $input_arrival] [list [get_full_name $cell] $arrival]] : {}}]
+    }
+    set last_xy $xy
+  }
+  if {[llength $group] >= 4} {
+    lappend groups $group
+  }
+  if {$groups eq {}} continue
+
+  set end_pin [get_property $path endpoint]
+  set needed [expr {$eco_setup_margin - [get_property $path slack]}]
+  set allowed [expr {[pin_slack $end_pin min $eco_scenes] - $eco_hold_target}]
+  set removed_delay 0.0
+  foreach group $groups {
+    if {$removed_delay >= $needed} break
+    set delay [expr {[lindex $group end-1 1] - [lindex $group 0 1]}]
+    if {$removed_delay + $delay > $allowed} continue
+    set removed_delay [expr {$removed_delay + $delay}]
+    foreach entry [lrange $group 1 end-1] {
+      dict set stack_removed [lindex $entry 0] 1
+    }
+    dict set stack_kept [lindex $group end 0] 1
+  }
+  puts [format "eco: %.1f ps of stacked buffers out before %s, %.1f ps needed, hold allows %.1f ps" \
+    $removed_delay [get_full_name $end_pin] $needed $allowed]
+}
+foreach name [dict keys $stack_kept] {
+  dict unset stack_removed $name
+}
+if {[dict size $stack_removed] > 0} {
+  remove_buffers [dict keys $stack_removed]
+}
+set stack_nets {}
+foreach name [dict keys $stack_kept] {
+  set input [lindex [get_pins -of_objects [get_cells $name] -filter "direction == input"] 0]
+  lappend stack_nets [get_full_name [get_nets -of_objects $input]]
+}
+puts [format "eco: %d stacked buffers taken out before %d kept ones" [dict size $stack_removed] \
+  [dict size $stack_kept]]
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set stepped {}
   dict for {name state} $end_state {
@@ -374,7 +453,7 @@ dict for {name state} $end_state {
 }
 puts "eco: [llength $eco_cells] delay cells on [dict size $end_state] ends, $short short of the target, $skipped left for setup"
 set eco_cells [concat $eco_cells $upstream_cells $slew_cells $port_cells]
-set changed_nets [lsort -unique [concat $changed_nets $upstream_nets $slew_nets $port_nets]]
+set changed_nets [lsort -unique [concat $changed_nets $upstream_nets $slew_nets $port_nets $stack_nets]]
 scene_summary placed
 
 # LEGALIZE NEW CELLS
