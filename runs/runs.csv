@@ -86,3 +86,13 @@ scratchpad_route_t21,scratchpad,6d328d3,5_clock,-245.7,,-13.3,,,,,,clock stage t
 bank_pair_signoff_9,bank_pair,9b1d4ad,signoff,37.3,0.0,3.9,0,0,,58,36512,partition part of make signoff from a clean clone of 9b1d4ad with --record: SIGNOFF PASS; abstract supply straps in pieces
 scratchpad_signoff_6,scratchpad,9b1d4ad,signoff,-115.6,-4850,4.2,,0,13825,58,102449,top part of make signoff from a clean clone of 9b1d4ad with --record: SIGNOFF OPEN (slack only); IR 1.201/1.163%; output bounds met; IR sum 1.431% passes; flat timing fails
 scratchpad_clock_t19,scratchpad,6d328d3,5_clock,-215.1,,-111.7,,,,,,each port's slot copies and handshake flops held beside its address pins and the allocator by the scheduler port (trial t19): clock tree mean 826 to 881 ps; stopped at the clock stage
+scratchpad_route_t22,scratchpad,74363f9,6_eco,-70.6,-618,6.8,,0,,,,R-19 RTL: slot table copy corrected in every bit and decoded slot selects on kept nets (trial t22): clock stage -166.7 to -87.0 ps; routed worst the offer
+scratchpad_route_t22b,scratchpad,74363f9,5_clock,-323.9,,,,,,,,t22 with each merge row selecting its own winner and the row chosen at the register (trial t22b): clock stage far behind t22; stopped
+scratchpad_route_t22c,scratchpad,74363f9,5_clock,-167.9,,,,,,,,t22 with synthesis's estimate giving the ports no clock tree depth (trial t22c): spine and landing buffers worse at the clock stage; stopped
+scratchpad_route_t23,scratchpad,74363f9,6_eco,-60.8,-876,5.4,,0,,,,t22 with each port's slot table copies locked at the middle of its address pins (trial t23; flow of cc03eb3): core checks -62.8 to -6.7 ps; port 8's check worst
+scratchpad_route_t24,scratchpad,0b393db,6_eco,-59.5,-3697,5.8,,0,,,,allocator's freed-slot select as trees of two and four terms (trial t24): offer -70.6 to -51.2 ps; merge and handshake copies worse than t22
+scratchpad_route_t25,scratchpad,0b393db,5_clock,-273.2,,,,,,,,t24 with the DMA pins between the clock group and core 4 and copies at the pins (trial t25): merge crowded at mid-height; stopped
+scratchpad_route_t26,scratchpad,0b393db,5_clock,-304.8,,,,,,,,t25 with the copies at each port's check flop (trial t26): merge -305 ps at the clock stage; stopped
+scratchpad_route_t27,scratchpad,74363f9,6_eco,-61.3,-8875,5.1,,0,,,,t23 with port 8's check flops locked at its address pins (trial t27): port 8's check off the list; merge -57.3 ps on 183 ends; not kept
+scratchpad_route_t28,scratchpad,0b393db,6_eco,-230.6,-2685,5.2,,0,,,,t24's RTL with t23's flow (trial t28): every functional class within -35.2 ps; part_scan_in[15] -230.6 ps through 40 stacked buffers
+scratchpad_route_t28e,scratchpad,0b393db,6_eco,-35.2,-2293,5.2,,0,,,,t28's routed database through the ECO of f535716 that takes stacked buffers off failing paths (trial t28e): 20 buffers out; hold unchanged
