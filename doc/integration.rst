@@ -21,9 +21,12 @@ passed again (338 arcs within 10 ps of the timer), the pins check and the
 Vt report passed, and the clock table below was read again. The
 ``make signoff`` of commit 9b1d4ad (``bank_pair_signoff_9``, SIGNOFF PASS,
 and ``scratchpad_signoff_6``, SIGNOFF OPEN) built the views once more, with
-the partition's supply straps in pieces in its abstract. The IR figures and
-open items below are from that run, and its Vt report passed; the Liberty
-and pins checks and the clock table were not run on its layout. The top
+the partition's supply straps in pieces in its abstract. The ``make
+signoff`` of commit cc03eb3 (``bank_pair_signoff_10``, SIGNOFF PASS, and
+``scratchpad_signoff_7``, SIGNOFF OPEN) built them again with the decoded
+slot selects of review row R-19. The IR figures and open items below are
+from that run, and its Vt report passed; the Liberty and pins checks and the
+clock table were not run on the layouts of the last two runs. The top
 fails its sign-off, so the block is not signed off, and the views describe
 a top that misses setup at SS (see `Open items`_).
 
@@ -547,15 +550,15 @@ partition and 2.0% at the top, since the drops of the two levels add.
    * - partition
      - 0.230%
      - 0.262%
-     - ``bank_pair_signoff_9``, 1.83 mV worst at 40.3 mW
+     - ``bank_pair_signoff_10``, 1.83 mV worst at 40.3 mW
    * - top
-     - 1.201%
-     - 1.163%
-     - ``scratchpad_signoff_6``, 8.41 and 8.14 mV at 381.3 mW, worst at
+     - 1.219%
+     - 1.049%
+     - ``scratchpad_signoff_7``, 8.53 and 7.34 mV at 380.9 mW, worst at
        the top's own cells in the west strip
    * - sum
-     - 1.431%
-     - 1.425%
+     - 1.449%
+     - 1.311%
      - within 3%, so the IR sum check passes
 
 The partition's abstract gives each supply strap as pieces of eight rows, so
@@ -670,8 +673,8 @@ Estimates
 Open items
 ----------
 
-* The top is not signed off (``scratchpad_signoff_6``, SIGNOFF OPEN on
-  slack alone). Setup misses by 115.55 ps at SS in func (174 ends). Hold,
+* The top is not signed off (``scratchpad_signoff_7``, SIGNOFF OPEN on
+  slack alone). Setup misses by 58.37 ps at SS in func (36 ends). Hold,
   slew, every output bound, port register skew and IR meet. The views of
   that layout carry the same setup miss.
 * Release 1.0 (commit b264755, ``scratchpad_signoff_4``) misses setup by

@@ -125,9 +125,9 @@ Bad inputs
 Results
 -------
 
-The latest run is the ``make signoff`` of commit 9b1d4ad, after the whole
-sign-off of each level (``runs/bank_pair_signoff_9.rst`` and
-``runs/scratchpad_signoff_6.rst``), on those layouts and the parasitics of
+The latest run is the ``make signoff`` of commit cc03eb3, after the whole
+sign-off of each level (``runs/bank_pair_signoff_10.rst`` and
+``runs/scratchpad_signoff_7.rst``), on those layouts and the parasitics of
 those runs.
 
 .. list-table::
@@ -147,23 +147,29 @@ those runs.
    * - Vt
      - no SLVT instance at either level
    * - flat timing
-     - fails on slack: setup -105.5 ps (-7.0 ns in all) and hold +17.5 ps at
-       SS, setup +173.4 ps and hold -14.3 ps (-8.6 ns in all,
-       ``core_req_op[22]`` into port 5's ``held_error``) at FF; every loaded
-       net annotated, 341 drivers without a load, 13,766 partition pin loads
-       joined
+     - fails on slack: setup -63.1 ps (-0.97 ns in all) and hold -15.0 ps
+       (``sched_free_slot[4]`` into ``offer_slot[4]``) at SS, setup
+       +174.1 ps and hold -27.4 ps (-6.4 ns in all, ``dma_req_addr[7]``
+       into port 8's ``held_row[3]``) at FF; every loaded net annotated,
+       353 drivers without a load, 13,769 partition pin loads joined
    * - IR drop sum
-     - passes: 1.431% on VDD and 1.425% on VSS against 3% (top 1.201% and
-       1.163%, partition 0.230% and 0.262%)
+     - passes: 1.449% on VDD and 1.311% on VSS against 3% (top 1.219% and
+       1.049%, partition 0.230% and 0.262%)
 
-A flat session at FF on the same layouts and parasitics read the mean clock
-arrival over all 113,442 registers as 402.7 ps and over the top's 8,506 as
-430.2 ps, and hold at -14.3 ps as the check constrains it. With the core,
-DMA and scheduler inputs' hold delays counted from a top register at the
-top's mean instead, the same session read hold at +4.1 ps, the top's own
-sign-off figure. The flat hold miss therefore comes from the reference
-alone; the check still counts from the mean over every register, and still
-fails on it.
+Flat sessions on the same layouts and parasitics read the mean clock
+arrival over all 113,442 registers as 667.9 ps at SS and 406.6 ps at FF,
+and over the top's 8,506 as 686.6 ps and 438.9 ps, and hold at -15.0 ps and
+-27.4 ps as the check constrains it. With the core, DMA and scheduler
+inputs' hold delays counted from a top register at the top's mean instead,
+the same sessions read hold at +5.4 ps (SS) and +4.0 ps (FF), the latter the
+top's own sign-off figure. The flat hold misses therefore come from the
+reference alone; the check still counts from the mean over every register,
+and still fails on it.
+
+On the layouts of the ``make signoff`` of commit 9b1d4ad
+(``runs/bank_pair_signoff_9.rst`` and ``runs/scratchpad_signoff_6.rst``) the
+check failed on slack as well: setup -105.5 ps at SS and hold -14.3 ps at
+FF, +4.1 ps with the top's mean.
 
 The run before, by ``make signoff`` on commit b264755 (``runs/bank_pair_signoff_7.rst``
 and ``runs/scratchpad_signoff_4.rst``), stopped flat timing on two full

@@ -96,3 +96,5 @@ scratchpad_route_t26,scratchpad,0b393db,5_clock,-304.8,,,,,,,,t25 with the copie
 scratchpad_route_t27,scratchpad,74363f9,6_eco,-61.3,-8875,5.1,,0,,,,t23 with port 8's check flops locked at its address pins (trial t27): port 8's check off the list; merge -57.3 ps on 183 ends; not kept
 scratchpad_route_t28,scratchpad,0b393db,6_eco,-230.6,-2685,5.2,,0,,,,t24's RTL with t23's flow (trial t28): every functional class within -35.2 ps; part_scan_in[15] -230.6 ps through 40 stacked buffers
 scratchpad_route_t28e,scratchpad,0b393db,6_eco,-35.2,-2293,5.2,,0,,,,t28's routed database through the ECO of f535716 that takes stacked buffers off failing paths (trial t28e): 20 buffers out; hold unchanged
+bank_pair_signoff_10,bank_pair,cc03eb3,signoff,37.3,0.0,3.9,0,0,,,36512,partition part of make signoff from a clean clone of cc03eb3 with --record: SIGNOFF PASS; figures of sign-off 9
+scratchpad_signoff_7,scratchpad,cc03eb3,signoff,-58.4,-614,4.0,,0,14297,,108428,top part of make signoff from a clean clone of cc03eb3 with --record: SIGNOFF OPEN (slack only); worst port 8's address check; IR 1.219/1.049%; port skew 39.8 ps

@@ -12,57 +12,61 @@ head of the control ring.
 
 <img src="doc/img/scratchpad_route.png" width="180" alt="scratchpad top routed">
 
-The routed top of commit 9b1d4ad, built by `make signoff` (run
-`scratchpad_signoff_6`). The eight partitions stand in two rows of four; the
+The routed top of commit cc03eb3, built by `make signoff` (run
+`scratchpad_signoff_7`). The eight partitions stand in two rows of four; the
 port stages, landing buffers and merge fill the west strip.
 
 **Status: not signed off.** The last `make signoff` ran end to end from a
-clean clone of commit 9b1d4ad. The partition ended in SIGNOFF PASS
-(`bank_pair_signoff_9`). The top ended in SIGNOFF OPEN
-(`scratchpad_signoff_6`): 27 checks pass, among them routing (0 router
+clean clone of commit cc03eb3. The partition ended in SIGNOFF PASS
+(`bank_pair_signoff_10`). The top ended in SIGNOFF OPEN
+(`scratchpad_signoff_7`): 27 checks pass, among them routing (0 router
 violations), DRC, LVS, equivalence, crossings, clocks, electrical, power, IR
-(1.201% and 1.163% against the top's 2%), gatesim, bench, coverage and
+(1.219% and 1.049% against the top's 2%), gatesim, bench, coverage and
 mutants (30 of 30, 20 of 20), and hold and every output bound meet in both
-modes at every corner. Setup at SS in func misses by 115.55 ps on 174 ends,
-the one check left, which stays on the pending list. Of the project's own
-checks only flat timing fails. Release 1.0 is commit b264755 and is not
-signed off: the partition's release run passes, the top's fails (below).
-The flow changed after 9b1d4ad: the top's clock stage now takes out short
-buffer chains on failing paths and repairs them again (commit 1d049a9,
-trial `t20`), which has not been through sign-off. Each open item is listed
-below with its figure, and the flow, tools and their versions are in
+modes at every corner. Setup at SS in func misses by 58.37 ps on 36 ends
+(-115.55 ps on 174 ends in the sign-off before), the one check left, which
+stays on the pending list. Of the project's own checks only flat timing
+fails. Release 1.0 is commit b264755 and is not signed off: the partition's
+release run passes, the top's fails (below). The RTL and flow changed after
+cc03eb3: the allocator's freed-slot select became trees of two and four
+terms (0b393db, review row R-20) and the top's ECO stage takes stacked
+buffers off failing paths (f535716). The top flow of f535716 from a clean
+clone reads -35.2 ps by our timing at its routed ECO stage (trial `t28e`)
+and has not been through sign-off. Each open item is listed below with its
+figure, and the flow, tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Figures come from `make signoff` of commit 9b1d4ad (`bank_pair_signoff_9`,
-`scratchpad_signoff_6`) unless the row names another run. The runs are
+Figures come from `make signoff` of commit cc03eb3 (`bank_pair_signoff_10`,
+`scratchpad_signoff_7`) unless the row names another run. The runs are
 recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_9` |
-| | | top: setup -115.55 ps at SS in func (174 of 29,112 ends, -4.85 ns in all), met at TT (+56.7 ps) and FF (+144.0 ps); every output bound met (worst +26.5 ps); hold met in both modes at every corner (worst +4.2 ps, FF) | `scratchpad_signoff_6` |
-| | | flat across both levels: setup -105.5 ps and hold +17.5 ps at SS, setup +173.4 ps and hold -14.3 ps at FF, every loaded net annotated (the hold miss comes from the flat session's port reference: +4.1 ps with the top's registers' mean; see *Project checks*) | `make checks` of the same run |
+| Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +37.3 ps, hold +3.9 ps, every mode and corner | `bank_pair_signoff_10` |
+| | | top: setup -58.37 ps at SS in func (36 of 29,112 ends, -0.61 ns in all), met at TT (+98.0 ps) and FF (+186.8 ps); every output bound met (worst +15.5 ps); hold met in both modes at every corner (worst +4.0 ps, FF) | `scratchpad_signoff_7` |
+| | | flat across both levels: setup -63.1 ps and hold -15.0 ps at SS, setup +174.1 ps and hold -27.4 ps at FF, every loaded net annotated (the hold misses are input paths timed from the flat session's port reference: with the top's registers' mean the same sessions read hold +5.4 ps at SS and +4.0 ps at FF; see *Project checks*) | `make checks` of the same run |
 | No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | `make check-vt` of the same run |
-| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_9` |
-| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 35,425 synthesized (without the eight partition instances), 102,449 placed without fill, decap and tap cells | `scratchpad_signoff_6` |
-| Whole block | | 8 x 27,682 + 35,425 = 256,881 synthesized (sign-off counts 256,831 logic cells); 8 x 36,512 + 102,449 = 394,545 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
+| Partition cells | about 25,000 | 27,682 synthesized, 36,512 placed without fill, decap and tap cells | `bank_pair_signoff_10` |
+| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 37,125 synthesized (without the eight partition instances; the corrected copies of R-19 added about 1,700), 108,428 placed without fill, decap and tap cells | `scratchpad_signoff_7` |
+| Whole block | | 8 x 27,682 + 37,125 = 258,581 synthesized (sign-off counts 258,524 logic cells); 8 x 36,512 + 108,428 = 400,524 placed, all without fill, decap and tap cells (`make cell-classes` splits them by the step that added them) | the same runs |
 | Outline | partition at most 18,700 um2, top at most 286,000 um2 | 18,657 um2 (59.724 x 312.39 um), 285,768 um2 (378.0 x 756.0 um) | both runs |
 | Partition starting utilization | 52% | 52.0% | `bank_pair_place_5` |
 | Top channels | at most 12 um | 11.988 um between columns, 11.61 um between rows | `make checks` of the same run |
 | Load latency | at most 6 cycles | 6 | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.12 | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 1.201% and 1.163% at 381.3 mW; sum 1.431% and 1.425%, passing | `bank_pair_signoff_9`, `scratchpad_signoff_6`, `make checks` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.230% on VDD and 0.262% on VSS at 40.3 mW; top 1.219% and 1.049% at 380.9 mW; sum 1.449% and 1.311%, passing | `bank_pair_signoff_10`, `scratchpad_signoff_7`, `make checks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*) | `scratchpad_signoff_6` |
-| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 53.7 ps, passing (the slot allocator's `slot_table[1]` early) | both runs |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*) | `scratchpad_signoff_7` |
+| Port register skew | 5% of the period (55.6 ps) | partition 122.6 ps by sign-off's figure, passing its check; top 39.8 ps, passing | both runs |
 
 ## What is closed and what is open
 
 Closed: the partition's sign-off, the specification and its review table
 (the changes after the RTL freeze are rows R-17, the credit return register,
-and R-18, the port stages' own handshake registers), the two protocol
+R-18, the port stages' own handshake registers, and R-19 and R-20, the
+decoded slot selects), the two protocol
 models, the RTL of both levels, the bench with its reference model (eleven
 runs, passing on RTL and netlists), coverage and mutants, the technology
 set-up without SLVT, both levels' floorplans, scan, placement, clock trees,
@@ -73,43 +77,48 @@ check of the top's sign-off but setup, the merged GDS, the hand-off views
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- **Top setup at SS in func**, -115.55 ps on 174 ends (-4.85 ns in all), a
-  third of the failing total of the sign-off before. Sign-off's worst end is
-  port 8's spine into `u_part_0`; our timing of the same layout reads the
-  response merge worst (-123.0 ps), then port 8's address check (-107.1 ps)
-  and the spine into the partitions (-105.2 ps). What has moved and what
-  is left (`runs/scratchpad_route_6.rst`):
-  - The address checks read the last edge's slot handshakes from the port
-    stage's own registers since RTL 6d328d3 (review row R-18): the core
-    ports' worst check went from -101 to -47 ps. Port 8's stays, because
-    its slot table copies are placed 240 um north of its pins; holding the
-    copies and handshake registers beside the pins with the allocator by its
-    own pins (trial `t19`) lengthened the clock tree (mean arrival 826 to
-    881 ps) and lost 52 ps at the clock stage, and was stopped.
-  - The merge's grant nets reach their 71 select gates through chains of
-    eight or nine buffers that setup repair built along their Steiner trees.
-    The clock stage now takes out such chains and repairs them again
-    (commit 1d049a9, after this sign-off): in trial `t20` the merge's worst
-    class went from -120.9 to -49.0 ps and the failing total from -6.8 to
-    -4.1 ns, but the scheduler input into the offer search lost 56 ps. The
-    merge's stage also runs about 1,070 ps where the specification budgets
-    470 ps, since one port's 16 landing buffers spread over 550 um of the
-    west strip.
-  - Inputs into `held_data` no longer carry the clock stage's padding
-    (70b1ee0, signed off here); the output bound `dma_rsp_error` now meets.
-- **Flat timing** fails with the top's setup at SS and on hold at FF
-  (-14.3 ps, `core_req_op[22]` into port 5's `held_error`). The hold miss
-  comes from the port reference: the flat session's mean clock arrival
-  counts the partitions' registers too, 27.5 ps ahead of the top's own mean
-  at FF, and with the top's mean the same session meets hold by 4.1 ps
-  (*Project checks*, section "Results").
-- **Size**: the top places 102,449 cells for 35,425 synthesized
-  (`scratchpad_signoff_6`); in `make cell-classes` of the fourth sign-off
+- **Top setup at SS in func**, -58.37 ps on 36 ends (-0.61 ns in all), half
+  the miss and an eighth of the failing total of the sign-off before.
+  Sign-off's worst end is port 8's address check. What has moved and what is
+  left (`runs/scratchpad_route_7.rst`):
+  - Synthesis had built the slot check's and the next offer's selects as
+    chains with the late input at their head. Each port stage now corrects
+    its copy of the slot table in every bit from its own flops, and both
+    selects are decoded and two AND-OR levels deep (RTL 74363f9, review row
+    R-19). Placement locks each port's copies at the middle of its address
+    pins (cc03eb3). Our timing of the routed ECO stage went from -112.7 ps
+    (`t20`) to -60.8 ps (`t23`, this sign-off's layout); the core ports'
+    checks read -6.7 ps.
+  - Port 8's check flop stays at mid-height for the spine, 255 um from its
+    pins, and its inputs arrive 110 ps later than a core's. Holding its
+    check flops at the pins (`t27`) took the check off the list but the
+    merge came up to -57.3 ps, so it was not kept. Every input path also
+    pays about 80 ps of derate on the 800 ps clock paths of the input
+    reference and the capture flop, which the reconvergence credit does not
+    remove.
+  - After this sign-off (not signed off): the allocator's select trees
+    (0b393db, R-20) and the ECO stage's removal of stacked buffers on
+    failing paths (f535716), which took a scan input from -230.6 to met in
+    `t28e`. With both, our timing reads -35.2 ps on 160 ends, worst the
+    spine into the partitions, then the merge (-31.0 ps on 114 ends).
+  - Which classes miss moves by up to 70 ps between layouts that differ by
+    one small change, so each change is judged on its own classes, and
+    trials that moved the DMA pins, split the merge by row or changed
+    synthesis's estimate were stopped at the clock stage.
+- **Flat timing** fails with the top's setup at SS (-63.1 ps) and on hold
+  (-15.0 ps at SS, `sched_free_slot[4]` into `offer_slot[4]`; -27.4 ps at
+  FF, `dma_req_addr[7]` into port 8's `held_row[3]`). These are input paths
+  timed from the flat session's port reference, whose mean clock arrival
+  counts the partitions' registers too, 18.7 ps (SS) and 32.4 ps (FF) ahead
+  of the top's own mean. With the top's mean the same sessions read hold
+  +5.4 ps at SS and +4.0 ps at FF (*Project checks*, section "Results").
+- **Size**: the top places 108,428 cells for 37,125 synthesized
+  (`scratchpad_signoff_7`); in `make cell-classes` of the fourth sign-off
   about 58,500 were repair buffers and 7,670 hold delay cells. None were
   recovered yet.
 - **Clock structure**: a shorter partition tree and an own trunk were
   weighed but not tried (`runs/scratchpad_clock_5.rst`). The top's port
-  register skew passes with 1.8 ps in hand.
+  register skew passes with 15.8 ps in hand.
 - **Weaknesses seen and not mended**: the port stage's slot table copy
   assertions fail at the first `clk` edge when the design starts unknown
   (the four-state simulator, and Verilator's random start at seeds 3, 4 and
@@ -149,7 +158,7 @@ the same clone:
 The views of the release are built by `make views` on a checkout of
 b264755 under `build/views/` (`make signoff` builds them in its clone,
 `build/signoff_tree/build/views/`; the clone there now is that of the later
-`make signoff` of 9b1d4ad, whose views are of its own layout).
+`make signoff` of cc03eb3, whose views are of its own layout).
 
 ## Building and testing
 
