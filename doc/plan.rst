@@ -398,9 +398,10 @@ reset and may take a last pulse at that edge, but they load the cleared
 from before the reset is counted, and the counters and queues restart
 together, full and empty.
 
-Each ring node resets its handshake while the other side's reset, seen
-through a two-flop synchronizer, is active. The minimum reset length follows
-from that.
+Each ring node resets its handshakes while the other side's reset, seen
+through a two-flop synchronizer, is active, except the CTRL write's
+acknowledge, which ``rst_n`` alone clears (section "Control ring"). The
+minimum reset length follows from that.
 
 * ``rst_n``. The register copy falls at the first ``clk`` edge, within
   1.1 ns. The ring side of each node samples it at the next ``ring_clk`` edge,
@@ -469,7 +470,11 @@ acknowledge handshakes of level signals with held data.
   handshake is idle and the ``clk`` side is out of reset as seen through its
   synchronizer. It then holds the two data bits and raises the request. The
   ``clk`` side applies the write on the request's rising edge, and the clear
-  bit becomes a one-cycle pulse.
+  bit becomes a one-cycle pulse. A ring reset clears the request but not the
+  acknowledge, so a write taken at the ring edge before the nodes reset, whose
+  frame returns taken, is applied: the request stays high for a whole ring
+  cycle, and its rising edge reaches the ``clk`` side whatever the ring reset
+  does.
 * Status snapshot, ``clk`` to ring. The ``clk`` side captures CTRL and the
   node's status words into a hold register and raises the request whenever
   the handshake is idle, so the snapshot is refreshed continuously, about

@@ -172,10 +172,14 @@ module ring_node
   logic count_enable;
   logic clear_pulse;
 
-  assign write_apply = write_req_clk && !write_ack && ring_rst_n_clk;
+  // A write applies at the rising edge of the synchronized request alone, so
+  // that a write the ring side has reported taken is applied even when a ring
+  // reset clears the request at the next ring_clk edge. Only rst_n clears the
+  // acknowledge; the ring side takes no write while its view of rst_n is low.
+  assign write_apply = write_req_clk && !write_ack;
 
   always_ff @(posedge clk) begin
-    if (clk_side_clear) begin
+    if (!rst_n) begin
       write_ack <= 1'b0;
     end else begin
       write_ack <= write_req_clk;
