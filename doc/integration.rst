@@ -496,7 +496,9 @@ rule of *Scratchpad interface*, section "Control ring".
   cycles later, with hop reduced by 9 modulo 16.
 * A CTRL value read back 20 ``ring_clk`` cycles or more after the write was
   taken is the new one.
-* After a ring reset, it resends every frame that had not returned.
+* After a ring reset, it resends every frame that had not returned. A frame
+  that leaves ``ring_out`` after ``ring_rst_n`` falls has returned, and a
+  write that returns taken is in force.
 
 
 Scan

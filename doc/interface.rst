@@ -243,7 +243,8 @@ for the request's bank. There are ``REQ_DEPTH`` (4) credits for every pair of
 port and bank. One is spent when a request leaves for the bank and returns
 when the bank's arbiter takes the request from its queue. A request that
 fails a check leaves at the first edge at which the port's one-entry error
-register is free.
+register is free, including the edge at which the previous error response
+leaves.
 
 Ready is computed at every edge for the cycle that follows it. It is high
 exactly when, after that edge,
@@ -273,7 +274,10 @@ edge E6, so the data is at the port in the cycle after E6. We count this
 load latency as 6 cycles, and it is the specification's limit. A conflict is
 any of the following:
 
-* another request granted in the same bank ahead of it;
+* another request of its bank granted at E2, or a write-back of its bank at
+  E2 (an atomic or sub-word store to another row granted at E0, or a
+  full-word store to another row granted at E0 while an older write-back of
+  that row is in flight);
 * another response for the same port leaving the landing buffers in the same
   cycle;
 * no credit left for its pair of port and bank, or no landing credit for its
@@ -287,8 +291,8 @@ every second cycle, because they use the SRAM's single port twice.
 Back-to-back atomics or sub-word stores to one word go at one per cycle,
 from one port or from several. One port can send to one bank at one request
 per cycle without a pause while no other port uses the bank. Uniformly
-spread loads and full-word stores on all nine ports sustain at least 6
-accesses per cycle.
+spread loads and stores, with any byte enables, on all nine ports sustain at
+least 6 accesses per cycle.
 
 Each bank's arbiter takes the nine queue heads in round-robin order. A head
 that wins the round robin but needs the SRAM port while a write-back holds
@@ -499,7 +503,8 @@ next frame to a node only after the previous one has returned, and sends a
 frame again when it returns without taken. Frames to different nodes may be
 in flight together, and a frame may enter in every ``ring_clk`` cycle. The
 rule matters for writes: if a write were resent behind a newer write to the
-same register, the older value could return into force.
+same register, the older value could return into force. Away from resets,
+with both clocks running, a node takes every write sent under this rule.
 
 Registers
 ~~~~~~~~~
@@ -640,13 +645,21 @@ together, in any order.
   ``clk`` domain has left reset, so no port takes a transfer while the logic
   behind it is in reset.
 * Requests in flight get no response. A response may still leave in the
-  cycle in which ``rst_n`` falls and in the cycle after it, and none leaves
-  after that until requests arrive after the reset.
+  cycle in which ``rst_n`` falls and in the cycle after it. Such a response
+  is complete and correct, and its request is answered. None leaves after
+  that until requests arrive after the reset.
 * Memory keeps its contents. A word written by a request that had not
-  responded before the reset holds either its old or its new value.
-* The ring keeps running. While a node's ``clk`` side is in reset it takes no
-  write and no read, and reads are taken again once a new snapshot has
-  arrived.
+  responded before the reset holds either its old or its new value. With
+  several such requests to one word, it holds the result of some of them,
+  each port's up to some point, in an order that keeps each port's request
+  order.
+* The ring keeps running. Each node sees ``rst_n`` through a synchronizer on
+  ``ring_clk``. Counting the first ``clk`` edge after ``rst_n`` falls, a node
+  takes no write from the third ``ring_clk`` edge after it and no read from
+  the fourth, or one edge later where the first sample misses the change. A
+  write taken at an earlier edge is undone by the reset like one taken before
+  the fall, and a read taken then returns the snapshot from before the reset.
+  Reads are taken again once a new snapshot has arrived after the reset.
 * Every slot is free afterwards, so the scheduler must reset together with
   the block or forget its slots.
 
@@ -655,9 +668,9 @@ together, in any order.
 * Frames in the ring are dropped. ``ring_out_valid`` is low from the second
   ``ring_clk`` edge after ``ring_rst_n`` falls until frames sent after the
   reset return.
-* A CTRL write whose frame was in the ring at the reset may or may not have
-  taken effect, so the host sends it again. A write whose frame has returned
-  taken is already in force.
+* A frame that leaves ``ring_out`` after ``ring_rst_n`` falls has returned.
+  A write that returns taken is in force. One that has not returned may or
+  may not have taken effect, so the host sends it again.
 * Reads are taken again once the first snapshot after the reset has arrived.
 
 After reset. Count the first rising ``clk`` edge after ``rst_n`` rises as
@@ -701,6 +714,9 @@ The block has full scan, with eight chains at the top (``scan_in[i]`` to
 in the layout, so in the RTL every scan output is 0. The reset synchronizer
 flops are the only flops off the chains. In func mode the scan outputs carry
 no meaning, and in shift mode the block has no function beyond shifting.
+
+``ring_clk`` may stop and restart at any time in func mode. Memory traffic
+goes on, and the ring and its snapshots resume.
 
 
 Ports of the partition
