@@ -7,7 +7,9 @@ stage_load 2_scan
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-scan_stitch_chains $scan_chains $scan_input $scan_output
+# The first chain starts at the ring node's frame register, since the top
+# times that chain's scan input on ring_clk in func.
+scan_stitch_chains $scan_chains $scan_input $scan_output {u_ring_node.ring_out_valid*}
 
 # REPAIR
 # scan_en and rst_n reach every flop, so their trees are built here.

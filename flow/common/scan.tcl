@@ -47,8 +47,10 @@ proc scan_swap_flops {enable_port} {
 # over strips four rows high. A chain starts at its scan input and its last
 # QN drives the scan output in place of the tie cell of the RTL.
 # The second stage of a synchronizer follows its first stage in the chain, so
-# that the first stage feeds nothing but the second.
-proc scan_stitch_chains {chains in_port out_port} {
+# that the first stage feeds nothing but the second. A flop named by head
+# starts the first chain wherever it stands, so that the clock of that
+# chain's scan input does not depend on placement.
+proc scan_stitch_chains {chains in_port out_port {head ""}} {
   set block [ord::get_db_block]
   set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
@@ -82,6 +84,13 @@ proc scan_stitch_chains {chains in_port out_port} {
   }
   if {[dict size $second_stages]} {
     error "scan: second stages without a first stage: [dict keys $second_stages]"
+  }
+  if {$head ne ""} {
+    set index [lsearch -glob [lmap inst $order {$inst getName}] $head]
+    if {$index < 0} {
+      error "scan: no flop $head to start the first chain"
+    }
+    set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
   }
 
   set per_chain [expr {int(ceil(double([llength $order]) / $chains))}]
