@@ -471,10 +471,10 @@ acknowledge handshakes of level signals with held data.
   synchronizer. It then holds the two data bits and raises the request. The
   ``clk`` side applies the write on the request's rising edge, and the clear
   bit becomes a one-cycle pulse. A ring reset clears the request but not the
-  acknowledge, so a write taken at the ring edge before the nodes reset, whose
-  frame returns taken, is applied: the request stays high for a whole ring
-  cycle, and its rising edge reaches the ``clk`` side whatever the ring reset
-  does.
+  acknowledge, so every write taken at the ring edge before the nodes reset
+  is applied. The request stays high for a whole ring cycle, which the
+  ``clk`` side sees within four cycles at the specified clocks, and the held
+  data can change only at a take two ring edges later.
 * Status snapshot, ``clk`` to ring. The ``clk`` side captures CTRL and the
   node's status words into a hold register and raises the request whenever
   the handshake is idle, so the snapshot is refreshed continuously, about

@@ -173,9 +173,9 @@ module ring_node
   logic clear_pulse;
 
   // A write applies at the rising edge of the synchronized request alone, so
-  // that a write the ring side has reported taken is applied even when a ring
-  // reset clears the request at the next ring_clk edge. Only rst_n clears the
-  // acknowledge; the ring side takes no write while its view of rst_n is low.
+  // a write taken just before a ring reset clears the request is still
+  // applied. Only rst_n clears the acknowledge, and the ring side takes no
+  // write while its view of rst_n is low.
   assign write_apply = write_req_clk && !write_ack;
 
   always_ff @(posedge clk) begin
