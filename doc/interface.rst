@@ -716,7 +716,8 @@ flops are the only flops off the chains. In func mode the scan outputs carry
 no meaning, and in shift mode the block has no function beyond shifting.
 
 ``ring_clk`` may stop and restart at any time in func mode. Memory traffic
-goes on, and the ring and its snapshots resume.
+goes on, and the ring and its snapshots resume. A reset still needs both
+clocks running (section `Resets`_).
 
 
 Ports of the partition
