@@ -13,8 +13,8 @@ ports.
 Runs
 ----
 
-The bench has eleven runs. They take about 9 s together in Verilator on
-this machine, against the 40 s that sign-off allows.
+The bench has twelve runs. They take about 19 s together in Verilator on
+this machine with other jobs running, against the 40 s that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ this machine, against the 40 s that sign-off allows.
    * - ``test=ops``
      - every operation from every port, every byte-enable pattern, unused
        op codes and free slots
-     - 0.1
+     - 0.2
    * - ``test=forward``
      - pairs of requests to one word at distances 1 to 3, chains at
        distance 1, an atomic then a full-word store in every bank
@@ -34,34 +34,40 @@ this machine, against the 40 s that sign-off allows.
    * - ``test=hot``
      - back-to-back atomics on one word, hot counters with loads to other
        rows, the held winner, loads passing it for every port in every bank
-     - 0.5
+     - 1.1
    * - ``test=latency``
      - lone loads, meeting responses and stacked landing entries, the last
        credit of all 144 pairs of port and bank, error requests behind loads
-     - 0.4
+     - 0.9
    * - ``test=workload``
      - uniform loads and full-word stores on all nine ports
-     - 0.4
+     - 0.9
    * - ``test=slots``
      - offers, frees, visibility at the handshake edge, allocation while a
        failed access waits, resets with the scheduler taking offers
-     - 0.2
+     - 0.4
    * - ``test=ring``
      - registers of every node, writes at gaps of 1 to 6 ring cycles, clears
        under traffic, frames during ``rst_n`` alone, reads streaming
        across fifteen ``rst_n`` pulses, and the snapshot age of every node
        while its counter moves in every cycle
-     - 2.9
+     - 4.8
    * - ``test=resets``
      - each reset alone and both together in mid-traffic, a long
        ``ring_rst_n`` with the first read after it
-     - 0.7
+     - 0.8
    * - ``test=crossing_resets``
      - each reset in each ring cycle of a CTRL write crossing
-     - 3.3
+     - 4.7
+   * - ``test=ring_reset_write``
+     - a CTRL write (count_enable 0 and clear) to ``u_part_7`` that returns
+       taken as ``ring_rst_n`` falls 2 to 8 ns before the node takes it, at
+       four ``clk`` phases against that edge, then CTRL and both counters
+       read back
+     - 3.0
    * - ``test=random +seed=1``, ``+seed=2``
      - mixed random traffic with slot churn and bursts into one bank
-     - 0.5 each
+     - 0.9 each
 
 The runs print these figures.
 

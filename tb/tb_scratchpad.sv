@@ -67,17 +67,29 @@ module tb_scratchpad;
   localparam int HELD_LOAD_BOUND = 8;  // 6 cycles and 2 lost to write-back
 
   // CLOCKS AND RESETS
-  real  period_ns = 1.111;
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  real     period_ns = 1.111;
+  real     clk_slip_ns;             // added once to a low phase, then cleared
+  realtime clk_rise_at;
+  logic    clk = 1'b0;
+  logic    ring_clk = 1'b0;
+  logic    rst_n = 1'b0;
+  logic    ring_rst_n = 1'b0;
 
+  // clk moves against ring_clk by only a few ps a ring cycle, so a test that
+  // needs a given phase sets clk_slip_ns to lengthen one low phase.
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (clk)
+        clk_rise_at = $realtime;
+      else if (clk_slip_ns > 0.0) begin
+        #(clk_slip_ns);
+        clk_slip_ns = 0.0;
+      end
+    end
   end
 
   // Ring clock edges start at a fractional offset from clk
@@ -2246,6 +2258,108 @@ module tb_scratchpad;
         end
   endtask
 
+  // CTRL WRITE TAKEN AT A RING RESET
+  // The host sends a CTRL write until its frame returns taken, and from then
+  // on the write must be in force.
+  task automatic settle_ctrl_write(ring_frame frame, int tries = 8);
+    int hop = int'(frame.hop);
+    ring_wait(frame);
+    for (int i = 0; i < tries && (!frame.taken_seen || frame.dropped); i++) begin
+      frame = ring_send(1'b1, frame.hop, 4'd0, frame.data);
+      ring_wait(frame);
+    end
+    if (!frame.taken_seen || frame.dropped) begin
+      fail($sformatf("CTRL write to hop %0d not taken in %0d tries", hop, tries));
+      return;
+    end
+    step(6);                        // in force within five clk cycles of the take
+    model.part_count_enable[hop - 1] = frame.data[0];
+    if (frame.data[1]) begin
+      model.bank_count[2 * (hop - 1)] = 0;
+      model.bank_count[2 * (hop - 1) + 1] = 0;
+    end
+  endtask
+
+  // Reads CTRL and both counters of u_part_7 once its snapshot is fresh. The
+  // model takes on what was read, so that a failure stays in its own case.
+  task automatic check_last_node(string what);
+    ring_step(22);
+    for (int addr = 0; addr < 3; addr++) begin
+      logic [31:0] value;
+      ring_read(4'd8, 4'(addr), value);
+      if (value !== expected_register(8, addr))
+        fail($sformatf("%s: hop 8 addr %0d reads %08h, expected %08h", what, addr, value,
+                       expected_register(8, addr)));
+      if (addr == 0)
+        model.part_count_enable[7] = value[0];
+      else
+        model.bank_count[13 + addr] = value;
+    end
+  endtask
+
+  // Only the last node can take a write and still return it before the ring
+  // copy of ring_rst_n clears the frame, so the test writes hop 8. The pin
+  // falls a lead time before the edge at which u_part_7 registers the frame,
+  // and clk is slipped just before so that its next rising edge comes a set
+  // fraction of its period after that ring edge.
+  task automatic test_ring_reset_write();
+    real leads [5] = '{2.0, 3.5, 5.0, 6.5, 8.0};
+    real phases [4] = '{0.05, 0.35, 0.65, 0.95};
+    int returned_taken = 0;
+    allocate_slots(32);
+    traffic_mode = 0;
+    traffic_percent = 40;
+    foreach (phases[c])
+      foreach (leads[l]) begin
+        string what = $sformatf("ring_rst_n %0.1f ns before the take, clk %0.2f period after it",
+                                leads[l], phases[c]);
+        ring_frame frame;
+        realtime take_at;
+        real offset;
+
+        // counting on, with counts in both banks of u_part_7
+        if (!model.part_count_enable[7])
+          settle_ctrl_write(ring_send(1'b1, 4'd8, 4'd0, 32'd1));
+        traffic_on = 1'b1;
+        while (model.bank_count[14] == 0 || model.bank_count[15] == 0)
+          step(20);
+        traffic_on = 1'b0;
+        drain();
+        check_last_node({what, ", before the write"});
+
+        // count_enable 0 and clear, with reads to other nodes behind it
+        frame = ring_send(1'b1, 4'd8, 4'd0, 32'h2);
+        for (int hop = 1; hop < 8; hop += 2)
+          void'(ring_send(1'b0, 4'(hop), 4'd1, 32'h4E4E_0000));
+        while (frame.sent < 0)
+          ring_step();
+        take_at = frame.sent_at + RING_PERIOD_NS * 8.0;
+        #(take_at - 10.0 - $realtime);
+        offset = take_at + phases[c] * period_ns - clk_rise_at;
+        clk_slip_ns = offset - period_ns * $floor(offset / period_ns);
+        #(10.0 - leads[l]);
+        fork
+          begin
+            ring_rst_n = 1'b0;
+            #(40.0);
+            ring_rst_n = 1'b1;
+          end
+        join_none
+
+        settle_ctrl_write(frame);
+        returned_taken += int'(frame.taken_seen && !frame.dropped);
+        traffic_on = 1'b1;
+        while (ring_rst_n !== 1'b1)
+          ring_step();
+        step(150);
+        traffic_on = 1'b0;
+        drain();
+
+        check_last_node(what);
+      end
+    $display("writes returned taken at the reset %0d of %0d", returned_taken, $size(leads) * $size(phases));
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random();
     allocate_slots(40);
@@ -2332,17 +2446,18 @@ module tb_scratchpad;
     wait_out_of_reset();
 
     case (test_name)
-      "ops":             test_ops();
-      "forward":         test_forward();
-      "hot":             test_hot();
-      "latency":         test_latency();
-      "workload":        test_workload();
-      "slots":           test_slots();
-      "ring":            test_ring();
-      "resets":          test_resets();
-      "crossing_resets": test_crossing_resets();
-      "random":          test_random();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "ops":              test_ops();
+      "forward":          test_forward();
+      "hot":              test_hot();
+      "latency":          test_latency();
+      "workload":         test_workload();
+      "slots":            test_slots();
+      "ring":             test_ring();
+      "resets":           test_resets();
+      "crossing_resets":  test_crossing_resets();
+      "ring_reset_write": test_ring_reset_write();
+      "random":           test_random();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     traffic_on = 1'b0;
