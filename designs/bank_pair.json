@@ -66,6 +66,7 @@
       "+test=ring",
       "+test=resets",
       "+test=crossing_resets",
+      "+test=ring_reset_write",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
