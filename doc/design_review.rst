@@ -9,8 +9,9 @@ specification* and *Scratchpad interface*. The table keeps the failing case, its
 that covers it. R-1 to R-12 are the first round and R-13 to R-15 the second. R-16 was found
 later by the pipeline model. R-17 and R-18 are the reviews of the credit
 return register and of the port stages' own handshake registers, which the
-port stage gained after the RTL freeze, and R-19 and R-20 the reviews of
-the restructured slot selects.
+port stage gained after the RTL freeze, R-19 and R-20 the reviews of
+the restructured slot selects, and R-21 the review of the ring node's CTRL
+write acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +290,37 @@ the restructured slot selects.
        8.12 accesses per cycle, load latency 6), coverage (3 of 3) and
        mutants (30 of 30, 20 of 20) on the changed RTL. The four-state
        reset check.
+   * - R-21
+     - The top registers the ring reset synchronizer's output into
+       ``ring_core_rst_n``, so at the first ``ring_clk`` edge after
+       ``ring_rst_n`` falls every node still samples it high. An addressed
+       node can take a CTRL write there, and the ring side clear drops
+       ``write_req`` at the next edge. The ``clk`` side applied a write only
+       while ``write_req_clk`` and ``ring_rst_n_clk`` were both high. Both
+       change at the same ``clk`` edge through equal synchronizers, so the
+       write was lost, though ``u_part_7``, which drives ``ring_out``,
+       returned its frame taken and the host did not send it again.
+     - medium
+     - The ``clk`` side applies a write at the rising edge of the
+       synchronized request alone, and only ``rst_n`` clears the
+       acknowledge. The request is high for a whole ring cycle, which the
+       ``clk`` side sees at the specified clocks, and the held data can
+       change only at a take two ring edges later. The ring side still takes
+       no write while its view of ``rst_n`` is low, so the 40 ns minimum
+       resets stand (about 8 ns to spare after ``rst_n``). Sections "Resets"
+       and "Control ring" of the specification are corrected. A reset of
+       ``rst_n`` while ``ring_clk`` is stopped, which the specification does
+       not allow, can apply a held write again after the reset, before and
+       after the change.
+     - ``test=ring_reset_write``, which fails on the RTL before the change
+       in all 20 of its cases. A bounded check of ``ring_node`` with the
+       top's reset synchronizers and copies, from a random state, with
+       ``clk`` and ``ring_clk`` at 1.111 and 10 ns at any phase and first
+       stages that may miss a change, resets of 40 ns alone and together,
+       and a write at every ring edge: no write applied untaken, twice or
+       with another frame's data, and every taken write in force within
+       five ``clk`` cycles unless ``rst_n`` comes first, to 222 ns. With
+       ``ring_clk`` also free to stop it passed to 108 ns. The old RTL fails
+       it at 76 ns on this case. No unbounded proof was found, and the
+       status path was not model-checked. This check is not kept in the
+       project.
