@@ -107,6 +107,10 @@ fail at the first ``clk`` edge on the port stages' copy assertions, whose
 ``disable iff`` then sees an unknown reset. Verilator's random start does
 the same for some seeds (3, 4 and 7 of those we tried with
 ``+verilator+rand+reset+2``), while the start that sign-off uses passes.
+``test=ring_reset_write`` was run in the simulator from its default start
+only: it passes on commit e869771 and fails with the ring node of the
+commit before the mend of the CTRL write's acknowledge, with 60 wrong reads
+in its 20 cases.
 
 Snapshot age
 ~~~~~~~~~~~~
