@@ -22,13 +22,13 @@ partition.
      - Size (um)
      - Rule
    * - Partition outline
-     - 59.724 x 312.39
+     - 59.670 x 312.39
      - from the partition's own layout
    * - Column pitch
-     - 71.712
+     - 71.280
      - 0.432 um grid, channel at most 12 um
    * - Column channel
-     - 11.988
+     - 11.610
      - west of each column, holds repeaters and pin access
    * - Row pitch
      - 324.00
@@ -37,22 +37,24 @@ partition.
      - 11.610
      - between the two rows, no cell rows east of the west strip
    * - West strip
-     - 80.2
+     - 80.19
      - at least 80 um, for the vertical wires at its mid-height
    * - East strip
-     - 8.75
+     - 8.37
      - at least 8 um
    * - Cell rows south and north of the partitions
-     - 57.2 and 60.2
+     - 55.1 and 58.1
      - spare height of the 2:1 die
    * - Die
-     - 378.0 x 756.0
+     - 375.84 x 751.68
      - 2:1, set by the width
 
 Derivation
 ----------
 
-We place partition corners on a grid of 0.432 um in x (8 sites, 9 M5 tracks)
+The partition's width is its synthesized cell area at 52% utilization in
+whole sites, so a change of its cells can move every figure here by a grid
+step. We place partition corners on a grid of 0.432 um in x (8 sites, 9 M5 tracks)
 and 2.16 um in y (8 rows, 45 M4 tracks), so that the partitions' M4 pins and
 M5 straps stay on the top's tracks. The column pitch is the largest grid
 multiple that keeps the channel at or under 12 um, and the row pitch the
@@ -60,10 +62,10 @@ same.
 
 The least width is two core margins of 1.08 um, the west strip's 80 um, the
 east strip's 8 um, four column pitches and one grid step for snapping, which
-is 377.4 um. The least height is two core margins, two cell margins of
+is 375.7 um. The least height is two core margins, two cell margins of
 4.32 um, one row pitch and one partition height, which is 647.2 um. A 2:1 die
-on 377.4 um of width is 754.9 um tall, which is more than the rows need, so
-the width sets the die: 756.0 um tall (a multiple of 2.16 um) and 378.0 um
+on 375.7 um of width is 751.4 um tall, which is more than the rows need, so
+the width sets the die: 751.68 um tall (a multiple of 2.16 um) and 375.84 um
 wide. What the four columns leave of the width goes to the two
 strips, the east strip at most 16 um and the rest to the west strip. The
 spare height is split between cell rows north and south of the partitions.

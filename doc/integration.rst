@@ -1,7 +1,7 @@
 Scratchpad integration notes
 ============================
 
-The scratchpad is a hard macro of 378.0 x 756.0 um that sits between the
+The scratchpad is a hard macro of 375.84 x 751.68 um that sits between the
 eight handler cores and the packet DMA of a handler cluster on its west side,
 and the scheduler and the control ring on its east side. Four copies go on
 the chip, one per cluster. It contains eight copies of the hardened partition
@@ -26,9 +26,14 @@ signoff`` of commit cc03eb3 (``bank_pair_signoff_10``, SIGNOFF PASS, and
 ``scratchpad_signoff_7``, SIGNOFF OPEN) built them again with the decoded
 slot selects of review row R-19. The IR figures and open items below are
 from that run, and its Vt report passed; the Liberty and pins checks and the
-clock table were not run on the layouts of the last two runs. The top
-fails its sign-off, so the block is not signed off, and the views describe
-a top that misses setup at SS (see `Open items`_).
+clock table were not run on the layouts of the last two runs. The layout of
+commit 49e7fe2, with the ring node's CTRL write acknowledge of review row
+R-21, built the views again in a fresh clone (``bank_pair_signoff_11``,
+SIGNOFF PASS; the top's sign-off of that layout has not been run). Its
+partition is one site narrower, so the outline, the partition outline, and
+the pin and strap positions below are of that layout, whose ``check-pins``
+passed. The block is not signed off, and the views describe a top that
+misses setup at SS (see `Open items`_).
 
 
 Outline and pins
@@ -41,9 +46,9 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 378.0 x 756.0 um, origin at the south-west corner, class BLOCK
+     - 375.84 x 751.68 um, origin at the south-west corner, class BLOCK
    * - Partition outline
-     - 59.724 x 312.39 um, eight copies in four columns of two rows, all R0
+     - 59.670 x 312.39 um, eight copies in four columns of two rows, all R0
    * - Signal pins
      - 2,285, every one on M4 or M6
    * - Pin pitch
@@ -56,11 +61,11 @@ Outline and pins
 
 No wire of the cluster can cross the block, on any layer. The pins of each
 group are placed north to south in the order of the pin table,
-``constraints/scratchpad.pins``, which the flow reads. The hand-off run's
-``check-pins`` read the final DEF and found every pin on its table's edge and
+``constraints/scratchpad.pins``, which the flow reads. ``check-pins`` on the
+layout of 49e7fe2 read the final DEF and found every pin on its table's edge and
 layers, with the groups in the table's order.
 
-.. list-table:: Pin groups north to south (hand-off run, ``check-pins``)
+.. list-table:: Pin groups north to south (layout of 49e7fe2, ``check-pins``)
    :header-rows: 1
    :widths: 14 10 10 16 16 34
 
@@ -73,57 +78,57 @@ layers, with the groups in the table's order.
    * - core0 to core3
      - west
      - 233 each
-     - 744.060
-     - 429.276
-     - ``core_*`` slices 0 to 3, 82.656 um pitch
+     - 739.980
+     - 426.636
+     - ``core_*`` slices 0 to 3, 82.176 um pitch
    * - clock
      - west
      - 2
-     - 419.484
-     - 419.216
+     - 417.084
+     - 416.784
      - ``clk``, ``rst_n``
    * - core4 to core7
      - west
      - 233 each
-     - 409.404
-     - 94.572
+     - 407.244
+     - 93.852
      - ``core_*`` slices 4 to 7
    * - dma
      - west
      - 233
-     - 78.732
-     - 11.916
+     - 78.492
+     - 11.676
      - ``dma_*``
    * - ring_in
      - east
      - 43
-     - 683.244
-     - 671.148
+     - 679.356
+     - 667.260
      - ``ring_in_*``
    * - ring_clock
      - east
      - 2
-     - 527.724
-     - 527.440
+     - 524.700
+     - 524.432
      - ``ring_clk``, ``ring_rst_n``
    * - sched
      - east
      - 16
-     - 380.172
-     - 375.824
+     - 378.012
+     - 373.648
      - ``sched_*``, level with ``rst_n``
    * - test
      - east
      - 82
-     - 240.060
-     - 216.720
+     - 238.764
+     - 215.440
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
        ``part_scan_in``, ``part_scan_out``
    * - ring_out
      - east
      - 43
-     - 84.828
-     - 72.732
+     - 84.396
+     - 72.300
      - ``ring_out_*``
 
 The west edge carries 2,099 pins and the east edge 186. The nine data ports
@@ -148,7 +153,7 @@ ground VSS.
      - Value
    * - Supply pins
      - 35 VDD and 35 VSS straps on M9, each 1.6 um wide and running from
-       y = 1.071 to 754.929 um. Each net repeats every 10.8 um, VDD from
+       y = 1.071 to 750.609 um. Each net repeats every 10.8 um, VDD from
        x = 7.68 um and VSS from x = 2.28 um, so the two alternate 5.4 um apart.
    * - Top grid
      - M1 and M2 rails in the cell rows, M5 straps (0.12 um, 10.8 um pitch)
@@ -666,7 +671,7 @@ Estimates
 * The SRAM has a typical view only, which stands for every corner with 10%
   derates on its delays and checks. Every timing figure on an SRAM path, in
   both levels' Liberty views too, is therefore an estimate.
-* The partition's IR drop and power (40.3 mW, 26.3 mW of it the SRAMs'
+* The partition's IR drop and power (39.8 mW in ``bank_pair_signoff_11``, 26.3 mW of it the SRAMs'
   typical model) are estimates for the same reason.
 * Every corner's parasitics are one typical extraction, since the kit has no
   corner rules.
@@ -675,10 +680,12 @@ Estimates
 Open items
 ----------
 
-* The top is not signed off (``scratchpad_signoff_7``, SIGNOFF OPEN on
-  slack alone). Setup misses by 58.37 ps at SS in func (36 ends). Hold,
-  slew, every output bound, port register skew and IR meet. The views of
-  that layout carry the same setup miss.
+* The top is not signed off. Its sign-off of the layout of 49e7fe2 has not
+  been run, and our timing reads setup at SS in func -114.3 ps on 485 ends
+  there, with hold met in both modes. The last top sign-off,
+  ``scratchpad_signoff_7`` of cc03eb3 (before R-21), was SIGNOFF OPEN on
+  setup alone (-58.37 ps, 36 ends), with hold, slew, every output bound,
+  port register skew and IR met.
 * Release 1.0 (commit b264755, ``scratchpad_signoff_4``) misses setup by
   117.2 ps and one output bound by 54.7 ps (``dma_rsp_error``), leaves one
   input port (``core_req_valid[2]``) without a buffer and reads 3.69% and

@@ -125,7 +125,19 @@ Bad inputs
 Results
 -------
 
-The latest run is the ``make signoff`` of commit cc03eb3, after the whole
+On the layout of commit 49e7fe2 (``runs/bank_pair_signoff_11.rst``), whose
+top has not been through sign-off, ``make checks`` passed scan shift (4 and
+40 chains), reset (4 and 11 control outputs, RTL and netlist), channels
+(11.610 um between columns and between rows), clock slew and Vt, and
+``make check-pins`` passed. Flat timing and the IR sum failed because the
+top's sign-off files (its final netlist, parasitics and report) do not
+exist yet. Run by hand on the flow's own netlists and extraction of both
+levels, with every loaded net annotated, flat timing read setup -111.3 ps
+and hold +21.2 ps at SS, and setup +185.4 ps and hold -7.6 ps at FF
+(``core_req_data[202]`` into port 1's ``held_data[74]``). These are not the
+check's inputs, so they stand in for it only as estimates.
+
+The latest complete run is the ``make signoff`` of commit cc03eb3, after the whole
 sign-off of each level (``runs/bank_pair_signoff_10.rst`` and
 ``runs/scratchpad_signoff_7.rst``), on those layouts and the parasitics of
 those runs.

@@ -5,19 +5,19 @@ bank_pair,bench_hot_bank_load_cycles,9
 bank_pair,bench_load_latency_cycles,6
 bank_pair,bench_same_word_atomics_per_cycle,1
 bank_pair,bench_shared_word_atomics_per_cycle,1
-bank_pair,cell_area_um2,7462.13
-bank_pair,core_area_um2,17858.1
-bank_pair,die_area_um2,18657.2
+bank_pair,cell_area_um2,7368.92
+bank_pair,core_area_um2,17841.3
+bank_pair,die_area_um2,18640.3
 bank_pair,excepted_endpoints,166
 bank_pair,exceptions,6
-bank_pair,hold_slack_ns,0.00387
+bank_pair,hold_slack_ns,0.006964
 bank_pair,max_delays_ns,1.111
 bank_pair,period_ns,1.111
-bank_pair,power_mw,40.3324
-bank_pair,setup_slack_ns,0.037288
-bank_pair,synth_cells,27682
-bank_pair,timed_endpoints,54522
-bank_pair,wire_length_um,530026
+bank_pair,power_mw,39.8123
+bank_pair,setup_slack_ns,0.0427
+bank_pair,synth_cells,27653
+bank_pair,timed_endpoints,54860
+bank_pair,wire_length_um,488586
 scratchpad,bench_accesses_per_cycle,8.12
 scratchpad,bench_held_load_cycles,7
 scratchpad,bench_hot_bank_load_cycles,9
