@@ -66,7 +66,20 @@ the mend took about 2 um2 of cells out, so the core lost one site of width
 so its die went from 378.0 x 756.0 um to 375.84 x 751.68 um and its column
 channels from 11.988 to 11.610 um (``runs/scratchpad_route_8.rst``).
 
-One mutant of the thirty survived, where sign-off 10 caught all thirty. The
-run does not print which one; ``build/signoff/bank_pair/mutants/mutants.csv``
-in that clone lists it, and it was not looked into before this record was
-written.
+One mutant of the thirty survived, where sign-off 10 caught all thirty
+(the draw changes with the RTL). It is mutant 0 of
+``build/signoff/bank_pair/mutants/mutants.csv`` in that clone: bit 2 of
+``s1_op`` stuck at 0 in one compare of the op decode of ``u_bank_0``
+(``rtl/bank.sv`` line 234). The mutated netlist shows which compare it is:
+
+::
+
+  assign _1888_ = { _0436_[3], _0882_, _0436_[1:0] } == 4'ha;
+  assign _0882_ = _0436_[2] & ~(_1049_[0]);
+
+It is the compare with 10 (``OP_OR``), so the mutant also decodes op code
+14 as OR. Op codes 12 to 15 fail the port stage's check (``op_unused``) and
+are answered with an error response, so none reaches a bank, and no
+sequence at the block's ports can tell this mutant from the design. Sign-off
+draws its mutants from the partition alone, whose equivalence proof cannot
+see that. No test was added for it, since none can catch it.

@@ -102,4 +102,4 @@ scratchpad_route_t29,scratchpad,004420c,6_eco,-35.2,-2293,5.2,,0,,,,the top flow
 scratchpad_route_m1,scratchpad,5becc0d,5_clock,-3636.7,,,,,,,,first layout of the ring node mend (trial m1): chain 0 of the partition started at a clk flop; part_scan_in[16] at -3660.5 ps; stopped
 scratchpad_route_m2,scratchpad,49e7fe2,6_eco,-114.3,-13215,6.8,,0,,,,layout of the mend with each partition's chain 0 headed by its ring node (trial m2) and of bank_pair_signoff_11: spine -114.3 ps; credit returns -110.9 ps; merge -104.3 ps; 485 ends
 scratchpad_route_t30,scratchpad,49e7fe2,6_route,,,,4538,606,,,,m2 with the partition's credit output delay at 825 ps and responses at 550 ps (trial t30): credit clock-to-output worst 594.4 ps; top clock stage -319.9 ps; 606 faults after detailed routing; stopped
-bank_pair_signoff_11,bank_pair,e869771,signoff,42.7,0.0,7.0,0,0,,,35397,partition part of make signoff-levels in a fresh clone laid out at 49e7fe2 (ring node mend) with --record: SIGNOFF PASS; mutants 29 of 30 (bank.sv:234 op decode survived)
+bank_pair_signoff_11,bank_pair,e869771,signoff,42.7,0.0,7.0,0,0,,,35397,partition part of make signoff-levels in a fresh clone laid out at 49e7fe2 (ring node mend) with --record: SIGNOFF PASS; mutants 29 of 30 (the survivor decodes unused op code 14 as OR and cannot be seen at the ports)
