@@ -110,12 +110,14 @@ The classes at the partitions' pins follow the partition's timing views.
 Against the partition of ``t29`` (same flow, RTL of 004420c), the new
 views at SS give the credit returns a clock-to-output 67.8 ps later on
 average (worst 719.6 ps from the partition's clock pin, against 637.9 ps),
-the responses' data and tags 17 to 35 ps later on average, and the spine inputs'
-setup moves by up to 280 ps in either direction from pin to pin
+the responses' data and tags 17 to 35 ps later on average, and the spine
+inputs' setup moves by up to 280 ps in either direction from pin to pin
 (``req_data[995]`` 125 ps later). The partition meets its own budgets with
 room to spare on these pins, so the flow has no reason to keep them where
 the top wants them. The merge and the landing buffer are the top's own
-paths and moved with its placement.
+paths. The mend also took one site off the partition's width, so the top's
+die went from 378.0 x 756.0 um to 375.84 x 751.68 um and its column
+channels from 11.988 to 11.610 um, and every top cell was placed anew.
 
 A tighter budget on the partitions' outputs
 -------------------------------------------
