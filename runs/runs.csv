@@ -103,3 +103,4 @@ scratchpad_route_m1,scratchpad,5becc0d,5_clock,-3636.7,,,,,,,,first layout of th
 scratchpad_route_m2,scratchpad,49e7fe2,6_eco,-114.3,-13215,6.8,,0,,,,layout of the mend with each partition's chain 0 headed by its ring node (trial m2) and of bank_pair_signoff_11: spine -114.3 ps; credit returns -110.9 ps; merge -104.3 ps; 485 ends
 scratchpad_route_t30,scratchpad,49e7fe2,6_route,,,,4538,606,,,,m2 with the partition's credit output delay at 825 ps and responses at 550 ps (trial t30): credit clock-to-output worst 594.4 ps; top clock stage -319.9 ps; 606 faults after detailed routing; stopped
 bank_pair_signoff_11,bank_pair,e869771,signoff,42.7,0.0,7.0,0,0,,,35397,partition part of make signoff-levels in a fresh clone laid out at 49e7fe2 (ring node mend) with --record: SIGNOFF PASS; mutants 29 of 30 (the survivor decodes unused op code 14 as OR and cannot be seen at the ports)
+scratchpad_partial_m2,scratchpad,e869771,signoff,-132.4,-9610,,,,,,,partial sign-off (slack clocks electrical power ir) of the layout of m2: setup -132.37 ps on 313 ends; slew 151 pins over at SS on the near columns' spine inputs; hold met

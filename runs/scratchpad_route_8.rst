@@ -133,3 +133,27 @@ stage and -306.9 ps at global route, overflowed by 4,538 tracks, and left
 budget was not kept, and it is not known from this trial whether it pays at
 the top, since the top's classes move by tens of picoseconds between
 layouts for unrelated reasons.
+
+Partial sign-off of ``m2``
+--------------------------
+
+The top's whole sign-off of ``m2`` was not run. A partial run on the same
+clone (``signoff run signoff/scratchpad.toml -j 8 --only
+slack,clocks,electrical,power,ir``, SIGNOFF PARTIAL) gave:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 1637 s
+           fail slew/func/SS: 151 pins over; worst u_part_2/req_be[22] 0.3578 ns (at most 0.1705), u_part_5/req_data[6] 0.3687 ns (at most 0.1973)
+   OPEN  slack        41 of 42 items passed, 1639 s
+           fail setup/func/SS: -0.13237 ns (at least 0), gen_port[7].u_port_stage.held_data[99]$_DFF_P_/QN to u_part_0/req_data[995]; 313 of 29112 endpoints miss, by 9.61 ns in all
+
+Every other slack item, hold in both modes at every corner included, is
+met. The slew misses are new: 57 pins of ``u_part_2``, 43 of ``u_part_5``,
+11 of ``u_part_3`` and 8 of ``u_part_4``, the two columns nearest the west
+strip, and 32 inputs of the ECO's own slew buffers. The partition views of
+``bank_pair_signoff_11`` give those spine input pins a maximum transition
+of 166 to 270 ps (``req_be[22]`` 170.5 ps), where the views of the
+partition of ``t29`` gave about 320 ps, and the ECO splits only the far
+partitions' row nets. Both the view's limit and the near columns' nets
+need a look before the next layout.
