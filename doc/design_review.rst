@@ -323,4 +323,6 @@ write acknowledge.
        ``ring_clk`` also free to stop it passed to 108 ns. The old RTL fails
        it at 76 ns on this case. No unbounded proof was found, and the
        status path was not model-checked. This check is not kept in the
-       project.
+       project. Sign-off's bench (16 of 16 items) and coverage (3 of 3) on
+       the changed RTL, and the partition's sign-off 11 with the test in its
+       bench and gate-level runs (24 of 24).
