@@ -148,6 +148,8 @@ slack,clocks,electrical,power,ir``, SIGNOFF PARTIAL) gave:
    OPEN  slack        41 of 42 items passed, 1639 s
            fail setup/func/SS: -0.13237 ns (at least 0), gen_port[7].u_port_stage.held_data[99]$_DFF_P_/QN to u_part_0/req_data[995]; 313 of 29112 endpoints miss, by 9.61 ns in all
 
+Power passed (4 of 4 items, each partition counted with the 39.81 mW of
+its own run). The run was stopped before its clocks and IR checks ended.
 Every other slack item, hold in both modes at every corner included, is
 met. The slew misses are new: 57 pins of ``u_part_2``, 43 of ``u_part_5``,
 11 of ``u_part_3`` and 8 of ``u_part_4``, the two columns nearest the west
