@@ -358,52 +358,134 @@ foreach name $open_ends {
 
 # SLEW ON THE SPINE ROW NETS
 # A row net runs about 300 um of M6 from its repeater in the strip to the
-# fourth partition, and its far pins read the worst slew of the layout.
-# Where the routed net's slew passes eco_slew_flag, the two far partitions'
-# pins get a repeater of their own in the channel west of the nearer one.
-# The flag sits below the partition pins' limit because the flow's
-# extraction reads these nets about 12% faster than sign-off's.
+# fourth partition. Each partition input carries its own slew limit in the
+# partition's views, which is lower where the partition's layout has a long
+# wire behind the pin (160 ps against the cells' 320 ps on some pins). A load
+# is over its flag when its routed slew passes eco_slew_share of the least
+# limit that the views of the ECO's corners give it; the share sits below one
+# because the flow's extraction reads these nets about 12% faster than
+# sign-off's. On a net with a load over its flag, the two far partitions'
+# pins get a repeater of their own in the channel west of the nearer one, and
+# where a near pin is over its flag, the two near pins get one in the channel
+# west of the first column. In a pair so split, a pin whose limit is under
+# eco_slew_alone gets a repeater to itself in the channel west of its own
+# partition: shared with the other pin 71 um away, the worst of them read 181
+# ps against 160 ps on the layout of 49e7fe2. These settings belong to this
+# stage alone, so they stand here.
+set eco_slew_share 0.81
+set eco_slew_alone 210.0
+proc view_slew_limits {files} {
+  set limits [dict create]
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found 0
+    foreach {all pin limit} [regexp -all -inline \
+        {pin\("([^"]+)"\)\s*\{\s*direction : input;[^\{\}]*?max_transition : ([0-9.]+);} $text] {
+      incr found
+      if {![dict exists $limits $pin] || $limit < [dict get $limits $pin]} {
+        dict set limits $pin $limit
+      }
+    }
+    if {$found == 0} {
+      error "eco: no input slew limit read from $file"
+    }
+  }
+  return $limits
+}
+set pin_slew_limits [view_slew_limits [lmap corner $eco_corners {file join $abstract_dir bank_pair_$corner.lib}]]
+
+proc over_slew_flag {load} {
+  set name [get_property $load lib_pin_name]
+  if {![dict exists $::pin_slew_limits $name]} {
+    error "eco: partition pin $name has no slew limit in the views"
+  }
+  set flag [expr {$::eco_slew_share * [dict get $::pin_slew_limits $name]}]
+  return [expr {[get_property $load slew_max] > $flag}]
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slew_cells {}
 set slew_nets {}
+set split_nets 0
+set near_splits 0
+set alone_splits 0
 set partition_west [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bank_pair"} {
     dict set partition_west [$inst getName] [expr {[[$inst getBBox] xMin] / double($dbu)}]
   }
 }
+
+proc split_row_loads {net loads west} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set y 0.0
+  foreach load $loads {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set y [expr {$y + $pin_y / double($dbu) / [llength $loads]}]
+  }
+  set x [expr {$west - $::channel_limit / 2.0}]
+  set cell [insert_buffer -buffer_cell $::spine_row_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew]
+  lappend ::slew_cells [get_full_name $cell]
+  lappend ::slew_nets [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+}
+
+# Items are {partition_west load over_flag}, nearest first.
+proc split_row_pair {net items} {
+  set shared {}
+  foreach item $items {
+    lassign $item west load
+    if {[dict get $::pin_slew_limits [get_property $load lib_pin_name]] < $::eco_slew_alone} {
+      split_row_loads $net [list $load] $west
+      incr ::alone_splits
+    } else {
+      lappend shared $item
+    }
+  }
+  if {[llength $shared]} {
+    split_row_loads $net [lmap item $shared {lindex $item 1}] [lindex $shared 0 0]
+  }
+}
+
 foreach net [get_nets spine_row_net_*] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
-  set worst 0.0
-  foreach load $loads {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
-  }
-  if {$worst < $eco_slew_flag || [llength $loads] < 4} {
+  if {[llength $loads] < 4} {
     continue
   }
   set by_x {}
   foreach load $loads {
     set partition [get_full_name [get_cells -of_objects $load]]
-    lappend by_x [list [dict get $partition_west $partition] $load]
+    lappend by_x [list [dict get $partition_west $partition] $load [over_slew_flag $load]]
   }
-  set far [lrange [lsort -real -index 0 $by_x] end-1 end]
-  set far_loads [lmap item $far {lindex $item 1}]
-  set y 0.0
-  foreach load $far_loads {
-    set iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set y [expr {$y + $pin_y / double($dbu) / 2.0}]
+  set by_x [lsort -real -index 0 $by_x]
+  set near [lrange $by_x 0 end-2]
+  set far [lrange $by_x end-1 end]
+  set near_over 0
+  foreach item $near {
+    incr near_over [lindex $item 2]
   }
-  set x [expr {[lindex $far 0 0] - $channel_limit / 2.0}]
+  set far_over 0
+  foreach item $far {
+    incr far_over [lindex $item 2]
+  }
+  if {$near_over + $far_over == 0} {
+    continue
+  }
   lappend slew_nets [get_full_name $net]
   unset_dont_touch $net
-  set cell [insert_buffer -buffer_cell $spine_row_buffer -load_pins $far_loads -location [list $x $y] \
-    -buffer_name eco_slew -net_name eco_slew]
-  lappend slew_cells [get_full_name $cell]
-  lappend slew_nets [get_full_name [get_nets -of_objects [lindex $far_loads 0]]]
+  incr split_nets
+  split_row_pair $net $far
+  if {$near_over > 0} {
+    split_row_pair $net $near
+    incr near_splits
+  }
 }
-puts "eco: [llength $slew_cells] spine row nets split for slew at their far partitions"
+puts "eco: $split_nets spine row nets split for slew at their far pair, $near_splits at their near pair too, [llength $slew_cells] repeaters, $alone_splits of them for one pin"
 
 # PORT BUFFERS
 # Setup repair may take out the buffer between an input port and its logic
@@ -518,6 +600,33 @@ extract_parasitics -ext_model_file $tech_rcx_rules
 write_spef [file join $build_dir 6_eco.spef]
 read_spef [file join $build_dir 6_eco.spef]
 scene_summary routed
+
+# PARTITION PIN SLEW
+# Every partition input that the views limit, on extracted wires, against
+# its limit and against its flag. A report for reading; sign-off judges.
+set over_limit 0
+set over_flag 0
+set worst_ratio 0.0
+set worst_pin ""
+foreach load [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"] {
+  set name [get_property $load lib_pin_name]
+  if {![dict exists $pin_slew_limits $name]} {
+    continue
+  }
+  set ratio [expr {[get_property $load slew_max] / [dict get $pin_slew_limits $name]}]
+  if {$ratio > 1.0} {
+    incr over_limit
+  }
+  if {$ratio > $eco_slew_share} {
+    incr over_flag
+  }
+  if {$ratio > $worst_ratio} {
+    set worst_ratio $ratio
+    set worst_pin [get_full_name $load]
+  }
+}
+puts [format "eco: routed partition pins over their slew limit %d, over their flag %d, worst %s at %.3f of its limit" \
+  $over_limit $over_flag $worst_pin $worst_ratio]
 
 # TOUCHED ENDS
 # Hold and setup of every touched end, before and after, on extracted wires.
