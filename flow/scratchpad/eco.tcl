@@ -370,10 +370,7 @@ foreach name $open_ends {
 # west of the first column. In a pair so split, a pin whose limit is under
 # eco_slew_alone gets a repeater to itself in the channel west of its own
 # partition: shared with the other pin 71 um away, the worst of them read 181
-# ps against 160 ps on the layout of 49e7fe2. These settings belong to this
-# stage alone, so they stand here.
-set eco_slew_share 0.81
-set eco_slew_alone 210.0
+# ps against 160 ps on the layout of 49e7fe2.
 proc view_slew_limits {files} {
   set limits [dict create]
   foreach file $files {

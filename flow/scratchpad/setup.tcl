@@ -121,8 +121,11 @@ set eco_delay_cells $hold_delay_cells
 set eco_max_cells 3              ;# delay cells in series on one end
 set eco_rounds 12
 
-# Spine row nets whose routed slew passes eco_slew_flag get a second repeater
+# A spine row net gets more repeaters where a partition pin's routed slew
+# passes eco_slew_share of the pin's limit in the partition's views; a pin
+# whose limit is under eco_slew_alone then gets a repeater to itself
 # (eco.tcl). Sign-off read 0.4215 ns where this extraction read 0.3745 ns on
-# the worst of them, against the partition pins' limit of 0.3198 ns.
-set eco_slew_flag 260.0
+# the worst of these pins, against their limit of 0.3198 ns then.
+set eco_slew_share 0.81
+set eco_slew_alone 210.0
 set eco_port_buffer BUFx4f_ASAP7_75t_L
