@@ -104,3 +104,7 @@ scratchpad_route_m2,scratchpad,49e7fe2,6_eco,-114.3,-13215,6.8,,0,,,,layout of t
 scratchpad_route_t30,scratchpad,49e7fe2,6_route,,,,4538,606,,,,m2 with the partition's credit output delay at 825 ps and responses at 550 ps (trial t30): credit clock-to-output worst 594.4 ps; top clock stage -319.9 ps; 606 faults after detailed routing; stopped
 bank_pair_signoff_11,bank_pair,e869771,signoff,42.7,0.0,7.0,0,0,,,35397,partition part of make signoff-levels in a fresh clone laid out at 49e7fe2 (ring node mend) with --record: SIGNOFF PASS; mutants 29 of 30 (the survivor decodes unused op code 14 as OR and cannot be seen at the ports)
 scratchpad_partial_m2,scratchpad,e869771,signoff,-132.4,-9610,,,,,,,partial sign-off (slack clocks electrical power ir) of the layout of m2: setup -132.37 ps on 313 ends; slew 151 pins over at SS on the near columns' spine inputs; hold met
+scratchpad_route_e1,scratchpad,49e7fe2,6_eco,-111.3,,25.6,,0,,,,ECO of m2's routed database with each spine pin flagged at 0.81 of its own slew limit and the near pair split too (trial e1): 1080 nets split (741 near); 5 partition pins over their limit by our timing
+scratchpad_route_e2,scratchpad,506f922,6_eco,-111.7,,25.6,,0,,,,e1 with a repeater to itself for a pin limited under 210 ps (trial e2; the layout of 506f922): 1873 repeaters; no partition pin over its limit by our timing; hold +6.8 ps at FF
+bank_pair_route_t31,bank_pair,4311035,5_route,28.2,,11.8,0,,,,,input port buffers kept dont_touch from placement (trial t31): no input over 5 fF in the views (least limit 318.6 ps); not kept
+scratchpad_route_t31,scratchpad,4311035,6_route,-301.9,,4.1,,,,,,top on t31's partition (trial t31): clock stage -278.6 ps; global route -301.9 ps (m2 -272.3 ps); stopped in detailed routing at 3046 violations
