@@ -1,5 +1,9 @@
 include = "signoff/scratchpad.limits.toml"
 design = "design.json"
+# The top's timing audit (sdc, exceptions, clocks, constrained) ran past the
+# default time-out of 60 minutes on the layout of 506f922, so every tool's
+# time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/scratchpad/synth.v"
