@@ -302,8 +302,15 @@ Open points
   over about 300 um of M6. On global routes their far pins read about
   180 ps of slew, in sign-off up to 441 ps against 320 ps, so no repair
   before routing sees them, and releasing them to repair at the clock stage
-  or on the routed wires made timing worse (trials s1, s4 and s7). A second
-  repeater in the column channel for the far pair is not written.
+  or on the routed wires made timing worse (trials s1, s4 and s7). The ECO
+  stage on the routed database now gives a row net whose pins near their
+  own slew limits in the partition's views a repeater for its far pair in
+  that pair's column channel, one for its near pair in the first channel
+  where a near pin is flagged, and one of its own to a pin limited under
+  210 ps (``runs/scratchpad_route_9.rst``); on the layout of 506f922 these
+  are 1,873 repeaters, and the partition's layout of 49e7fe2, whose views
+  limit 274 spine inputs under the cells' 320 ps, is why so many are
+  needed.
 - In shift mode the ring node's synchronizer first stages and snapshot
   flops, which take clk data and run on ``ring_clk`` in func, miss hold by
   up to about 15 ps (trial s6): the flow times func only, where those

@@ -125,19 +125,45 @@ Bad inputs
 Results
 -------
 
-On the layout of commit 49e7fe2 (``runs/bank_pair_signoff_11.rst``), whose
-top has not been through sign-off, ``make checks`` passed scan shift (4 and
-40 chains), reset (4 and 11 control outputs, RTL and netlist), channels
-(11.610 um between columns and between rows), clock slew and Vt, and
-``make check-pins`` passed. Flat timing and the IR sum failed because the
-top's sign-off files (its final netlist, parasitics and report) do not
-exist yet. Run by hand on the flow's own netlists and extraction of both
-levels, with every loaded net annotated, flat timing read setup -111.3 ps
-and hold +21.2 ps at SS, and setup +185.4 ps and hold -7.6 ps at FF
-(``core_req_data[202]`` into port 1's ``held_data[74]``). These are not the
-check's inputs, so they stand in for it only as estimates.
+The latest run is on the layout of the ring node mend: both levels laid
+out at 49e7fe2 and the top's ECO stage of 506f922, after the whole sign-off
+of each level (``runs/bank_pair_signoff_11.rst`` and
+``runs/scratchpad_signoff_8.rst``), on those layouts and the parasitics of
+those runs. Each target of ``make checks`` was run alone in the sign-off
+clone, not as one ``make checks``, and ``make check-pins`` passed on the
+layout of 49e7fe2.
 
-The latest complete run is the ``make signoff`` of commit cc03eb3, after the whole
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - scan shift
+     - ``bank_pair`` 4 chains, ``scratchpad`` 40 chains, all bits correct
+   * - reset
+     - 4 and 11 control outputs defined, RTL and netlist
+   * - channels
+     - 11.610 um between columns and between rows
+   * - clock slew
+     - no SDC sets a clock-path slew limit, so there is none to measure
+   * - Vt
+     - no SLVT instance at either level
+   * - flat timing
+     - fails on slack: setup -104.6 ps (-12.14 ns in all, port 7's
+       ``held_data[99]`` into ``u_part_0``) and hold +25.5 ps at SS, setup
+       +172.2 ps and hold -16.1 ps (-1.69 ns in all, ``core_req_data[202]``
+       into port 1's ``held_data[74]``) at FF; every loaded net annotated,
+       321 drivers without a load, 13,845 partition pin loads joined
+   * - IR drop sum
+     - passes: 1.482% on VDD and 1.458% on VSS against 3% (top 1.300% and
+       1.237%, partition 0.182% and 0.221%)
+
+The FF hold miss is an input path timed from the flat session's port
+reference, as on the layouts before; the session with the top's own mean
+(below) was not run on this layout.
+
+The run before it is the ``make signoff`` of commit cc03eb3, after the whole
 sign-off of each level (``runs/bank_pair_signoff_10.rst`` and
 ``runs/scratchpad_signoff_7.rst``), on those layouts and the parasitics of
 those runs.

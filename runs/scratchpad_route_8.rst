@@ -34,7 +34,9 @@ The layout that was signed off
 
 The second layout (clone brought forward to 49e7fe2, whose RTL differs from
 0815af9 only in a comment, so every stage ran from synthesis; trial ``m2``)
-is the one of ``bank_pair_signoff_11`` and ``scratchpad_signoff_8``. Chain 0
+is the one of ``bank_pair_signoff_11``; ``scratchpad_signoff_8`` is of the
+same layout up to routing, with the ECO stage of 506f922
+(``runs/scratchpad_route_9.rst``). Chain 0
 of the partition starts at ``u_ring_node.ring_out_valid`` on
 ``clknet_leaf_2_ring_clk``. The partition routed at +32.9 ps setup and
 +11.1 ps hold, and its views read +32.6 / +12.2 ps at SS and +234.8 /
