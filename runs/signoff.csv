@@ -24,16 +24,12 @@ scratchpad,bench_hot_bank_load_cycles,9
 scratchpad,bench_load_latency_cycles,6
 scratchpad,bench_same_word_atomics_per_cycle,1
 scratchpad,bench_shared_word_atomics_per_cycle,1
-scratchpad,cell_area_um2,14296.6
-scratchpad,core_area_um2,283323
-scratchpad,die_area_um2,285768
-scratchpad,excepted_endpoints,584
-scratchpad,exceptions,17
-scratchpad,hold_slack_ns,0.004045
-scratchpad,max_delays_ns,16.111
+scratchpad,cell_area_um2,15305.3
+scratchpad,core_area_um2,280081
+scratchpad,die_area_um2,282511
+scratchpad,hold_slack_ns,0.005729
 scratchpad,period_ns,1.111
-scratchpad,power_mw,380.897
-scratchpad,setup_slack_ns,-0.058369
-scratchpad,synth_cells,37125
-scratchpad,timed_endpoints,59732
-scratchpad,wire_length_um,2.80165e+06
+scratchpad,power_mw,388.029
+scratchpad,setup_slack_ns,-0.114536
+scratchpad,synth_cells,37161
+scratchpad,wire_length_um,2.89123e+06
