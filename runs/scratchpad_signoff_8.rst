@@ -121,9 +121,23 @@ sdc,exceptions,clocks,constrained --out build/signoff/scratchpad_audit`` on
 the same clone at fc58ffd, started while the whole run's routing and DRC
 checks were still going:
 
-The run was started at 13:09 and had not ended when this record was
-written: its audit at SS in func had passed every input and output port
-once and was on its second pass over them, 52 minutes into the audit.
+::
+
+   PASS  exceptions   3 of 3 items passed, 6532 s
+   PASS  clocks       13 of 13 items passed, 6533 s
+   PASS  constrained  19 of 19 items passed, 6533 s
+   PASS  sdc          21 of 21 items passed, 6538 s
+   figures: timed_endpoints=59732 exceptions=17 excepted_endpoints=584 max_delays_ns=16.111
+   SIGNOFF PARTIAL scratchpad (not signed off): 4 passed; not run: (every other check)
+
+It took 1 h 49 min, the audit at SS in func about 85 minutes of it. The
+four figures are those of ``scratchpad_signoff_7``. Port register skew on
+``clk`` is 49.4 ps at SS in func against 55.55 ps (port 1's
+``held_error``; 39.6 and 37.0 ps at TT and FF), and clock-path slew at most
+53.6 ps against 60 ps. This run was not recorded (no ``--record``), so
+``runs/signoff.csv`` still lacks those four figures. Every check of the
+top's sign-off thus has a result on this layout, but from two runs: one
+whole run in which these four failed on the time-out, and this one.
 
 Project checks
 --------------

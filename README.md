@@ -37,8 +37,9 @@ follows it ran again in the clone. In that clone:
   audit (sdc, exceptions, clocks, constrained) failed because the audit had
   not ended after the default time-out of 60 minutes. The top's
   configuration now triples its time-outs (fc58ffd), and those four checks
-  were run again alone on the same clone, a run that had not ended when
-  this was written.
+  were run again alone on the same clone and passed (1 h 49 min): port
+  register skew 49.4 ps against 55.55 ps at SS, clock-path slew at most
+  53.6 ps against 60 ps.
 - The project's checks on this layout: scan shift, reset, channels, clock
   slew, Vt and the IR sum (1.482% and 1.458% against 3%) pass; flat timing
   fails on setup at SS (-104.6 ps) and on hold at FF (-16.1 ps, an input
@@ -80,7 +81,7 @@ unless the row names another run. The runs are recorded in `runs/`.
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.182% on VDD and 0.221% on VSS at 39.8 mW; top 1.300% and 1.237% at 388.0 mW; sum 1.482% and 1.458%, passing | `bank_pair_signoff_11`, `scratchpad_signoff_8`, IR sum check |
 | Coverage | 90% lines and branches | 100% and 100% | `scratchpad_signoff_8` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*); partition 29 of 30 and 20 of 20 | `scratchpad_signoff_8`, `bank_pair_signoff_11` |
-| Port register skew | 5% of the period (55.6 ps) | partition 22.4 ps at SS in func (136.6 ps in shift against its 250 ps); top: not read on the current layout (the clocks check timed out); 39.8 ps before the mend | `bank_pair_signoff_11`, `scratchpad_signoff_7` |
+| Port register skew | 5% of the period (55.6 ps) | partition 22.4 ps at SS in func (136.6 ps in shift against its 250 ps); top 49.4 ps at SS in func (39.6 ps TT, 37.0 ps FF) | `bank_pair_signoff_11`, `scratchpad_signoff_8` with its audit run alone |
 
 ## What is closed and what is open
 
@@ -96,16 +97,17 @@ scan, placement, clock trees, routing with no router violation, the top's
 hold ECO in both modes and the spine slew repeaters, the merged GDS, the
 hand-off views (`make views`), the pin file, the Vt report and the
 integration notes. On the current layout every check of the top's
-sign-off passed but setup at SS and the four that read the timing audit
-(above), and the IR sum of both levels passes.
+sign-off passed but setup at SS (the four that read the timing audit in a
+run of their own, above), and the IR sum of both levels passes.
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- **The timing audit of the top's sign-off** timed out in the whole run
-  (`scratchpad_signoff_8`), so the sdc, exceptions, clocks and constrained
-  checks, and with them the top's clock latency, skew and port register
-  skew, have no result on the current layout; the run of those four alone
-  with tripled time-outs had not ended when this was written.
+- **One whole top sign-off run with every check.** The timing audit timed
+  out in the whole run (`scratchpad_signoff_8`), and its four checks (sdc,
+  exceptions, clocks, constrained) passed only in a second run of those four
+  alone with tripled time-outs, so no single whole run of the current
+  layout has a result for every check, and `runs/signoff.csv` lacks the
+  four audit figures.
 - **Top setup at SS in func**: -114.54 ps on 308 ends (-8.82 ns) in
   `scratchpad_signoff_8`, worst port 7's `held_data[99]` into
   `u_part_0/req_data[995]`; by our timing -111.7 ps. The classes are the
