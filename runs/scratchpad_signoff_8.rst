@@ -130,7 +130,7 @@ checks were still going:
    figures: timed_endpoints=59732 exceptions=17 excepted_endpoints=584 max_delays_ns=16.111
    SIGNOFF PARTIAL scratchpad (not signed off): 4 passed; not run: (every other check)
 
-It took 1 h 49 min, the audit at SS in func about 85 minutes of it. The
+It took 1 h 49 min, the audit at SS in func about 80 minutes of it. The
 four figures are those of ``scratchpad_signoff_7``. Port register skew on
 ``clk`` is 49.4 ps at SS in func against 55.55 ps (port 1's
 ``held_error``; 39.6 and 37.0 ps at TT and FF), and clock-path slew at most
