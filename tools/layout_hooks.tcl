@@ -39,6 +39,16 @@ proc hook_routed_repair {} {
     [worst_slack -max] [worst_slack -min]]
 }
 
+# SETUP REPAIR IN THE ECO
+# Repairs setup on extracted parasitics for any gain, routes the changes and
+# extracts again, and takes back a round that does not gain; slew and load
+# are not repaired here.
+proc hook_eco_setup_repair {} {
+  repair_routed_timing -extract_args [list -ext_model_file $::tech_rcx_rules] \
+    -hold_margin $::hold_margin -all_gains -skip_design \
+    -route_args [list -droute_time_limit $::route_time_limit]
+}
+
 # CLOCK TREE ON GLOBAL ROUTES
 # Evens out the tree where the global routes disagree with the estimates it
 # was built on.
