@@ -84,6 +84,213 @@ proc scene_summary {label} {
 
 scene_summary before
 
+# REPEATER CHAINS
+# Repair strings small buffers 20 to 40 um apart along long wires: in the
+# layout of 49e7fe2 a credit return ran 537 um through 23 of them, mostly
+# BUFx2, in 743 ps, where a repeated wire of that length takes about 200 ps.
+# On every path under eco_chain_slack, a run of two or more buffers, each
+# between two nets of one load, is thinned: a buffer stays where the next
+# buffer, or the run's load, stands farther than eco_chain_spacing from the
+# last one that stays (the run's driver to begin with), the first stays
+# behind a driver that is not a buffer, and every buffer that stays becomes
+# eco_chain_buffer. Buffers on nets of several loads, dont_touch cells and
+# dont_touch nets (the spine row nets) are left as they are. The changed
+# nets are routed and extracted before the ECO goes on.
+set eco_chain_slack $eco_setup_margin
+set eco_chain_spacing 80.0
+set eco_chain_buffer BUFx12f_ASAP7_75t_L
+
+proc chain_buffer_point {cell inst} {
+  if {[$inst isDoNotTouch] || ![get_property $cell is_buffer]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[$net isDoNotTouch]} {
+      return 0
+    }
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc thin_repeater_chains {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set keep [dict create]
+  set drop [dict create]
+  set ::chain_sta_cells [dict create]
+  set runs 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+                  -slack_max $::eco_chain_slack] {
+    # The path's drivers in order, each as {instance chain_buffer x y}, and
+    # its end register last.
+    set points {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+        lappend points [list {} 0 [$box xMin] [$box yMin]]
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      lassign [$inst getLocation] x y
+      dict set ::chain_sta_cells [$inst getName] $cell
+      lappend points [list [$inst getName] [chain_buffer_point $cell $inst] $x $y]
+    }
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin is_port]} {
+      set box [[lindex [[$block findBTerm [get_full_name $end_pin]] getBPins] 0] getBBox]
+      lappend points [list {} 0 [$box xMin] [$box yMin]]
+    } else {
+      set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+      lassign [$end_inst getLocation] x y
+      lappend points [list [$end_inst getName] 0 $x $y]
+    }
+    set count [llength $points]
+    set first 0
+    while {$first < $count} {
+      if {![lindex $points $first 1]} {
+        incr first
+        continue
+      }
+      set next $first
+      while {$next < $count && [lindex $points $next 1]} {
+        incr next
+      }
+      # A run from first to next - 1, driven by the point before it and
+      # loading the point after it.
+      if {$first == 0 || $next >= $count || $next - $first < 2} {
+        set first $next
+        continue
+      }
+      incr runs
+      lassign [lindex $points [expr {$first - 1}]] driver driver_buffer anchor_x anchor_y
+      for {set k $first} {$k < $next} {incr k} {
+        lassign [lindex $points $k] name buffer x y
+        lassign [lindex $points [expr {$k + 1}]] next_name next_buffer next_x next_y
+        set reach [expr {(abs($next_x - $anchor_x) + abs($next_y - $anchor_y)) / double($dbu)}]
+        if {($k == $first && !$driver_buffer) || $reach > $::eco_chain_spacing} {
+          dict set keep $name 1
+          set anchor_x $x
+          set anchor_y $y
+        } else {
+          dict set drop $name 1
+        }
+      }
+      set first $next
+    }
+  }
+  foreach name [dict keys $keep] {
+    dict unset drop $name
+  }
+
+  # Each removed buffer's load is found on its net after the removal.
+  set load_terms {}
+  foreach name [dict keys $drop] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $drop [[$load getInst] getName]]} {
+          lappend load_terms [list [[$load getInst] getName] [[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+  if {[dict size $drop] > 0} {
+    remove_buffers [dict keys $drop]
+  }
+  set nets {}
+  foreach term $load_terms {
+    set net [[[$block findInst [lindex $term 0]] findITerm [lindex $term 1]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  set resized 0
+  foreach name [dict keys $keep] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $::eco_chain_buffer} {
+      replace_cell [dict get $::chain_sta_cells $name] $::eco_chain_buffer
+      incr resized
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts [format "eco: %d repeater runs on paths under %.0f ps, %d buffers out, %d stay, %d of them resized" \
+    $runs $::eco_chain_slack [dict size $drop] [dict size $keep] $resized]
+  return [list [dict keys $keep] [lsort -unique $nets]]
+}
+
+# Moves only the given cells into legal places, every other cell locked.
+proc legalize_only {cells} {
+  set block [ord::get_db_block]
+  set moving [dict create]
+  foreach cell $cells {
+    dict set moving $cell 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc route_again {nets report} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}[layout_hook route_options]
+}
+
+global_route -start_incremental
+lassign [thin_repeater_chains] chain_cells chain_nets
+legalize_only $chain_cells
+route_again $chain_nets [file join $build_dir 6_eco_chains_drc.rpt]
+extract_parasitics -ext_model_file $tech_rcx_rules
+write_spef [file join $build_dir 6_eco_chains.spef]
+read_spef [file join $build_dir 6_eco_chains.spef]
+scene_summary chains
+
+# SETUP REPAIR ON EXTRACTED WIRES
+# With the chains thinned, repair on extracted wires sizes, buffers and
+# moves on the paths that still miss, routes its changes and extracts again,
+# round by round, in both modes at both corners. Slew and load are left to
+# the steps below, which split the spine row nets for the partition pins'
+# limits: in a trial on the layout of 49e7fe2 a repair that took them on
+# first lost 55 ps of setup for them. Hold ends are padded after it.
+layout_hook eco_setup_repair
+extract_parasitics -ext_model_file $tech_rcx_rules
+write_spef [file join $build_dir 6_eco_repair.spef]
+read_spef [file join $build_dir 6_eco_repair.spef]
+scene_summary repaired
+
 # FAILING ENDS
 # Data pins of the listed registers whose hold is short of the target in
 # any scene. Scan inputs are left alone, since a cell there would also

@@ -70,8 +70,9 @@ $(SCRATCHPAD)/6_route.sha: $(SCRATCHPAD)/5_clock.odb $(SCRATCHPAD_COMMON) flow/s
 	$(inputs_hash)
 
 # Hold in both modes at SS and FF, mended by delay cells on the routed layout.
+# The ECO's setup repair is a hook of the layout tool.
 $(SCRATCHPAD)/6_eco.sha: $(SCRATCHPAD)/6_route.odb $(SCRATCHPAD_COMMON) flow/scratchpad/eco.tcl \
-  $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
+  tools/layout_hooks.tcl $(BANK_PAIR_VIEWS)/bank_pair_FF.lib FORCE
 	$(inputs_hash)
 
 $(SCRATCHPAD)/%.odb: $(SCRATCHPAD)/%.sha
