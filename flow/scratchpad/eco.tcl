@@ -278,6 +278,84 @@ write_spef [file join $build_dir 6_eco_chains.spef]
 read_spef [file join $build_dir 6_eco_chains.spef]
 scene_summary chains
 
+# OFFER CLOCKS
+# The slot allocator's offer flops end the paths from sched_free_slot, and
+# in the routed layout of 49e7fe2 their clock came 26 ps ahead of the mean
+# arrival at the registers on port paths, where they missed setup by 54 ps
+# with 64 to 216 ps in hand at their outputs (flat timing, which counts the
+# input budget from the mean over every register, read -65.1 ps). Each of
+# eco_skew_flops that misses setup takes a delay buffer at a time in front
+# of its clock pin while its output slack exceeds its input slack by more
+# than two steps and its clock stays at or before that mean, the reference
+# of the 55.5 ps limit for registers on port paths. The repair below then
+# repairs hold with the rest.
+set eco_skew_flops {u_slot_allocator.offer_slot* u_slot_allocator.offer_valid*}
+set eco_skew_step 15.0
+
+proc port_register_clock_mean {} {
+  set top_registers [dict create]
+  foreach cell [all_registers -clock clk -cells] {
+    if {[get_property $cell ref_name] ne "bank_pair"} {
+      dict set top_registers [get_full_name $cell] 1
+    }
+  }
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {scan|test_mode}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {scan}]
+  set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
+  set sum 0.0
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    if {![dict exists $top_registers [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+global_route -start_incremental
+set skew_mean [port_register_clock_mean]
+set skew_cells {}
+set skew_nets {}
+foreach pattern $eco_skew_flops {
+  foreach cell [get_cells $pattern] {
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    set data_pin [get_pins $name/D]
+    set out_pins [get_pins -of_objects $cell -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] cell_x cell_y
+    set location [list [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu) + 1.0}]]
+    set added 0
+    while {$added < $port_skew_max_buffers} {
+      set in_slack [get_property $data_pin slack_max]
+      set out_slack [tcl::mathfunc::min {*}[lmap pin $out_pins {get_property $pin slack_max}]]
+      if {$in_slack >= 0 || $out_slack - $in_slack < 2 * $eco_skew_step
+          || [get_property $clock_pin arrival_max_rise] + $eco_skew_step > $skew_mean} {
+        break
+      }
+      set buffer_name [string map {. _ [ _ ] _ $ _} $name]_eco_skew_$added
+      lappend skew_nets [get_full_name [get_nets -of_objects $clock_pin]]
+      insert_buffer -load_pins [list $clock_pin] -buffer_cell $clock_balance_buffer -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set_dont_touch [get_cells ${buffer_name}*]
+      lappend skew_cells [get_full_name [get_cells ${buffer_name}*]]
+      lappend skew_nets [get_full_name [get_nets -of_objects $clock_pin]]
+      incr added
+    }
+    puts [format "eco: %s clocked %d buffers later, at %.1f ps against the mean of %.1f ps, setup %.1f ps" \
+      $name $added [get_property $clock_pin arrival_max_rise] $skew_mean [get_property $data_pin slack_max]]
+  }
+}
+legalize_only $skew_cells
+route_again [lsort -unique $skew_nets] [file join $build_dir 6_eco_skew_drc.rpt]
+extract_parasitics -ext_model_file $tech_rcx_rules
+write_spef [file join $build_dir 6_eco_skew.spef]
+read_spef [file join $build_dir 6_eco_skew.spef]
+scene_summary clocks
+
 # SETUP REPAIR ON EXTRACTED WIRES
 # With the chains thinned, repair on extracted wires sizes, buffers and
 # moves on the paths that still miss, routes its changes and extracts again,
