@@ -125,7 +125,47 @@ Bad inputs
 Results
 -------
 
-The latest run is on the layout of the ring node mend: both levels laid
+The latest run is on the layout of 3a7de68: both levels laid out from
+synthesis in a fresh clone (the partition's layout of 49e7fe2 and the top's
+routed layout of 49e7fe2, byte for byte) and the top's ECO stage of
+3a7de68, after the top's whole sign-off of that layout
+(``runs/scratchpad_signoff_10.rst``), with the partition's sign-off files
+of ``runs/bank_pair_signoff_11.rst``. Each target of ``make checks`` was
+run alone in that clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - scan shift
+     - ``bank_pair`` 4 chains, ``scratchpad`` 40 chains, all bits correct
+   * - reset
+     - 4 and 11 control outputs defined, RTL and netlist
+   * - channels
+     - 11.610 um between columns and between rows
+   * - clock slew
+     - no SDC sets a clock-path slew limit, so there is none to measure
+   * - Vt
+     - no SLVT instance at either level
+   * - flat timing
+     - fails on slack: setup -65.1 ps (-1.92 ns in all,
+       ``sched_free_slot[0]`` into the slot allocator's ``offer_slot[4]``)
+       and hold +25.5 ps at SS, setup +185.4 ps and hold -18.9 ps (-1.66 ns
+       in all, ``core_req_addr[65]`` into port 5's ``spine_valid_q[7]``) at
+       FF; every loaded net annotated, 321 drivers without a load, 13,847
+       partition pin loads joined
+   * - IR drop sum
+     - passes: 1.481% on VDD and 1.459% on VSS against 3% (top 1.299% and
+       1.238%, partition 0.182% and 0.221%)
+
+Both flat misses are input paths timed from the flat session's port
+reference; the top's own sign-off reads the setup path at -46.88 ps and
+meets hold. The session with the top's own mean (below) was not run on this
+layout.
+
+The run before it is on the first layout of the ring node mend: both levels laid
 out at 49e7fe2 and the top's ECO stage of 506f922, after the whole sign-off
 of each level (``runs/bank_pair_signoff_11.rst`` and
 ``runs/scratchpad_signoff_8.rst``), on those layouts and the parasitics of

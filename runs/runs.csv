@@ -119,3 +119,12 @@ scratchpad_route_C,scratchpad,98a5fc7,6_eco,-302.1,-104903,5.3,,0,,,,core fixed 
 scratchpad_place_E,scratchpad,60b6c98,5_clock,-1131.7,,,,,,,,landing and merge flops in a region 110 um tall at mid-height (trial E): the region kept all other cells out of its box; stopped at the clock stage
 scratchpad_route_F,scratchpad,60b6c98,6_route,-408.4,,-8.3,,,,,,landing and merge flops drawn to half their distance from mid-height and held during incremental placement (trial F): 3448 nets cross mid-height (58%); clock stage -411.7 ps; global route -408.4 ps on the spine; stopped in detailed routing
 scratchpad_place_G,scratchpad,59c818f,5_clock,-539.3,,-80.1,,,,,,both banks response and credit pins at the partition west edge south end and the south row mirrored (trial G): partition +52.1/+7.2 ps; landing buffers within 360 to 421 um; 4160 nets cross mid-height (71%); clock stage -539.3 ps; stopped
+scratchpad_eco_e2,scratchpad,350b24c,6_eco,-80.6,,7.0,,,,,,the layout tool's repair on extracted wires for any gain on m2's ECO result (trial e2): -69.9 ps after two rounds then a round on slew and load limits; not kept
+scratchpad_eco_e4,scratchpad,350b24c,6_eco,-82.0,-3718,7.0,,0,,,,m2's ECO result with one-load repeater runs on failing paths thinned to one BUFx12f every 80 um (trial e4); credit spine and landing classes gone
+scratchpad_eco_e7,scratchpad,350b24c,6_eco,-77.1,-2173,7.0,,0,,,,e4 with select trees of four or more buffers in series rebuilt in clusters of 8 (trial e7)
+scratchpad_eco_e11,scratchpad,3a7de68,6_eco,-56.3,-3151,6.9,,0,,,,ECO stage of 3a7de68 on m2's routed layout: chains thinned then setup repair on extracted wires then hold and slew steps (trial e11); same result from the floorplan in a fresh clone
+scratchpad_eco_e12,scratchpad,3a7de68,6_eco,-56.3,-1610,7.0,,0,,,,e11's result with e7's select trees (trial e12): failing total halved and the worst end unchanged; not kept
+scratchpad_eco_e13,scratchpad,3a7de68,6_eco,-77.7,,5.2,,,,,,ECO with e7's select trees between the thinning and the repair (trial e13): the repair gained nothing on the worst end; stopped
+scratchpad_place_B3,scratchpad,3a7de68,6_eco,-72.2,,5.3,,,,,,port check flops at their address pins and offer flops clocked to the port registers' mean with e11's ECO and select trees (trial B3): clock stage -205.5 ps; routed -160.7 ps; ECO -72.2 ps after its repair; stopped
+scratchpad_signoff_10,scratchpad,3a7de68,signoff,-46.9,-1606,5.8,0,0,,,111711,whole sign-off of the layout of 3a7de68 (e11) in a fresh clone: SIGNOFF FAIL on levels (the partition GDS rebuilt in the clone differs in its dates from the one bank_pair_signoff_11 judged) with setup at SS in func open at -46.88 ps on 93 ends; flat timing -65.1 ps setup at SS and -18.9 ps hold at FF; IR sum 1.481/1.459%
+scratchpad_eco_e14,scratchpad,4f357fe,6_eco,-56.2,-2986,6.9,,0,,,,e11 with the slot allocator's offer flops clocked one BUFx4 later each (trial e14): offer class -54.4 to -25.2 ps
