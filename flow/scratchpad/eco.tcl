@@ -286,9 +286,11 @@ scene_summary chains
 # input budget from the mean over every register, read -65.1 ps). Each of
 # eco_skew_flops that misses setup takes a delay buffer at a time in front
 # of its clock pin while its output slack exceeds its input slack by more
-# than two steps and its clock stays at or before that mean, the reference
-# of the 55.5 ps limit for registers on port paths. The repair below then
-# repairs hold with the rest.
+# than two steps and its clock, before the buffer goes in, comes a step or
+# more ahead of that mean, the reference of the 55.5 ps limit for registers
+# on port paths. A BUFx4 with its wires adds about 43 ps, so on the layout
+# of 49e7fe2 each flop took one and its clock came 18 to 22 ps after the
+# mean. The repair below then repairs hold with the rest.
 set eco_skew_flops {u_slot_allocator.offer_slot* u_slot_allocator.offer_valid*}
 set eco_skew_step 15.0
 

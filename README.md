@@ -53,7 +53,7 @@ of 49e7fe2 byte for byte, and on that layout:
   buffer each in front of their clock pins (by our timing the offer class
   goes from -54.4 to -25.2 ps and the top from -56.3 to -56.2 ps). Its
   whole sign-off has not run. The commits after 4f357fe change only
-  documents and run records.
+  documents, run records and one comment of the ECO script.
 
 The flow, tools and their versions are in [tools/README.rst](tools/README.rst).
 Release 1.0 is commit b264755 and is not signed off (below). Each open item
