@@ -307,7 +307,7 @@ Open points
   own slew limits in the partition's views a repeater for its far pair in
   that pair's column channel, one for its near pair in the first channel
   where a near pin is flagged, and one of its own to a pin limited under
-  210 ps (``runs/scratchpad_route_9.rst``); on the layout of 3a7de68 these
+  210 ps (``runs/scratchpad_route_9.rst``); on the layout of 4f357fe these
   are 1,877 repeaters, and the partition's layout of 49e7fe2, whose views
   limit 274 spine inputs under the cells' 320 ps, is why so many are
   needed.

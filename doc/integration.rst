@@ -30,9 +30,9 @@ commit 49e7fe2, with the ring node's CTRL write acknowledge of review row
 R-21, built the views again in a fresh clone (``bank_pair_signoff_11``,
 SIGNOFF PASS, and, with the top's ECO stage of 506f922,
 ``scratchpad_signoff_9``, SIGNOFF OPEN on setup at SS). The views of the
-top's ECO stage of 3a7de68 were built in its own fresh clone, whose
-sign-off (``scratchpad_signoff_10``) failed its levels check on the
-partition GDS's dates and left setup at SS open (-46.88 ps). Its partition is one
+top's ECO stage of 4f357fe were built in a fresh clone, with the partition
+GDS that ``bank_pair_signoff_11`` judged (``scratchpad_signoff_11``,
+SIGNOFF OPEN on setup at SS, -44.37 ps). Its partition is one
 site narrower, so the outline, the partition outline, and the pin and strap
 positions below are of that layout, whose ``check-pins`` passed; the
 partition's width is now fixed at that layout's 1,065 sites (*Partition
@@ -565,7 +565,7 @@ partition and 2.0% at the top, since the drops of the two levels add.
    * - top
      - 1.299%
      - 1.238%
-     - ``scratchpad_signoff_10``, 9.09 and 8.67 mV, worst at
+     - ``scratchpad_signoff_11``, 9.09 and 8.67 mV at 388.1 mW, worst at
        clock buffers in the west strip
    * - sum
      - 1.481%
@@ -684,15 +684,12 @@ Estimates
 Open items
 ----------
 
-* The top is not signed off. Its whole sign-off of the layout of 3a7de68,
-  ``scratchpad_signoff_10``, left setup at SS in func open (-46.88 ps, 93
-  ends) and failed its levels check on the partition GDS's dates, with
-  hold, slew, every output bound, port register skew and IR met; that of
-  the layout of 49e7fe2 with the ECO stage of 506f922,
-  ``scratchpad_signoff_9``, was SIGNOFF OPEN on setup alone (-114.54 ps,
-  308 ends). The last top sign-off
-  before R-21, ``scratchpad_signoff_7`` of cc03eb3, was SIGNOFF OPEN on
-  setup alone (-58.37 ps, 36 ends).
+* The top is not signed off. Its whole sign-off of the layout of 4f357fe,
+  ``scratchpad_signoff_11``, was SIGNOFF OPEN on setup at SS in func alone
+  (-44.37 ps, 99 ends), with hold, slew, every output bound, port register
+  skew and IR met. The last top sign-off before R-21,
+  ``scratchpad_signoff_7`` of cc03eb3, was SIGNOFF OPEN on setup alone
+  (-58.37 ps, 36 ends).
 * Release 1.0 (commit b264755, ``scratchpad_signoff_4``) misses setup by
   117.2 ps and one output bound by 54.7 ps (``dma_rsp_error``), leaves one
   input port (``core_req_valid[2]``) without a buffer and reads 3.69% and

@@ -125,13 +125,13 @@ Bad inputs
 Results
 -------
 
-The latest run is on the layout of 3a7de68: both levels laid out from
+The latest run is on the layout of 4f357fe: both levels laid out from
 synthesis in a fresh clone (the partition's layout of 49e7fe2 and the top's
-routed layout of 49e7fe2, byte for byte) and the top's ECO stage of
-3a7de68, after the top's whole sign-off of that layout
-(``runs/scratchpad_signoff_10.rst``), with the partition's sign-off files
-of ``runs/bank_pair_signoff_11.rst``. Each target of ``make checks`` was
-run alone in that clone.
+routed layout of 49e7fe2, byte for byte), the top's ECO stage of 4f357fe
+and the partition GDS that its sign-off judged, after the top's whole
+sign-off of that layout (``runs/scratchpad_signoff_11.rst``), with the
+partition's sign-off files of ``runs/bank_pair_signoff_11.rst``. Each
+target of ``make checks`` was run alone in that clone.
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +150,25 @@ run alone in that clone.
    * - Vt
      - no SLVT instance at either level
    * - flat timing
-     - fails on slack: setup -65.1 ps (-1.92 ns in all,
-       ``sched_free_slot[0]`` into the slot allocator's ``offer_slot[4]``)
-       and hold +25.5 ps at SS, setup +185.4 ps and hold -18.9 ps (-1.66 ns
-       in all, ``core_req_addr[65]`` into port 5's ``spine_valid_q[7]``) at
-       FF; every loaded net annotated, 321 drivers without a load, 13,847
-       partition pin loads joined
+     - fails on slack: setup -57.9 ps (-1.82 ns in all, ``dma_req_addr[8]``
+       into port 8's ``new_good_q``) and hold +25.5 ps at SS, setup
+       +186.3 ps and hold -17.9 ps (-1.41 ns in all, ``core_req_addr[65]``
+       into port 5's ``spine_valid_q[7]``) at FF; every loaded net
+       annotated, 321 drivers without a load, 13,847 partition pin loads
+       joined
    * - IR drop sum
      - passes: 1.481% on VDD and 1.459% on VSS against 3% (top 1.299% and
        1.238%, partition 0.182% and 0.221%)
 
 Both flat misses are input paths timed from the flat session's port
-reference; the top's own sign-off reads the setup path at -46.88 ps and
-meets hold. The session with the top's own mean (below) was not run on this
+reference; the top's own sign-off misses setup at SS by -44.37 ps and meets
+hold. The session with the top's own mean (below) was not run on this
 layout.
+
+The run before it, on the layout of 3a7de68 (``runs/scratchpad_signoff_10.rst``),
+read flat setup -65.1 ps at SS (``sched_free_slot[0]`` into the slot
+allocator's ``offer_slot[4]``) and hold -18.9 ps at FF, and the IR sum
+1.481% and 1.459%; the other checks passed.
 
 The run before it is on the first layout of the ring node mend: both levels laid
 out at 49e7fe2 and the top's ECO stage of 506f922, after the whole sign-off

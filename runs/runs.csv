@@ -128,3 +128,4 @@ scratchpad_eco_e13,scratchpad,3a7de68,6_eco,-77.7,,5.2,,,,,,ECO with e7's select
 scratchpad_place_B3,scratchpad,3a7de68,6_eco,-72.2,,5.3,,,,,,port check flops at their address pins and offer flops clocked to the port registers' mean with e11's ECO and select trees (trial B3): clock stage -205.5 ps; routed -160.7 ps; ECO -72.2 ps after its repair; stopped
 scratchpad_signoff_10,scratchpad,3a7de68,signoff,-46.9,-1606,5.8,0,0,,,111711,whole sign-off of the layout of 3a7de68 (e11) in a fresh clone: SIGNOFF FAIL on levels (the partition GDS rebuilt in the clone differs in its dates from the one bank_pair_signoff_11 judged) with setup at SS in func open at -46.88 ps on 93 ends; flat timing -65.1 ps setup at SS and -18.9 ps hold at FF; IR sum 1.481/1.459%
 scratchpad_eco_e14,scratchpad,4f357fe,6_eco,-56.2,-2986,6.9,,0,,,,e11 with the slot allocator's offer flops clocked one BUFx4 later each (trial e14): offer class -54.4 to -25.2 ps
+scratchpad_signoff_11,scratchpad,77b0469,signoff,-44.4,-1430,5.8,0,0,,,111718,whole sign-off of the layout of 4f357fe (e14) in a fresh clone with the partition GDS that bank_pair_signoff_11 judged and --record: SIGNOFF OPEN; 28 checks pass; setup at SS in func open on its pending row (99 ends); flat timing -57.9 ps setup at SS and -17.9 ps hold at FF; IR sum 1.481/1.459%; 388.1 mW

@@ -187,4 +187,6 @@ seven flops were 26 ps ahead of the port registers' mean, and each took one
 buffer (737 to 741 ps against the mean of 719.5 ps by our timing). Its
 misses by our timing are the merge's response data (-54.6 ps), port 8's
 address check (-50.6 ps), the merge's tags (-50.0 ps) and port 7's error
-check (-47.3 ps).
+check (-47.3 ps). Sign-off read ``e14`` at -44.37 ps on 99 ends
+(``scratchpad_signoff_11``, SIGNOFF OPEN on that check alone), and flat
+timing at -57.9 ps on setup at SS, port 8's address check.

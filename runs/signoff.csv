@@ -24,16 +24,16 @@ scratchpad,bench_hot_bank_load_cycles,9
 scratchpad,bench_load_latency_cycles,6
 scratchpad,bench_same_word_atomics_per_cycle,1
 scratchpad,bench_shared_word_atomics_per_cycle,1
-scratchpad,cell_area_um2,15305.3
+scratchpad,cell_area_um2,15348.6
 scratchpad,core_area_um2,280081
 scratchpad,die_area_um2,282511
 scratchpad,excepted_endpoints,584
 scratchpad,exceptions,17
-scratchpad,hold_slack_ns,0.005729
+scratchpad,hold_slack_ns,0.005756
 scratchpad,max_delays_ns,16.111
 scratchpad,period_ns,1.111
-scratchpad,power_mw,388.029
-scratchpad,setup_slack_ns,-0.114536
+scratchpad,power_mw,388.122
+scratchpad,setup_slack_ns,-0.044373
 scratchpad,synth_cells,37161
 scratchpad,timed_endpoints,59732
-scratchpad,wire_length_um,2.89123e+06
+scratchpad,wire_length_um,2.89191e+06

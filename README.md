@@ -12,9 +12,9 @@ head of the control ring.
 
 <img src="doc/img/scratchpad_route.png" width="180" alt="scratchpad top routed">
 
-The routed top of the layout of 3a7de68 (both levels laid out from
-synthesis, the top's ECO stage of 3a7de68), judged in
-`scratchpad_signoff_10`. The eight partitions stand in two rows of four; the
+The routed top of the layout of 4f357fe (both levels laid out from
+synthesis, the top's ECO stage of 4f357fe), judged in
+`scratchpad_signoff_11`. The eight partitions stand in two rows of four; the
 port stages, landing buffers and merge fill the west strip. The picture is
 drawn from the final DEF by `flow/scratchpad/picture.tcl`
 (`PICTURE_RESOLUTION=0.85 make build/scratchpad/6_final.png`).
@@ -23,37 +23,34 @@ drawn from the final DEF by `flow/scratchpad/picture.tcl`
 takes at the first ring edge of a ring reset, whose frame can return taken
 (RTL 5becc0d, review row R-21, bench test `test=ring_reset_write`). The
 ring node is in both levels, so both were laid out again from synthesis.
-The top's ECO stage of 3a7de68 thins the chains of small repeaters that
-repair had strung along the top's long wires and then repairs setup on the
-extracted wires (`runs/scratchpad_eco_2.rst`). In a fresh clone at 3a7de68
-the flow gave the partition's layout of 49e7fe2 and the top's routed layout
-of 49e7fe2 byte for byte, and on that layout:
+The top's ECO stage thins the chains of small repeaters that repair had
+strung along the top's long wires, clocks the slot allocator's offer flops
+later for their input paths, and repairs setup on the extracted wires
+(3a7de68 and 4f357fe, `runs/scratchpad_eco_2.rst`). In a fresh clone the
+flow gave the partition's layout of 49e7fe2 (DEF, netlist, parasitics and
+views) and the top's routed layout of 49e7fe2 byte for byte; the partition's
+GDS in the top is the one that its own sign-off judged. On that layout:
 
 - The partition's whole sign-off ended in SIGNOFF PASS
   (`bank_pair_signoff_11`).
-- The top's whole sign-off (`scratchpad_signoff_10`, 1 h 45 min) ended in
-  SIGNOFF FAIL. 27 checks passed, among them electrical (worst slew
-  301.9 ps against 320 ps), routing, DRC, LVS, equivalence, crossings, the
-  timing audit's four checks (port register skew 49.3 ps against 55.55 ps
-  at SS), gate-level simulation, power, IR drop and mutants. Setup at SS in
-  func is open on its pending row: -46.88 ps on 93 of 29,112 ends
-  (-1.61 ns), where `scratchpad_signoff_9` read -114.54 ps on 308 ends and
-  the last sign-off before the mend (`scratchpad_signoff_7`) -58.37 ps on 36
-  ends. The levels check failed: the partition's GDS, built again in the
-  clone, differs in the dates that its writer stamps from the one that
-  `bank_pair_signoff_11` judged, so no partition run has judged that file.
+- The top's whole sign-off (`scratchpad_signoff_11`, 1 h 44 min) ended in
+  SIGNOFF OPEN. 28 checks passed, among them levels, electrical (worst slew
+  303.0 ps against 320 ps), routing, DRC, LVS, equivalence, crossings, the timing
+  audit's four checks (port register skew 49.0 ps against 55.55 ps at SS),
+  gate-level simulation, power, IR drop and mutants. Setup at SS in func is
+  open on its pending row: -44.37 ps on 99 of 29,112 ends (-1.43 ns), worst
+  bank 13's landing buffer into port 0's response register. The last
+  sign-off before the mend (`scratchpad_signoff_7`) read -58.37 ps on 36
+  ends, the first layout of the mend -114.54 ps on 308 ends
+  (`scratchpad_signoff_9`).
 - The project's checks on this layout: scan shift, reset, channels, clock
-  slew, Vt and the IR sum (1.481% and 1.459% against 3%) pass; flat timing
-  fails on setup at SS (-65.1 ps, the slot allocator's offer from
-  `sched_free_slot`, whose input budget the flat session counts from the
-  mean over every register) and on hold at FF (-18.9 ps, an input path
-  timed from the same reference); hold at SS meets.
-- The flow at 4f357fe adds one ECO step that this sign-off did not see: the
-  offer flops, clocked 26 ps ahead of the port registers' mean, get a delay
-  buffer each in front of their clock pins (by our timing the offer class
-  goes from -54.4 to -25.2 ps and the top from -56.3 to -56.2 ps). Its
-  whole sign-off has not run. The commits after 4f357fe change only
-  documents, run records and one comment of the ECO script.
+  slew, Vt and the IR sum (1.481% and 1.459% against 3%) pass; flat timing fails on setup at SS
+  (-57.9 ps, -1.82 ns, port 8's address check from `dma_req_addr[8]`,
+  an input path whose budget the flat session counts from the mean over
+  every register; before the mend -63.1 ps) and on hold at FF (-17.9 ps,
+  an input path timed from the same reference); hold at SS meets.
+- The commits after 4f357fe change only documents, run records and one
+  comment of the ECO script.
 
 The flow, tools and their versions are in [tools/README.rst](tools/README.rst).
 Release 1.0 is commit b264755 and is not signed off (below). Each open item
@@ -62,31 +59,32 @@ is listed below with its figure.
 ## Targets and results
 
 Partition figures come from `bank_pair_signoff_11` (layout of 49e7fe2,
-sign-off at e869771) and top figures from `scratchpad_signoff_10` (the same
-partition layout built again at 3a7de68, the top's routed layout of 49e7fe2
-and its ECO stage of 3a7de68, sign-off at 3a7de68), unless the row names
-another run. The runs are recorded in `runs/`.
+sign-off at e869771) and top figures from `scratchpad_signoff_11` (the same
+partition layout built again at 4f357fe with the partition GDS that its
+sign-off judged, the top's routed layout of 49e7fe2 and its ECO stage of
+4f357fe, sign-off at 77b0469), unless the row names another run. The runs
+are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +42.7 ps, hold +7.0 ps, every mode and corner | `bank_pair_signoff_11` |
-| | | top: setup -46.88 ps at SS in func (93 of 29,112 ends, -1.61 ns in all), met at TT (+109.8 ps) and FF (+196.6 ps); every output bound met (worst +32.7 ps, `rst_n` to `dma_req_ready`); hold met in both modes at every corner (worst +5.8 ps, FF) | `scratchpad_signoff_10` |
+| | | top: setup -44.37 ps at SS in func (99 of 29,112 ends, -1.43 ns in all), met at TT (+111.7 ps) and FF (+199.2 ps); every output bound met (worst +32.7 ps, `rst_n` to `dma_req_ready`); hold met in both modes at every corner (worst +5.8 ps, FF) | `scratchpad_signoff_11` |
 | | | before the ring node mend: setup -58.37 ps at SS in func (36 ends, -0.61 ns) | `scratchpad_signoff_7` (cc03eb3) |
-| | | flat across both levels: setup -65.1 ps (-1.92 ns) and hold +25.5 ps at SS, setup +185.4 ps and hold -18.9 ps at FF (-1.66 ns), every loaded net annotated; both misses are input paths timed from the flat session's port reference, which counts the partitions' registers in its mean (see *Project checks*) | flat timing check on the layouts of `scratchpad_signoff_10` and `bank_pair_signoff_11` |
-| Slew and load | Liberty limits, every corner | worst `eco_slew160497/A` 301.9 ps against 320 ps at SS; no slew or load miss in either mode at any corner | `scratchpad_signoff_10` |
-| No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | Vt check on the layout of 3a7de68 |
+| | | flat across both levels: setup -57.9 ps (-1.82 ns) and hold +25.5 ps at SS, setup +186.3 ps and hold -17.9 ps at FF (-1.41 ns), every loaded net annotated; both misses are input paths timed from the flat session's port reference, which counts the partitions' registers in its mean (see *Project checks*) | flat timing check on the layouts of `scratchpad_signoff_11` and `bank_pair_signoff_11` |
+| Slew and load | Liberty limits, every corner | worst `eco_slew161530/A` 303.0 ps against 320 ps at SS; no slew or load miss in either mode at any corner | `scratchpad_signoff_11` |
+| No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | Vt check on the layout of 4f357fe |
 | Partition cells | about 25,000 | 27,653 synthesized, 35,397 placed without fill, decap and tap cells | `bank_pair_signoff_11` |
-| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 37,161 synthesized (37,142 in sign-off's count; without the eight partition instances), 111,711 placed without fill, decap and tap cells | `scratchpad_signoff_10` |
-| Whole block | | 8 x 27,653 + 37,161 = 258,385 synthesized; 8 x 35,397 + 111,711 = 394,887 placed, all without fill, decap and tap cells | `bank_pair_signoff_11`, `scratchpad_signoff_10` |
-| Outline | partition at most 18,700 um2, top at most 286,000 um2 | 18,640 um2 (59.670 x 312.39 um), 282,511 um2 (375.84 x 751.68 um) | `bank_pair_signoff_11`, `scratchpad_signoff_10` |
+| Top cells | 35,000 (corrected from 17,000, see the specification, section "Synthesized size") | 37,161 synthesized (37,142 in sign-off's count; without the eight partition instances), 111,718 placed without fill, decap and tap cells | `scratchpad_signoff_11` |
+| Whole block | | 8 x 27,653 + 37,161 = 258,385 synthesized; 8 x 35,397 + 111,718 = 394,894 placed, all without fill, decap and tap cells | `bank_pair_signoff_11`, `scratchpad_signoff_11` |
+| Outline | partition at most 18,700 um2, top at most 286,000 um2 | 18,640 um2 (59.670 x 312.39 um), 282,511 um2 (375.84 x 751.68 um) | `bank_pair_signoff_11`, `scratchpad_signoff_11` |
 | Partition starting utilization | 52% | 52.0% | `bank_pair_place_5` |
-| Top channels | at most 12 um | 11.610 um between columns and between rows | channel check on the layout of 3a7de68 |
+| Top channels | at most 12 um | 11.610 um between columns and between rows | channel check on the layout of 4f357fe |
 | Load latency | at most 6 cycles | 6 | bench `test=latency` |
 | Sustained rate | at least 6 accesses per cycle | 8.12 | bench `test=workload` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.182% on VDD and 0.221% on VSS at 39.8 mW; top 1.299% and 1.238%; sum 1.481% and 1.459%, passing | `bank_pair_signoff_11`, `scratchpad_signoff_10`, IR sum check |
-| Coverage | 90% lines and branches | 100% and 100% | `scratchpad_signoff_10` |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*); partition 29 of 30 and 20 of 20 | `scratchpad_signoff_10`, `bank_pair_signoff_11` |
-| Port register skew | 5% of the period (55.6 ps) | partition 22.4 ps at SS in func (136.6 ps in shift against its 250 ps); top 49.3 ps at SS in func (39.6 ps TT, 37.0 ps FF) | `bank_pair_signoff_11`, `scratchpad_signoff_10` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.182% on VDD and 0.221% on VSS at 39.8 mW; top 1.299% and 1.238% at 388.1 mW; sum 1.481% and 1.459%, passing | `bank_pair_signoff_11`, `scratchpad_signoff_11`, IR sum check |
+| Coverage | 90% lines and branches | 100% and 100% | `scratchpad_signoff_11` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, with the snapshot age check in `test=ring` that catches survivor 106 (*Verification notes*); partition 29 of 30 and 20 of 20 | `scratchpad_signoff_11`, `bank_pair_signoff_11` |
+| Port register skew | 5% of the period (55.6 ps) | partition 22.4 ps at SS in func (136.6 ps in shift against its 250 ps); top 49.0 ps at SS in func (39.8 ps TT, 37.2 ps FF) | `bank_pair_signoff_11`, `scratchpad_signoff_11` |
 
 ## What is closed and what is open
 
@@ -103,49 +101,48 @@ follow its cell area), scan, placement, clock trees, routing with no router viol
 hold ECO in both modes and the spine slew repeaters, the merged GDS, the
 hand-off views (`make views`), the pin file, the Vt report and the
 integration notes. On the current layout every check of the top's
-sign-off passed but setup at SS and the levels check, in one whole run
-(`scratchpad_signoff_10`), and the IR sum of both levels passes.
+sign-off passed but setup at SS, in one whole run (`scratchpad_signoff_11`),
+and the IR sum of both levels passes.
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- **Top setup at SS in func**: -46.88 ps on 93 ends (-1.61 ns) in
-  `scratchpad_signoff_10`, worst the slot allocator's offer from
-  `sched_free_slot[0]`; by our timing -56.3 ps. The last sign-off before
-  the ring node mend read -58.37 ps on 36 ends (`scratchpad_signoff_7`), the
-  first layout of the mend -114.54 ps on 308 ends (`scratchpad_signoff_9`).
-  Most of that loss was in the repeaters that repair had strung along the
-  top's long wires, 20 to 40 um apart and mostly small: the ECO stage now
-  thins them and then repairs setup on extracted wires
+- **Top setup at SS in func**: -44.37 ps on 99 ends (-1.43 ns) in
+  `scratchpad_signoff_11`, worst bank 13's landing buffer into port 0's
+  response register. The last sign-off before the ring node mend read
+  -58.37 ps on 36 ends (`scratchpad_signoff_7`), the first layout of the
+  mend -114.54 ps on 308 ends (`scratchpad_signoff_9`). Most of that loss
+  was in the repeaters that repair had strung along the top's long wires,
+  20 to 40 um apart and mostly small: the ECO stage now thins them, clocks
+  the offer flops later and repairs setup on extracted wires
   (`runs/scratchpad_eco_2.rst`). The misses left by our timing are the
-  offer (-54.4 ps), port 8's address check (-55.8 ps), the merge's response
-  data and tags (-53.3 and -50.8 ps) and port 7's error check (-52.5 ps).
-  The merge's paths still cross the gap between the two rows' landing
-  buffers up to three times (`runs/scratchpad_route_10.rst`, with seven
-  placement and partition trials that did not help). The flow at 4f357fe
-  clocks the offer flops later in the ECO; its whole sign-off has not run.
-- **Levels**: `scratchpad_signoff_10` failed its levels check because the
-  partition's GDS, built again in the clone, carries other dates than the
-  one that `bank_pair_signoff_11` judged; its DEF, netlist, parasitics and
-  views are the same byte for byte. A top sign-off needs the judged GDS in
-  the build, or the partition's GDS written without dates and signed off
-  again.
+  merge's response data and tags (-54.6 and -50.0 ps), port 8's address
+  check (-50.6 ps) and port 7's error check (-47.3 ps). The merge's paths
+  still cross the gap between the two rows' landing buffers up to three
+  times (`runs/scratchpad_route_10.rst`, with seven placement and
+  partition trials that did not help; `runs/scratchpad_eco_2.rst`, with a
+  trial that placed the port check flops at their pins).
+- **Partition GDS**: the partition's flow writes dates into its GDS, so a
+  build in a fresh clone gives another file than the one that
+  `bank_pair_signoff_11` judged, and the top's levels check then fails
+  (`scratchpad_signoff_10`). The top of `scratchpad_signoff_11` was merged
+  with the judged file, copied into the clone's build.
 - **Spine pins' slew limits.** The partition's layout of 49e7fe2 leaves up
   to 30 fF of wire behind 462 of its inputs, and its views limit 274 of
   them to 160 to 300 ps. The top meets those limits only with 1,877 ECO
   repeaters on the spine row nets, placed in the column channels
   (`runs/scratchpad_route_9.rst`).
-- **Flat timing** fails on the current layouts on setup at SS (-65.1 ps,
-  -1.92 ns, `sched_free_slot[0]` into `offer_slot[4]`) and on hold at FF
-  (-18.9 ps, -1.66 ns, `core_req_addr[65]` into port 5's
+- **Flat timing** fails on the current layouts on setup at SS (-57.9 ps,
+  -1.82 ns, `dma_req_addr[8]` into port 8's `new_good_q`) and on hold at
+  FF (-17.9 ps, -1.41 ns, `core_req_addr[65]` into port 5's
   `spine_valid_q[7]`), both input paths timed from the flat session's port
   reference, whose mean clock arrival counts the partitions' registers too;
-  the top's own sign-off reads the offer path at -46.88 ps and meets hold.
-  Before the ring node mend the check read -63.1 ps on setup at SS. On the
-  layouts of cc03eb3 the hold miss read +4.0 ps with the top's mean
-  (*Project checks*, section "Results"); that session was not run on the
-  current layout. Hold at SS meets (+25.5 ps).
-- **Size**: the top places 111,711 cells for 37,161 synthesized
-  (`scratchpad_signoff_10`); in `make cell-classes` of the fourth sign-off
+  the top's own sign-off meets hold. Before the ring node mend the check
+  read -63.1 ps on setup at SS and -27.4 ps on hold at FF. On the layouts
+  of cc03eb3 the hold miss read +4.0 ps with the top's mean (*Project
+  checks*, section "Results"); that session was not run on the current
+  layout. Hold at SS meets (+25.5 ps).
+- **Size**: the top places 111,718 cells for 37,161 synthesized
+  (`scratchpad_signoff_11`); in `make cell-classes` of the fourth sign-off
   about 58,500 were repair buffers and 7,670 hold delay cells. None were
   recovered yet.
 - **Clock structure**: a shorter partition tree and an own trunk were
