@@ -687,9 +687,7 @@ Open items
 * The top is not signed off. Its whole sign-off of the layout of 4f357fe,
   ``scratchpad_signoff_11``, was SIGNOFF OPEN on setup at SS in func alone
   (-44.37 ps, 99 ends), with hold, slew, every output bound, port register
-  skew and IR met. The last top sign-off before R-21,
-  ``scratchpad_signoff_7`` of cc03eb3, was SIGNOFF OPEN on setup alone
-  (-58.37 ps, 36 ends).
+  skew and IR met.
 * Release 1.0 (commit b264755, ``scratchpad_signoff_4``) misses setup by
   117.2 ps and one output bound by 54.7 ps (``dma_rsp_error``), leaves one
   input port (``core_req_valid[2]``) without a buffer and reads 3.69% and

@@ -39,15 +39,12 @@ GDS in the top is the one that its own sign-off judged. On that layout:
   audit's four checks (port register skew 49.0 ps against 55.55 ps at SS),
   gate-level simulation, power, IR drop and mutants. Setup at SS in func is
   open on its pending row: -44.37 ps on 99 of 29,112 ends (-1.43 ns), worst
-  bank 13's landing buffer into port 0's response register. The last
-  sign-off before the mend (`scratchpad_signoff_7`) read -58.37 ps on 36
-  ends, the first layout of the mend -114.54 ps on 308 ends
-  (`scratchpad_signoff_9`).
+  bank 13's landing buffer into port 0's response register.
 - The project's checks on this layout: scan shift, reset, channels, clock
   slew, Vt and the IR sum (1.481% and 1.459% against 3%) pass; flat timing fails on setup at SS
   (-57.9 ps, -1.82 ns, port 8's address check from `dma_req_addr[8]`,
   an input path whose budget the flat session counts from the mean over
-  every register; before the mend -63.1 ps) and on hold at FF (-17.9 ps,
+  every register) and on hold at FF (-17.9 ps,
   an input path timed from the same reference); hold at SS meets.
 - The commits after 4f357fe change only documents, run records and one
   comment of the ECO script.
@@ -69,7 +66,6 @@ are recorded in `runs/`.
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS with 5% OCV, hold also at FF | partition: setup +42.7 ps, hold +7.0 ps, every mode and corner | `bank_pair_signoff_11` |
 | | | top: setup -44.37 ps at SS in func (99 of 29,112 ends, -1.43 ns in all), met at TT (+111.7 ps) and FF (+199.2 ps); every output bound met (worst +32.7 ps, `rst_n` to `dma_req_ready`); hold met in both modes at every corner (worst +5.8 ps, FF) | `scratchpad_signoff_11` |
-| | | before the ring node mend: setup -58.37 ps at SS in func (36 ends, -0.61 ns) | `scratchpad_signoff_7` (cc03eb3) |
 | | | flat across both levels: setup -57.9 ps (-1.82 ns) and hold +25.5 ps at SS, setup +186.3 ps and hold -17.9 ps at FF (-1.41 ns), every loaded net annotated; both misses are input paths timed from the flat session's port reference, which counts the partitions' registers in its mean (see *Project checks*) | flat timing check on the layouts of `scratchpad_signoff_11` and `bank_pair_signoff_11` |
 | Slew and load | Liberty limits, every corner | worst `eco_slew161530/A` 303.0 ps against 320 ps at SS; no slew or load miss in either mode at any corner | `scratchpad_signoff_11` |
 | No SLVT instance | 0 | 0 at each level and in the whole block (Vt report) | Vt check on the layout of 4f357fe |
@@ -108,13 +104,10 @@ Open (figures in `signoff/pending` and `runs/`):
 
 - **Top setup at SS in func**: -44.37 ps on 99 ends (-1.43 ns) in
   `scratchpad_signoff_11`, worst bank 13's landing buffer into port 0's
-  response register. The last sign-off before the ring node mend read
-  -58.37 ps on 36 ends (`scratchpad_signoff_7`), the first layout of the
-  mend -114.54 ps on 308 ends (`scratchpad_signoff_9`). Most of that loss
-  was in the repeaters that repair had strung along the top's long wires,
-  20 to 40 um apart and mostly small: the ECO stage now thins them, clocks
-  the offer flops later and repairs setup on extracted wires
-  (`runs/scratchpad_eco_2.rst`). The misses left by our timing are the
+  response register. The ECO stage thins the repeater chains that repair
+  strings along the top's long wires, clocks the offer flops later and
+  repairs setup on extracted wires (`runs/scratchpad_eco_2.rst`). The
+  misses left by our timing are the
   merge's response data and tags (-54.6 and -50.0 ps), port 8's address
   check (-50.6 ps) and port 7's error check (-47.3 ps). The merge's paths
   still cross the gap between the two rows' landing buffers up to three
@@ -136,9 +129,8 @@ Open (figures in `signoff/pending` and `runs/`):
   FF (-17.9 ps, -1.41 ns, `core_req_addr[65]` into port 5's
   `spine_valid_q[7]`), both input paths timed from the flat session's port
   reference, whose mean clock arrival counts the partitions' registers too;
-  the top's own sign-off meets hold. Before the ring node mend the check
-  read -63.1 ps on setup at SS and -27.4 ps on hold at FF. On the layouts
-  of cc03eb3 the hold miss read +4.0 ps with the top's mean (*Project
+  the top's own sign-off meets hold. On the layouts of cc03eb3 a miss of
+  this kind read +4.0 ps with the top's mean (*Project
   checks*, section "Results"); that session was not run on the current
   layout. Hold at SS meets (+25.5 ps).
 - **Size**: the top places 111,718 cells for 37,161 synthesized
