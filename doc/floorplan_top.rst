@@ -267,11 +267,14 @@ registers (pin plus 399.6 ps) come no earlier than the mean of the top's
 registers. Inside the same incremental route, each port stage's check
 flops (``new_good_q``, ``held_error``, ``ready_q``, ``send_q``) get BUFx4
 delay buffers in front of their clock pins while their output slack exceeds
-their input slack by more than a buffer's delay, up to 40 ps after the top
-registers' mean arrival, inside the 55.5 ps limit for registers on port
-paths; on trial s6 of ``runs/scratchpad_route_4.rst`` 29 flops took 30
-buffers. Setup and hold are then repaired from global routes, and hold
-repair may use the kit's delay cells.
+their input slack by more than a buffer's delay and their clock comes no
+later than the mean arrival at the registers on port paths on global routes
+(``port_skew_late`` of the top's setup file; a flop so delayed comes out 33
+to 40 ps later once routed, inside the 55.5 ps limit for those registers).
+Setup and hold are then repaired from global routes, and hold repair may
+use the kit's delay cells. The ECO stage on the routed layout gives the
+slot allocator's offer flops the same kind of delay buffer
+(``runs/scratchpad_eco_2.rst``).
 
 On place 21 (clock 8) the tree has 1,029 buffers and up to 18 levels. The
 top's registers see the clock at 978.7 ps on average at SS on global routes,
